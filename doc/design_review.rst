@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of
+cases was later worked through the plan. Each finding below came with a failing case. The fix is in the design, and
+the last column names the bench run (``+test=NAME`` of ``tb/lsg_tb.sv``) or the flow run under ``runs/`` that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 28 9 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - units loaded their settings from the live pending set as the first pixel reached them, so a write at about
+       sof + 10 split a frame between two settings sets; ``aresetn`` with an armed commit loaded reset values
+     - serious
+     - one-cycle copy of the whole pending set into the active set on the frame-start edge; 36 idle cycles between
+       frames, asserted by the bench; ``aresetn`` disarms the commit; the order of a write and the copy is specified
+     - ``commit``
+   * - DR-2
+     - two face-to-face macro pairs with 80 um channels sent about 350 signals through the corridor, and the middle
+       band ran at 64% (base) to 91% (highlight with halos)
+     - serious
+     - four macro rows, one on each long edge and two back to back in a spine; every pin edge faces a logic band;
+       banks split by row parity so each band interpolates beside its macros; spine crossings sized at half the
+       Metal2 and Metal4 tracks
+     - trial placement record in ``runs/`` (band densities, crossings per gap, overflow)
+   * - DR-3
+     - SRAM clock to output of 5.3 ns left 0.56 ns for an 8:1 byte select across 684 um of macro edge
+     - serious
+     - every read data bit registered beside the macro; lane and frame select in the next cycle
+     - slow-corner SRAM output paths in the trial placement record
+   * - DR-4
+     - the clk tree (2.5 to 3.5 ns) and the aclk tree (1.2 ns) differed by 1.5 ns, so crossings lost setup one way
+       and hold the other
+     - serious
+     - the aclk tree is padded at its root to clk's mean insertion delay within 100 ps at every corner
+     - clock tree run (first full pass) and its skew report
+   * - DR-5
+     - the shadow position saturated at the mesh edge, so a flat mesh clamped every shadow position to (0, 0) and
+       outside pixels returned edge samples
+     - serious
+     - each plane instance has its own bounds and an outside flag; an outside pixel gives a zero shadow key
+     - ``shadow``, ``mesh``
+   * - DR-6
+     - ``aresetn`` falling just before a clk edge cleared a waiting mesh write inside the SRAM's setup window, and the
+       frame-start copy could capture pending bits while they cleared
+     - serious
+     - every register read by the other domain is reset synchronously from its domain's synchronized reset; each
+       side ignores the other while it is in reset; either reset cancels a memory request whole
+     - ``resets``
+   * - DR-7
+     - the column sums were never cleared, so a random or all-ones memory start corrupted block row 0
+     - serious
+     - the first line of each block row writes its sum without reading
+     - ``raster``, gate-level runs from random and all-ones starts
+   * - DR-8
+     - the 8-line last block row of a 1080-line frame was stored at half strength
+     - minor
+     - a short block row's total is scaled by 16 over its line count
+     - ``raster`` (height 40)
+   * - DR-9
+     - the neighbour at column 120 or row 68 wrapped to another sample
+     - minor
+     - neighbours beyond the last column or row read as 0, in the RTL and the model
+     - ``shadow``
+   * - DR-10
+     - with ``vin_valid`` high for a whole frame a mesh write waited 2,073,600 cycles
+     - minor
+     - a bus access takes the first cycle in which that memory is not read; the bound and the hold on a stream with no
+       idle cycle are stated in the interface
+     - ``memory``
+   * - DR-11
+     - clock trees, SRAM input hold buffers and ties add 3,500 to 7,000 cells against 2,000 planned
+     - minor
+     - 5,000 cells budgeted; NORMAL_BITS chosen from the first placed count
+     - first synthesis and placement record in ``runs/``
+   * - DR-12
+     - registering raw partial products cost 1,088 to 2,048 flip-flops in the plane units
+     - minor
+     - two-stage multiplies register the carry-save sum and carry
+     - flip-flop counts per unit in the first synthesis record
+   * - R2-1
+     - clk and aclk arrive on separate pins; with aclk 200 ps late a clk-to-aclk path closed at zero hold slack fails
+       by 150 ps
+     - serious
+     - the chip must hold the two pins within 100 ps of each other at every corner (integration notes); the SDC adds
+       those 100 ps to the setup and hold uncertainty of every path between the two clocks
+     - ``flow/lsg.sdc`` and sign-off timing in func
+   * - R2-2
+     - ``rst_n`` alone cancelled an accepted mesh access and no response ever came
+     - serious
+     - the bus side answers an access cancelled by ``rst_n`` with SLVERR
+     - ``resets``
+   * - R2-3
+     - an asynchronously asserted ``rst_n`` cleared the pixel valid flag inside the SRAM's setup window, so a waiting
+       mesh write could land on the address that the pixel was reading
+     - serious
+     - ``rst_n`` assertion is synchronized too, and every register that drives an SRAM pin is reset synchronously, so
+       address, enable and write enable change only on clock edges
+     - ``resets``, gate-level runs
+   * - R2-4
+     - crossing registers reset synchronously from a reset whose assertion was asynchronous, so a commit copy could
+       take a half-cleared pending set
+     - serious
+     - the reset synchronizer passes assertion and release through its two stages, and its output resets every
+       register of the domain on one edge
+     - ``commit`` (``aresetn`` with an armed commit)

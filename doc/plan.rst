@@ -1,0 +1,257 @@
+Plan
+====
+
+The lighting and shadow generator (LSG) lights the foreground video of one DVE channel and makes its drop-shadow key.
+It takes the warp engine's 1080p60 foreground as a valid-qualified stream at one pixel per clock and returns the lit
+video, the unchanged key and a 10-bit shadow key exactly 36 core clocks later. It is one flat hardened block in IHP
+SG13G2, placed twice on the switcher chip. Two revisions share one outline and one pin placement: the base revision and
+the highlight revision, which scales the specular term per channel.
+
+The ports, registers and the outcome of every request that can meet another are in :doc:`interface`. This document
+gives the function bit for bit, the pipeline, the memories, the resets, the modes, the floorplan and the clocking.
+The reference model ``model/lsg_model.py`` implements the function below and is the arbiter where the two differ.
+
+Function
+--------
+
+Every format below is two's complement where signed. A right shift of a signed value rounds toward minus infinity
+(arithmetic shift). ``clamp(x, a, b)`` limits x to the range a to b.
+
+Pixel position
+~~~~~~~~~~~~~~
+
+The pixel position (x, y) is never counted. A pixel with ``vin_sof`` is (0, 0), the pixel after one with ``vin_eol`` is
+(0, y + 1), and every other pixel is (x + 1, y).
+
+Plane unit
+~~~~~~~~~~
+
+The unit maps a pixel to a position in a grid by the inverse projective mapping
+
+   u = (A x + B y + C) / (G x + H y + I),   v = (D x + E y + F) / (G x + H y + I)
+
+with nine signed 32-bit coefficients. Two instances run side by side: the lighting plane (LIGHT_PLANE, bounded by the
+mesh) and the shadow plane (SHADOW_PLANE, bounded by the decimated key image).
+
+The numerators Nu, Nv and the denominator W are 32-bit pixel accumulators that wrap modulo 2^32. Each advances by A, D
+or G once per valid pixel and reloads at line start from a line accumulator, which advances by B, E or H once per line
+and reloads from C, F or I at frame start. Each reload or advance completes in one cycle, so the accumulators equal
+A x + B y + C and so on, modulo 2^32.
+
+If W <= 0 the position is (0, 0) and the pixel is outside. Otherwise the reciprocal of W is formed as follows.
+
+1. e is the position of the most significant 1 of W (0 to 30), and M = W << (30 - e), so bit 30 of M is 1.
+2. The index k = M[29:24] and the fraction f = M[23:14] (10 bits) address the table R(k) = floor(2^22 / (64 + k)) for
+   k = 0 to 64 (R(0) = 65536, R(64) = 32768).
+3. r = R(k) - (((R(k) - R(k + 1)) * f) >> 10), a 17-bit approximation of 2^(16 + e) / W.
+
+Then U = (Nu * r) >> (8 + e) and V = (Nv * r) >> (8 + e), signed, in units of 1/256. The bounds are Umax = LAST_COLUMN * 256
+and Vmax = LAST_ROW * 256. The pixel is outside if U < 0, U > Umax, V < 0 or V > Vmax. The unit gives U and V clamped
+to 0 to Umax and 0 to Vmax as 15-bit positions (7 integer and 8 fraction bits) and the outside flag.
+
+For the lighting plane LAST_COLUMN and LAST_ROW come from MESH_SIZE. For the shadow plane they are KEY_COLUMNS - 1 and
+KEY_ROWS - 1, where KEY_COLUMNS = WIDTH / 16 and KEY_ROWS = ceil(HEIGHT / 16) (120 and 68 for 1920 by 1080).
+
+Normal unit
+~~~~~~~~~~~
+
+The mesh position (U, V) gives the cell i0 = U >> 8, j0 = V >> 8, the fractions fu = U[7:0], fv = V[7:0] and the far
+corner i1 = min(i0 + 1, LAST_COLUMN), j1 = min(j0 + 1, LAST_ROW). At the mesh edge i1 = i0 or j1 = j0, which repeats
+the last vertex. The four corner vertices (i0, j0), (i1, j0), (i0, j1) and (i1, j1) lie in four different banks
+(:doc:`interface`, Mesh and falloff table) and are read in one cycle.
+
+With NB = NORMAL_BITS (9 to 12, see Sizing), each 16-bit component n is cut to n >> (16 - NB). For each component the
+interpolation is
+
+   top = n00 + (((n10 - n00) * fu) >> 8),  bottom = n01 + (((n11 - n01) * fu) >> 8),
+   c = top + (((bottom - top) * fv) >> 8).
+
+The sum of squares S = cx^2 + cy^2 + cz^2 (at most 2 NB bits) is renormalized by an inverse square root:
+
+1. If S = 0 the normal is (0, 0, 0).
+2. q = floor(p / 2), where p is the position of the most significant 1 of S, and Sn = S << (30 - 2q), so Sn lies in
+   2^30 to 2^32 - 1.
+3. The index k = Sn[31:26] (16 to 63) and the fraction g = Sn[25:16] address the table Q(k) = floor(sqrt(2^36 / k))
+   for k = 16 to 64 (Q(16) = 65536, Q(64) = 32768).
+4. rs = Q(k) - (((Q(k) - Q(k + 1)) * g) >> 10), an approximation of 2^(16 + q) / sqrt(S).
+
+Each normalized component is clamp((c * rs) >> (17 + q - NB), -(2^(NB-1) - 1), 2^(NB-1) - 1), a signed NB-bit value
+with NB - 1 fraction bits.
+
+Lighting unit
+~~~~~~~~~~~~~
+
+With the light direction L and the half vector H (signed Q1.14 from LIGHT_XY, LIGHT_Z, HALF_XY and HALF_Z):
+
+   diffuse = clamp((N . L) >> (NB + 3), 0, 1023),   index = clamp((N . H) >> (NB + 5), 0, 255),
+   specular = table(index)[9:0].
+
+A unit normal facing the light gives N . L = 2^(NB + 13), so diffuse is 1023 for full light and the index is 255.
+
+Shader
+~~~~~~
+
+For each channel X of the input color (10 bits) and the gains AMBIENT (Ka), DIFFUSE (Kd) and SPECULAR (Ks), all Q1.10:
+
+   gain = Ka + ((Kd * diffuse) >> 10),   term = (Ks * specular) >> 10,   out = min(1023, ((X * gain) >> 10) + term).
+
+In the highlight revision the term of each channel is (term * scale) >> 10, with the three scale registers at
+0x090, 0x094 and 0x098 (Q1.10, reset 1024).
+
+Decimator
+~~~~~~~~~
+
+The key is decimated 16 to 1 each way into an image of KEY_COLUMNS by KEY_ROWS samples of 8 bits, written into the key
+store frame being filled.
+
+1. Over each group of 16 pixels of a line (x = 16c to 16c + 15) the keys are summed, and the sum is cut to 12 bits as
+   sum >> 2.
+2. On the first line of each block row (y mod 16 = 0) the 12-bit sum is written into the column-sum memory at column c
+   without reading it, so no earlier content is used. On every other line it is added to the stored value (16 bits,
+   read-modify-write).
+3. On the last line of a block row (y mod 16 = 15, or y = HEIGHT - 1) the total T (the stored value plus this line's
+   sum) of n = (y mod 16) + 1 lines gives the sample min(255, (T * floor(2^20 / n)) >> 24), which is T >> 8 for a
+   full block row and scales a short last row by 16 / n.
+4. The sample (c, r), r = y >> 4, is written into bank 2 * (r mod 2) + (c mod 2) of the fill frame, at byte
+   index mod 8 of word index >> 3, where index = (r >> 1) * 60 + (c >> 1).
+
+Groups with c >= KEY_COLUMNS and lines with y >= HEIGHT are ignored. The frame is whole when the sample
+(KEY_COLUMNS - 1, KEY_ROWS - 1) is written.
+
+Key store and shadow unit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The key store is a ping-pong pair of frames, as in "A Two-Input Polygraph", section 3.2.2 (The Memory Module): one
+frame's four banks are filled while the other frame's four banks are read. At every frame start the roles swap, and
+KEY_VALID takes the value "the frame just filled is whole". After ``rst_n`` KEY_VALID is 0, so the shadow key stays 0
+until a whole frame has been decimated.
+
+The shadow plane gives the position (U, V) in the key image. With c = U >> 8, r = V >> 8, fu = U[7:0] and fv = V[7:0],
+the four neighbours k00 = s(c, r), k10 = s(c + 1, r), k01 = s(c, r + 1) and k11 = s(c + 1, r + 1) are read from the four
+banks of the read frame, where s reads 0 for a column c >= KEY_COLUMNS or a row r >= KEY_ROWS. Then
+
+   top = k00 * (256 - fu) + k10 * fu,   bottom = k01 * (256 - fu) + k11 * fu,
+   mixed = (top * (256 - fv) + bottom * fv) >> 8,   shadow = min(1023, (mixed * SHADOW_GAIN) >> 16).
+
+The shadow key is 0 for a pixel outside the shadow plane and while KEY_VALID is 0.
+
+Pipeline
+--------
+
+Every unit is a fixed-depth pipeline that advances every ``clk`` cycle. A valid bit and the two markers travel with
+each pixel, and the video and key wait in delay lines. Stage 1 is the input port registers and stage 36 the output
+port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 40 20
+
+   * - Stages
+     - Module
+     - Work
+     - Cycles
+   * - 1
+     - ``lsg``
+     - input registers
+     - 1
+   * - 2 to 12
+     - ``lsg_plane`` (two)
+     - accumulators, reciprocal, two multiplies, shift and clamp
+     - 11
+   * - 13 to 24
+     - ``lsg_normal``
+     - bank addresses, SRAM read, bank select, bilinear in u then v, renormalize
+     - 12
+   * - 25 to 29
+     - ``lsg_light``
+     - dot products, clamp, falloff table read
+     - 5
+   * - 30 to 35
+     - ``lsg_shade``
+     - stage 30 reserved for the highlight scale, then gain, multiply-add and clamp
+     - 6
+   * - 13 to 35
+     - ``lsg_shadow``, ``lsg_keystore``
+     - key store addresses and read, byte select, bilinear, gain, delay
+     - 23
+   * - 2 onwards
+     - ``lsg_decimate``
+     - group sums, column sums, key store writes within 24 cycles of a group's last pixel
+     - 
+   * - 36
+     - ``lsg``
+     - output registers
+     - 1
+
+The chain of plane, normal, lighting and shading units has exactly the depth of the latency, so no stage can be added
+to absorb a slow multiply. Multiplies wider than about 12 by 12 bits are split over two stages: the partial products
+are reduced to carry-save form in the first, and the sum and carry vectors are registered and added in the second.
+
+Settings
+~~~~~~~~
+
+Settings are written into the pending set in the ``aclk`` domain. A commit copies the whole pending set into the
+active set (about 750 flip-flops behind one clock gate) on the frame-start edge, the ``clk`` edge that takes in a
+pixel with ``vin_sof``. The copy enable is formed from the ports in the cycle before that edge, so the first pixel of
+the frame and all later ones see the new set, and the 36-cycle blanking rule ensures that no pixel of the old frame is
+in flight. The copy is a four-phase handshake between the two domains (commit request in ``aclk``, acknowledge in
+``clk``), whose registers change only on their own clock's edges, so they need no synchronizer.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 32
+
+   * - Macro
+     - Count
+     - Use
+     - Access per clock
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 8
+     - key store, 4 parity banks by 2 frames, 8 samples of 8 bits per word
+     - 4 banks of the read frame for each valid pixel; at most 1 byte of the fill frame every 16 pixels
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 4
+     - normals, 4 parity banks, one vertex per word
+     - 4 banks for each valid pixel, or one bus access in an idle cycle
+   * - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 1
+     - specular falloff table
+     - 1 for each valid pixel, or one bus access in an idle cycle
+   * - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 1
+     - decimator column sums, 120 of 256 words
+     - one read and one write every 16 pixels
+
+Every SRAM is clocked by ``clk`` and sits behind a wrapper (``lsg_sram_256x64``, ``lsg_sram_256x48``,
+``lsg_sram_256x16``) that ties the BIST port inactive and A_DLY to 1. The clock-to-output time is about 5.3 ns at the
+slow corner, so every read data bit is registered beside the macro before any logic, and the lane or frame select
+happens in the next cycle. A macro is enabled only in a cycle in which it is read or written.
+
+Resets
+------
+
+``rst_n`` and ``aresetn`` each pass a two-stage synchronizer (``lsg_reset_sync``) in their own domain, which delays
+assertion and release alike. Every register of the design that has a reset is reset synchronously from that output, so
+a reset reaches every register of a domain on one edge, and a register that the other domain reads changes only on an
+edge of its own clock. Data registers have no reset. What each reset does alone, and the minimum lengths, are given in
+:doc:`interface` (Resets).
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - func
+     - clk 148.5 MHz, aclk 74.25 MHz
+     - ``scan_mode`` = ``scan_en`` = 0
+   * - shift
+     - clk and aclk 50 MHz
+     - ``scan_mode`` = ``scan_en`` = 1; every clock gate open, resets straight from the pins
