@@ -162,6 +162,7 @@ class Model:
     # register bus
 
     def write(self, address, data, strobe=0xF):
+        address &= ~3
         mask = 0
         for byte in range(4):
             if strobe >> byte & 1:
@@ -200,6 +201,7 @@ class Model:
         return OKAY
 
     def read(self, address):
+        address &= ~3
         if MESH_BASE <= address < MESH_END:
             offset = address - MESH_BASE
             word = self.mesh[offset >> 11 & 3][offset >> 3 & 255]
