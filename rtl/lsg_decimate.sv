@@ -27,6 +27,7 @@ module lsg_decimate (
     logic [11:0] x;
     logic [11:0] y;
     logic        last_eol;
+    logic        first_line;
     logic [11:0] next_x;
     logic [11:0] next_y;
 
@@ -47,10 +48,12 @@ module lsg_decimate (
             x <= '0;
             y <= '0;
             last_eol <= 1'b0;
+            first_line <= 1'b1;
         end else if (in_valid) begin
             x <= next_x;
             y <= next_y;
             last_eol <= in_eol;
+            first_line <= next_y[3:0] == 4'd0;
         end
     end
 
@@ -137,7 +140,7 @@ module lsg_decimate (
 
     always_ff @(posedge clk) begin
         if (group_end) begin
-            total <= (line == 4'd0 ? 17'd0 : 17'(column_sum)) + 17'(group_sum[13:2]);
+            total <= (first_line ? 17'd0 : 17'(column_sum)) + 17'(group_sum[13:2]);
             total_line <= line;
             key_bank <= {row[0], column[0]};
             key_slot <= key_index;
