@@ -2,7 +2,7 @@
 
 import math
 
-NORMAL_BITS = 10
+NORMAL_BITS = 9
 
 # register offsets
 CONTROL = 0x000

@@ -1,5 +1,5 @@
 module lsg #(
-    parameter int NORMAL_BITS = 10
+    parameter int NORMAL_BITS = 9
 ) (
     // video in, west edge
     input  logic        vin_valid,
