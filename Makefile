@@ -1,0 +1,145 @@
+BUILD ?= build
+RTL_DIR ?= rtl
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+STAGE_TIMER ?= /usr/bin/time -f 'elapsed %e s, peak %M kB'
+
+include flow/config.mk
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+include $(PLATFORM_DIR)/config.mk
+
+BLOCK := $(abspath $(BUILD))/lsg
+ORFS_WORK := $(abspath $(BUILD))/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+STAMPS := $(BLOCK)/stamps
+LOGS := $(BLOCK)/logs
+export REPORTS := $(BLOCK)/reports
+export SDC_FILE
+
+.PHONY: all synth floorplan place groute ci ci-function ci-flow check-floorplan check-floorplan-bad early clean FORCE
+.DELETE_ON_ERROR:
+all: place
+
+# A stage runs again when the hash of its inputs changes: the previous stage's hash, its own scripts and the
+# settings that it reads. The stamp keeps its date while the hash stays the same.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(foreach v,$(2),$(v)=$($(v)))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# stage script, input, output: runs openroad, and fails on an SDC name that matches nothing
+define openroad
+	@mkdir -p $(LOGS) $(REPORTS)
+	set -o pipefail; INPUT_ODB=$(2) OUTPUT_ODB=$(3) \
+	    $(STAGE_TIMER) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(1) 2>&1 | tee $(LOGS)/$(basename $(notdir $(3))).log
+	@if grep -E 'STA-[0-9]+.*not found' $(LOGS)/$(basename $(notdir $(3))).log; then \
+	    echo "$(1): the SDC names objects that do not exist"; exit 1; fi
+endef
+
+FLOW_TCL := flow/open.tcl flow/macros.tcl $(SDC_FILE)
+FLOW_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# synthesis
+$(STAMPS)/synth.hash: FORCE
+	$(call stamp,$(VERILOG_FILES),VERILOG_FILES SYNTH_HDL_FRONTEND ADDITIONAL_LEFS ADDITIONAL_LIBS ABC_AREA \
+	    ABC_CLOCK_PERIOD_IN_PS DONT_USE_CELLS PLATFORM)
+
+$(BLOCK)/1_synth.odb: $(STAMPS)/synth.hash
+	rm -rf $(ORFS_RESULTS) $(ORFS_WORK)/logs $(ORFS_WORK)/objects
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_WORK) RTL_DIR=$(RTL_DIR) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BLOCK)/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+synth: $(BLOCK)/1_synth.odb
+
+# floorplan, scan replacement, power grid
+$(STAMPS)/floorplan.hash: FORCE $(BLOCK)/1_synth.odb
+	$(call stamp,$(STAMPS)/synth.hash flow/floorplan.tcl flow/pins.tcl $(FLOW_TCL),$(FLOW_SETTINGS) \
+	    LSG_OUTLINE CORE_MARGIN MACRO_GAP PIN_CORRIDOR MACRO_HALO MIN_ROW_WIDTH IO_PLACER_H IO_PLACER_V PLACE_SITE)
+
+$(BLOCK)/2_1_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(call openroad,flow/floorplan.tcl,$(BLOCK)/1_synth.odb,$@)
+
+$(STAMPS)/scan.hash: FORCE $(BLOCK)/2_1_floorplan.odb
+	$(call stamp,$(STAMPS)/floorplan.hash flow/scan_replace.tcl $(FLOW_TCL),$(FLOW_SETTINGS))
+
+$(BLOCK)/2_2_scan.odb: $(STAMPS)/scan.hash
+	$(call openroad,flow/scan_replace.tcl,$(BLOCK)/2_1_floorplan.odb,$@)
+
+$(STAMPS)/pdn.hash: FORCE $(BLOCK)/2_2_scan.odb
+	$(call stamp,$(STAMPS)/scan.hash flow/pdn.tcl $(FLOW_TCL),$(FLOW_SETTINGS) \
+	    PDN_METAL5_WIDTH PDN_METAL5_PITCH PDN_METAL5_OFFSET PDN_TOPMETAL1_WIDTH PDN_TOPMETAL1_PITCH PDN_TOPMETAL1_OFFSET)
+
+$(BLOCK)/2_3_pdn.odb: $(STAMPS)/pdn.hash
+	$(call openroad,flow/pdn.tcl,$(BLOCK)/2_2_scan.odb,$@)
+
+floorplan: $(BLOCK)/2_3_pdn.odb
+
+# global placement, scan stitching, repair, detailed placement
+$(STAMPS)/global.hash: FORCE $(BLOCK)/2_3_pdn.odb
+	$(call stamp,$(STAMPS)/pdn.hash flow/place.tcl flow/pins.tcl $(FLOW_TCL),$(FLOW_SETTINGS) \
+	    PLACE_DENSITY MACRO_HALO IO_PLACER_H IO_PLACER_V)
+
+$(BLOCK)/3_1_global.odb: $(STAMPS)/global.hash
+	$(call openroad,flow/place.tcl,$(BLOCK)/2_3_pdn.odb,$@)
+
+$(STAMPS)/stitch.hash: FORCE $(BLOCK)/3_1_global.odb
+	$(call stamp,$(STAMPS)/global.hash flow/scan_stitch.tcl flow/scan.tcl $(FLOW_TCL),$(FLOW_SETTINGS) SCAN_CHAINS)
+
+$(BLOCK)/3_2_stitch.odb: $(STAMPS)/stitch.hash
+	$(call openroad,flow/scan_stitch.tcl,$(BLOCK)/3_1_global.odb,$@)
+
+$(STAMPS)/repair.hash: FORCE $(BLOCK)/3_2_stitch.odb
+	$(call stamp,$(STAMPS)/stitch.hash flow/repair.tcl $(FLOW_TCL),$(FLOW_SETTINGS))
+
+$(BLOCK)/3_3_repair.odb: $(STAMPS)/repair.hash
+	$(call openroad,flow/repair.tcl,$(BLOCK)/3_2_stitch.odb,$@)
+
+$(STAMPS)/detail.hash: FORCE $(BLOCK)/3_3_repair.odb
+	$(call stamp,$(STAMPS)/repair.hash flow/detail_place.tcl flow/report.tcl $(FLOW_TCL),$(FLOW_SETTINGS))
+
+$(BLOCK)/3_4_detail.odb: $(STAMPS)/detail.hash
+	$(call openroad,flow/detail_place.tcl,$(BLOCK)/3_3_repair.odb,$@)
+
+place: $(BLOCK)/3_4_detail.odb
+
+# global route of the placed design, for overflow and timing with routed wire estimates
+$(STAMPS)/groute.hash: FORCE $(BLOCK)/3_4_detail.odb
+	$(call stamp,$(STAMPS)/detail.hash flow/global_route.tcl $(FLOW_TCL),$(FLOW_SETTINGS) ROUTING_LAYER_ADJUSTMENT)
+
+$(BLOCK)/4_1_groute.odb: $(STAMPS)/groute.hash
+	$(call openroad,flow/global_route.tcl,$(BLOCK)/3_4_detail.odb,$@)
+
+groute: $(BLOCK)/4_1_groute.odb
+
+# checks
+check-floorplan: $(BLOCK)/3_4_detail.odb
+	set -o pipefail; INPUT_ODB=$< $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+ci-flow: $(BLOCK)/3_4_detail.odb
+	$(call openroad,flow/check_flow.tcl,$<,$(BLOCK)/check_flow)
+	set -o pipefail; INPUT_ODB=$< $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# the check must fail on a placed design with a bad floorplan
+check-floorplan-bad: $(BLOCK)/3_4_detail.odb
+	INPUT_ODB=$< OUTPUT_ODB=$(BLOCK)/bad_floorplan.odb $(OPENROAD) -exit -no_init tests/cases/bad_floorplan.tcl
+	if INPUT_ODB=$(BLOCK)/bad_floorplan.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	    > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	grep 'FAIL: u_normal.bank0 is MX' $(LOGS)/check_floorplan_bad.log
+
+early: $(BLOCK)/3_4_detail.odb
+	$(SIGNOFF) run signoff/lsg.toml -j $(NUM_CORES) --out $(abspath $(BUILD))/signoff/lsg.early --early $<
+
+# the test command of CI: function checks, the flow through placement, its checks and the early sign-off
+ci-function:
+	$(SIGNOFF) run signoff/lsg.toml -j $(NUM_CORES) --out $(abspath $(BUILD))/signoff/lsg.function \
+	    --only lock,design,bench,coverage,mutants
+
+ci: ci-function ci-flow check-floorplan-bad early
+
+clean:
+	rm -rf $(BLOCK) $(ORFS_WORK)
+
+FORCE:

@@ -1,0 +1,58 @@
+include = "signoff/lsg.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/lsg/1_synth.v"
+odb = "build/lsg/6_final.odb"
+gds = "build/lsg/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/lsg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/lsg_shift.sdc"]
+
+# scan ports, against the tester's strobe; their limits leave the budget to the project
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 2.0]
+
+# in shift every port is timed against the tester's strobe at 50 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the scan ports stand in the RTL with their outputs tied low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "outside pins, each released through the two-stage synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "scan_mode takes the resets straight from the pins, which the tester holds during shift"
