@@ -273,7 +273,8 @@ only when it is committed. Unused bits read 0 and are ignored on write.
      - 
      - read 0, writes ignored with OKAY; the highlight revision's per-channel specular scales
 
-With the reset values the output color equals the input color and the shadow key is 0.
+With the reset values the output color equals the input color. The reset shadow plane maps every pixel to sample
+(0, 0) of the key image, so the shadow key is 0 until a whole frame has been decimated and then follows that sample.
 
 Mesh and falloff table
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -334,7 +335,8 @@ values above and marks the key store empty, so the shadow key is 0 until one who
 and the table keep their contents. The bus side keeps its pending set and an armed commit, which is copied at the first
 frame start after the reset. While the core is in reset, and until a bus memory access that was waiting has been
 cancelled, STATUS.CORE_READY reads 0 and mesh, table and commit accesses are answered with SLVERR. A memory access
-that was waiting when ``rst_n`` took effect is answered with SLVERR and has no effect.
+that was still waiting when ``rst_n`` took effect is answered with SLVERR and has no effect. One that the core had
+already performed is answered OKAY.
 
 ``aresetn`` alone returns the pending set to its reset values, disarms the commit and returns the slave to idle with
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` at 0. No access is
