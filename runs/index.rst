@@ -1,0 +1,48 @@
+Runs
+====
+
+Each run of the flow that decided something has a record in this folder. Figures are at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.2 ns setup uncertainty, from the flow's own timer with ideal clocks unless a record
+says otherwise. Hold before the clock tree is shown for completeness and is not a target yet. Area is the placed
+standard-cell area (fill, taps and macros excluded). Overflow is the global router's count of overflowing edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 14 9 9 9 10 8 19
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2), cells
+   * - :doc:`trial-01`
+     - 20c646c
+     - detailed placement
+     - -0.589
+     - -1.804
+     - -0.447
+     - not run
+     - not run
+     - 1,068,041, 74,301
+   * - :doc:`trial-02`
+     - 80faf6d
+     - global route
+     - -0.009
+     - -0.009
+     - -0.359
+     - 11,066
+     - not run
+     - 1,048,527, 72,517
+   * - :doc:`trial-03`
+     - 48a7eef
+     - global route
+     - +0.017
+     - 0.000
+     - -0.469
+     - 0
+     - not run
+     - 1,057,171, 73,413
