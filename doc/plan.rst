@@ -255,3 +255,90 @@ Modes
    * - shift
      - clk and aclk 50 MHz
      - ``scan_mode`` = ``scan_en`` = 1; every clock gate open, resets straight from the pins
+
+Sizing
+------
+
+NORMAL_BITS is 9. The first placement at 10 bits held 74,301 cells against the 30,000 that the requirements
+estimate, and each bit costs about 1,600 cells in the normal and lighting units, so the smallest accepted value is the
+one nearest the estimate. At 9 bits the design places about 73,400 cells in 1.06 mm2 with 7,493 flip-flops (run
+trial-03). The flip-flops are on the estimate. The cells are not, for three reasons: the carry-save multiplier trees
+of the plane, normal and lighting units came out at 1.5 to 3 times their estimates, every IHP flip-flop has a reset
+pin, so each register without a reset takes a tie cell (about 7,500), and repair adds about 7,000 buffers.
+
+Floorplan
+---------
+
+The macros are strips 118.78 um tall (784.48 um for 256x64, 596.48 um for 256x48 and 236.80 um for 256x16) with every
+signal pin on one long edge, and they block Metal1 to Metal4. They stand in four rows of two key store macros and one
+normal macro, 2 x 784.48 + 596.48 + 2 x 40 = 2,245.44 um long, as drawn below (north at the top). Every pin edge faces
+a logic band, and the two spine rows stand back to back.
+
+.. code-block:: text
+
+   north row     KS f0 b0   KS f0 b1   corridor   NRM b0     R0, pins south
+                 north band                        falloff table at the east end
+   spine upper   KS f1 b0   KS f1 b1              NRM b1     MX, pins north
+   spine lower   KS f1 b2   KS f1 b3              NRM b3     R0, pins south
+                 south band  column sums at the west end
+   south row     KS f0 b2   KS f0 b3              NRM b2     MX, pins north
+
+Banks b0 and b1 hold the even rows of samples and vertices, b2 and b3 the odd rows, so each band faces the banks of
+one row parity of every structure. The north row has an 80 um corridor in place of its second gap, which takes the
+register bus, clock and reset pins from the north edge.
+
+The outline follows from the cell area. The macros take 1.085 mm2. With 1.06 mm2 of cells at the required 50%, the
+core outside the macros must be about 2.12 mm2, so the core is about 3.2 mm2. At an aspect near 2 this gives a die
+of 2,560 by 1,292 um (3.31 mm2) with a 10 um margin to the core (2,540 by 1,272 um). The two bands are then about
+398 um tall each, and each spine end is (2,540 - 2,245.44) / 2 = 147 um wide, about 700 Metal2 and Metal4 tracks,
+against 190 tracks in each 40 um gap. The highlight revision's 8% more logic comes to about 54% in the same
+outline. The trial placement (run trial-03) gives 49.4%, with the north band at 53.5% and the south band at 51.9%.
+This outline is final at RTL freeze.
+
+Every macro has a 10 um halo. Row channels narrower than 100 um and the pin corridor hold no logic.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - Metal3
+     - ``vin_*``, ``scan_in``, ``scan_en``, ``scan_mode``
+   * - east
+     - Metal3
+     - ``vout_*``, ``scan_out``
+   * - north, in the corridor
+     - Metal4
+     - ``s_axi_*``, ``clk``, ``aclk``, ``rst_n``, ``aresetn``
+
+Power grid
+----------
+
+Metal1 rails follow the rows and join TopMetal1 straps, 4 um wide at a 75.6 um pitch, which run north to south and
+carry the block's supply pins. Over every SRAM, Metal5 straps at a 30 um pitch, closer than the 38.8 um length of the
+macro's Metal4 supply pins, join VDD!, VDDARRAY! and VSS! to TopMetal1. TopMetal2 is left to the chip. Metal5 straps
+across the logic bands, as first planned, left Metal1 rails unconnected in the grid generator (PDN-0179), so Metal5
+carries straps only over the macros. The static IR-drop limit is 3% per rail.
+
+Clocking
+--------
+
+``clk`` reaches about 6,660 flip-flops and all 14 SRAM clock pins, and ``aclk`` about 830 flip-flops near the corridor.
+Both trees are rooted at their pins in the corridor, with leaves clustered at 8 at most, as the Liberty fanout limit of
+8 requires, and the SRAM clock pins on the register tree. The clk tree spans the whole die and is several levels deeper
+than the aclk tree, so the aclk tree is padded at its root to clk's mean insertion delay within 100 ps at every corner.
+Paths between the two clocks are timed as synchronous, with the chip's 100 ps pin-to-pin skew
+(:doc:`integration`) added to their uncertainty.
+
+Clock gates (``lsg_clock_gate``, an sg13g2_slgcp_1) gate the four banks of the active settings, which load only at a
+commit, and the read data registers of each key store macro, which load only in the cycle after that macro was read.
+
+Scan
+----
+
+The flip-flops are replaced by scan flip-flops after the floorplan and stitched by location from west to east into
+eight chains after global placement: seven of about 955 ``clk`` flip-flops and one of the 827 ``aclk`` flip-flops.
+No chain ends on a synchronizer's first stage. The chains are stitched in the layout, so the RTL ties ``scan_out``
+low, and the sign-off configuration holds ``scan_en`` and ``scan_mode`` at 0 when it compares functional behavior.
