@@ -1,0 +1,77 @@
+Verification
+============
+
+The top-level testbench ``tb/lsg_tb.sv`` is self-checking and was written from :doc:`interface` and the reference
+model, not from the RTL. It plays case files that ``model/make_cases.py`` generates from ``model/lsg_model.py`` into
+``tests/cases/``: register writes in blanking, idle cycles and pixels in, and the expected pixels out. In every run it
+compares each output pixel with the model, checks that every ``vout_`` output is 0 while ``vout_valid`` is 0, checks
+the latency of 36 cycles with bubbles preserved, asserts the 36-cycle blanking rule on its own stimulus, and checks
+the AXI4-Lite rules (ready only with valid, one access at a time, one response per accepted access, write before a
+waiting read, three ``aclk`` cycles for a register access). A watchdog ends a run that stops making progress.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - Covers
+   * - workload
+     - a 1920-wide raster, three frames at one pixel per clock with a full mesh, lighting, specular and shadow;
+       prints ``FIGURE pixels_per_kcycle`` and ``FIGURE latency_cycles`` and gives the activity for power
+   * - frames
+     - reset settings, full mesh with extreme and zero normals, flat one-vertex mesh, saturation, gaps, frames that
+       end early
+   * - shadow
+     - shadow mapping over the whole key image on a flat mesh (DR-5), across the right and bottom edges (DR-9), with a
+       negative denominator over half the frame and a zero denominator
+   * - raster
+     - heights 24, 21, 33 and 40 (DR-8), raster changes, over-long lines and frames, ``rst_n`` in a block row (DR-7)
+   * - commit
+     - COMMIT and a pending write at 20 offsets around ``vin_sof``, ``aresetn`` with a commit armed, COMMIT during the
+       copy handshake (DR-1)
+   * - memory
+     - mesh and table writes during active video with the exact pixel that switches, the completion bound, a stream
+       with no idle cycle holding the access, reads during video (DR-10)
+   * - reset_core
+     - ``rst_n`` alone in mid-traffic, the first pixel and access after it, minimum-length pulses at random points,
+       sweeps over 26 offsets of a commit copy and 18 of a mesh write (DR-6, R2-2, R2-3)
+   * - reset_bus
+     - ``aresetn`` alone in the same ways
+   * - reset_both
+     - both resets at minimum length, overlapping at 15 offsets, from random traffic
+   * - registers
+     - reset values, byte strobes, decode errors, reserved offsets, write and read presented together, back-pressure
+
+All ten runs pass on the RTL in about 30 s under ``signoff run --only bench``. Together they reach the 90% line and
+branch coverage bar, and the bench catches the mutants that the bars require (``make ci-function``).
+
+Surviving mutants
+-----------------
+
+Four of the 50 drawn mutants survive. Each was read against the RTL, and each changes only logic whose effect no
+input can bring to an output, so no test was found for it. They are listed as weaknesses of the bench or of the RTL's
+structure, not removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no test reaches it
+   * - ``lsg_multiply_csa`` Booth digit 8 of the lighting plane's numerator multiply, the "two" term
+     - the multiplier input is the reciprocal, which always lies from 2^15 to 2^16, so that digit is never 2
+   * - ``lsg_shadow`` column of the odd-parity bank, ``column[0] != parity`` stuck at 0
+     - the word address is the same for c and c + 1 when c is even, so only the read-as-0 test of the column past the
+       last one changes; positions are clamped to the last column, where that neighbour has zero weight. The DR-9
+       logic is therefore unobservable at the outputs while positions stay clamped.
+   * - ``lsg_normal`` ``row_edge`` stuck at 0
+     - at the last mesh row the position is clamped so the row fraction is 0; reading one more row only spends power
+   * - ``lsg_normal`` ``serve`` inverted as the load condition of ``read_bank``
+     - the bus side holds the request's bank stable while the request is high, so the register holds the same value
+
+Not run yet
+-----------
+
+Gate-level runs, equivalence, crossings, structure and every layout check wait for the routed database, and are
+listed in ``signoff/pending``. The scan shift simulation through every chain and the four-state Icarus run are not
+written yet.
