@@ -16,7 +16,7 @@ LOGS := $(BLOCK)/logs
 export REPORTS := $(BLOCK)/reports
 export SDC_FILE
 
-.PHONY: all synth floorplan place groute ci ci-function ci-flow check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: all synth floorplan place groute ci ci-function xcheck xcheck-bad ci-flow check-floorplan check-floorplan-bad early clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -137,7 +137,16 @@ ci-function:
 	$(SIGNOFF) run signoff/lsg.toml -j $(NUM_CORES) --out $(abspath $(BUILD))/signoff/lsg.function \
 	    --only lock,design,bench,coverage,mutants
 
-ci: ci-function ci-flow check-floorplan-bad early
+# four-state run: no control output may be unknown after reset, and the check must fail without one
+xcheck:
+	BUILD=$(BUILD) scripts/xcheck.sh
+
+xcheck-bad:
+	if BUILD=$(BUILD) scripts/xcheck.sh --skip-reset > /dev/null; then \
+	    echo "xcheck passed a run without reset"; exit 1; fi
+	grep -q '^XCHECK FAIL' $(BUILD)/xcheck/xcheck.log
+
+ci: ci-function xcheck xcheck-bad ci-flow check-floorplan-bad early
 
 clean:
 	rm -rf $(BLOCK) $(ORFS_WORK)
