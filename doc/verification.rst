@@ -73,5 +73,11 @@ Not run yet
 -----------
 
 Gate-level runs, equivalence, crossings, structure and every layout check wait for the routed database, and are
-listed in ``signoff/pending``. The scan shift simulation through every chain and the four-state Icarus run are not
-written yet.
+listed in ``signoff/pending``. The scan shift simulation through every chain is not written yet.
+
+Four-state run
+--------------
+
+``scripts/xcheck.sh`` (``make xcheck``) runs the RTL in Icarus with both resets applied, then idle inputs, and
+requires every marker, handshake and response output to be 0 or 1 after 64 cycles. Without the resets the same run
+fails (``make xcheck-bad`` requires that). It runs on the RTL only until a final netlist exists.

@@ -54,7 +54,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants; the flow through detailed placement; `signoff run --early` on the placed database; the floorplan and scan check, and that check on a bad input |
+| `make ci` | the test command: lock, design, bench, coverage and mutants; the four-state reset check and its bad case; the flow through detailed placement; `signoff run --early` on the placed database; the floorplan and scan check, and that check on a bad input |
 | `make synth`, `make floorplan`, `make place`, `make groute` | flow stages; each saves a database under build/lsg |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 model/make_cases.py` | regenerates tests/cases from the model |
