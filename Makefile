@@ -16,7 +16,7 @@ LOGS := $(BLOCK)/logs
 export REPORTS := $(BLOCK)/reports
 export SDC_FILE
 
-.PHONY: all synth floorplan place groute ci ci-function xcheck xcheck-bad ci-flow check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: all synth floorplan place groute ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad early clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -145,6 +145,16 @@ xcheck-bad:
 	if BUILD=$(BUILD) scripts/xcheck.sh --skip-reset > /dev/null; then \
 	    echo "xcheck passed a run without reset"; exit 1; fi
 	grep -q '^XCHECK FAIL' $(BUILD)/xcheck/xcheck.log
+
+# shift through every chain of the stitched design; the bad case expects chain 0 one register longer than it is
+scan-flush: $(BLOCK)/3_4_detail.odb
+	BUILD=$(BUILD) scripts/scan_flush.sh $< $(LOGS)/check_floorplan.log
+
+scan-flush-bad: $(BLOCK)/3_4_detail.odb
+	awk '/^scan chain 0:/ {$$4 = $$4 + 1} {print}' $(LOGS)/check_floorplan.log > $(LOGS)/check_floorplan_bad_length.log
+	if BUILD=$(BUILD) scripts/scan_flush.sh $< $(LOGS)/check_floorplan_bad_length.log > /dev/null; then \
+	    echo "scan_flush passed a wrong chain length"; exit 1; fi
+	grep -q '^SCAN FAIL' $(BUILD)/scan_flush/scan.log
 
 ci: ci-function xcheck xcheck-bad ci-flow check-floorplan-bad early
 
