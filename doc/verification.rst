@@ -73,7 +73,17 @@ Not run yet
 -----------
 
 Gate-level runs, equivalence, crossings, structure and every layout check wait for the routed database, and are
-listed in ``signoff/pending``. The scan shift simulation through every chain is not written yet.
+listed in ``signoff/pending``.
+
+Scan shift
+----------
+
+``scripts/scan_flush.sh`` (``make scan-flush``) writes the netlist of the stitched, placed database, holds
+``scan_mode`` and ``scan_en`` at 1 with both clocks at 50 MHz in phase, shifts random bits into all eight chains and
+requires each ``scan_out`` to repeat its ``scan_in`` exactly the chain's length later, with the lengths that the
+floorplan check reports. On the trial-03 placement it passed for chains of 952, 952, 952, 953, 952, 952 and 953
+``clk`` registers and 827 ``aclk`` registers, in about 2.5 minutes in Icarus. With chain 0 expected one register
+longer it fails (``make scan-flush-bad``). It has not yet run on a netlist with clock trees.
 
 Four-state run
 --------------
