@@ -16,7 +16,7 @@ LOGS := $(BLOCK)/logs
 export REPORTS := $(BLOCK)/reports
 export SDC_FILE
 
-.PHONY: all synth floorplan place groute ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: all synth floorplan place groute cts route final ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad early clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -112,6 +112,54 @@ $(BLOCK)/4_1_groute.odb: $(STAMPS)/groute.hash
 	$(call openroad,flow/global_route.tcl,$(BLOCK)/3_4_detail.odb,$@)
 
 groute: $(BLOCK)/4_1_groute.odb
+
+# clock trees and repair after them
+CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST MACRO_HALO CLOCK_PAD_CELLS \
+    CLOCK_PAD_LIMIT CLOCK_MATCH_TOLERANCE CLOCK_MATCH_LIMIT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FILL_CELLS
+
+$(STAMPS)/cts.hash: FORCE $(BLOCK)/3_4_detail.odb
+	$(call stamp,$(STAMPS)/detail.hash flow/cts.tcl flow/clocks.tcl $(FLOW_TCL),$(FLOW_SETTINGS) $(CTS_SETTINGS))
+
+$(BLOCK)/4_1_cts.odb: $(STAMPS)/cts.hash
+	$(call openroad,flow/cts.tcl,$(BLOCK)/3_4_detail.odb,$@)
+
+cts: $(BLOCK)/4_1_cts.odb
+
+# global route, antenna repair, fill and detailed route
+$(STAMPS)/route.hash: FORCE $(BLOCK)/4_1_cts.odb
+	$(call stamp,$(STAMPS)/cts.hash flow/route.tcl flow/clocks.tcl $(FLOW_TCL),$(FLOW_SETTINGS) \
+	    ROUTING_LAYER_ADJUSTMENT ANTENNA_DIODE ANTENNA_RATIO_MARGIN ANTENNA_ITERATIONS FILL_CELLS)
+
+$(BLOCK)/5_2_route.odb: $(STAMPS)/route.hash
+	$(call openroad,flow/route.tcl,$(BLOCK)/4_1_cts.odb,$@)
+
+route: $(BLOCK)/5_2_route.odb
+
+# final database, DEF, netlist and timing on extracted parasitics
+$(STAMPS)/final.hash: FORCE $(BLOCK)/5_2_route.odb
+	$(call stamp,$(STAMPS)/route.hash flow/final.tcl flow/clocks.tcl $(FLOW_TCL),$(FLOW_SETTINGS) FILL_CELLS RCX_RULES)
+
+$(BLOCK)/6_final.odb: $(STAMPS)/final.hash
+	$(call openroad,flow/final.tcl,$(BLOCK)/5_2_route.odb,$@)
+
+# GDS streamed by KLayout from the DEF; the technology file's LEF paths count from the DEF's folder, or the vias
+# go missing with only a warning
+KLAYOUT ?= klayout
+
+$(STAMPS)/gds.hash: FORCE $(BLOCK)/6_final.odb
+	$(call stamp,$(STAMPS)/final.hash scripts/check_gds.py $(GDS_FILES),KLAYOUT_TECH_FILE TECH_LEF SC_LEF \
+	    ADDITIONAL_LEFS GDS_FILES GDS_ALLOW_EMPTY)
+
+$(BLOCK)/6_final.gds: $(STAMPS)/gds.hash
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) --output $(BLOCK)/klayout.lyt \
+	    --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(BLOCK) \
+	    --map-files $(PLATFORM_DIR)/sg13g2.map
+	set -o pipefail; $(STAGE_TIMER) $(KLAYOUT) -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BLOCK)/6_final.def \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BLOCK)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+	set -o pipefail; $(KLAYOUT) -zz -rd gds=$@ -r scripts/check_gds.py 2>&1 | tee -a $(LOGS)/6_gds.log
+
+final: $(BLOCK)/6_final.gds
 
 # checks
 check-floorplan: $(BLOCK)/3_4_detail.odb

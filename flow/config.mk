@@ -16,6 +16,7 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
 # corners for repair; the SRAMs' fast view is characterized at -55 C, the cells' at -40 C
 export CORNERS = slow fast
@@ -59,3 +60,26 @@ export PLACE_DENSITY = 0.60
 
 # global route of the trial
 export ROUTING_LAYER_ADJUSTMENT = 0.3
+
+# clock trees; the Liberty fanout limit of 8 binds them too
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+
+# aclk root padding: the cells that the chain may use and its longest length, then in ns the mismatch to clk's mean
+# insertion delay at which refinement stops, and the plan's limit at every corner
+export CLOCK_PAD_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_PAD_LIMIT = 16
+export CLOCK_MATCH_TOLERANCE = 0.03
+export CLOCK_MATCH_LIMIT = 0.1
+
+# repair after the tree, in ns
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing; decap cells break M1.b on this kit, so the fill is plain
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 20
+export ANTENNA_ITERATIONS = 5
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,0 +1,95 @@
+# clock and timing figures shared by the stages after placement; the register means are the ones that the SDC's port
+# budgets count from
+
+# mean, earliest and latest insertion delay of a clock at its registers, in ns: {corner {mean min max}}. It takes the
+# arrival of each register's active edge as the SDC's port budgets do, midway between early and late, and leaves out
+# the SRAMs and the clock gates.
+proc clock_insertion {clock} {
+    sta::worst_slack_cmd max
+    set macros [::clock_arrival::macros]
+    set times {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        if {[get_name [[$pin instance] cell]] in $macros} continue
+        set vertex [lindex [$pin vertices] 0]
+        set edge [::clock_arrival::active_edge $vertex]
+        if {$edge eq ""} continue
+        set arrivals [::clock_arrival::at_vertex $vertex $edge]
+        if {![dict exists $arrivals $clock]} continue
+        dict for {corner time} [dict get $arrivals $clock] {
+            dict lappend times $corner [sta::time_sta_ui $time]
+        }
+    }
+    return [dict map {corner values} $times {
+        list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] \
+            [tcl::mathfunc::max {*}$values]
+    }]
+}
+
+proc clock_mean {clock corner} {
+    return [lindex [dict get [clock_insertion $clock] $corner] 0]
+}
+
+# all instances, and the fill cells among them
+proc cell_count {} {
+    set block [ord::get_db_block]
+    set total 0
+    set fill 0
+    foreach inst [$block getInsts] {
+        incr total
+        if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+            incr fill
+        }
+    }
+    return [list $total $fill]
+}
+
+proc clock_report {} {
+    set lines {}
+    foreach clock {clk aclk} {
+        dict for {corner figures} [clock_insertion $clock] {
+            lassign $figures mean earliest latest
+            lappend lines [format "%-5s %-5s insertion mean %.3f ns, min %.3f, max %.3f, spread %.3f" \
+                $clock $corner $mean $earliest $latest [expr {$latest - $earliest}]]
+        }
+    }
+    foreach corner {slow fast} {
+        lappend lines [format "aclk - clk at %s: %+.3f ns" $corner [expr {[clock_mean aclk $corner] - [clock_mean clk $corner]}]]
+    }
+
+    # the SRAMs hang on the register tree, so each clock pin should arrive near the mean of the clk registers
+    foreach corner {slow fast} {
+        set mean [clock_mean clk $corner]
+        set offsets {}
+        foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *] -filter "name == A_CLK"] {
+            set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+            if {[dict exists $arrivals clk $corner]} {
+                lappend offsets [expr {[sta::time_sta_ui [dict get $arrivals clk $corner]] - $mean}]
+            }
+        }
+        lappend lines [format "SRAM clock pins at %s: %d, from %+.3f to %+.3f ns of the clk mean" $corner [llength $offsets] \
+            [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
+    foreach corner {slow fast} {
+        lappend lines "report_clock_skew at $corner, clock gates counted as sinks:"
+        lappend lines [string trim [sta::redirect_string_begin; report_clock_skew -scenes $corner -digits 3; sta::redirect_string_end]]
+    }
+    return [join $lines \n]
+}
+
+proc timing_report {} {
+    set lines {}
+    foreach corner {slow fast} {
+        lappend lines [format "%-4s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, hold TNS %.3f ns" $corner \
+            [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+            [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    }
+    set violations [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        -max_count 20; sta::redirect_string_end]
+    lappend lines "slew, capacitance and fanout violations: [expr {[string trim $violations] eq {} ? {none} : {as listed}}]"
+    if {[string trim $violations] ne {}} {
+        lappend lines [string trim $violations]
+    }
+    lassign [cell_count] total fill
+    lappend lines "instances: $total, of which fill $fill"
+    return [join $lines \n]
+}

@@ -1,0 +1,24 @@
+set ::clock_tree_built 1
+source flow/open.tcl
+source flow/clocks.tcl
+
+set_propagated_clock [all_clocks]
+set folder [file dirname $::env(OUTPUT_ODB)]
+global_connect
+
+# the database, the DEF and the netlist go out ahead of extraction, which drops the router's patches
+write_db $::env(OUTPUT_ODB)
+write_def $folder/6_final.def
+write_verilog -remove_cells $::env(FILL_CELLS) $folder/6_final.v
+
+# timing on extracted parasitics, one set for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $folder/6_final.spef
+read_spef $folder/6_final.spef
+
+set report [open $::env(REPORTS)/final.rpt w]
+puts $report "clock trees\n[clock_report]\n\ntiming on extracted parasitics\n[timing_report]\n"
+puts $report "nets that break the antenna rules: [check_antennas -report_file $::env(REPORTS)/final_antennas.rpt]"
+close $report
+puts [exec cat $::env(REPORTS)/final.rpt]
