@@ -46,3 +46,12 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 0
      - not run
      - 1,057,171, 73,413
+   * - :doc:`cts-04`
+     - abdac5f
+     - clock trees; global route stopped
+     - -0.008
+     - -0.008
+     - +0.049 (fast)
+     - 14
+     - not run
+     - 76,440 cells

@@ -24,7 +24,7 @@ Figures come from commit 48a7eef: the bench on RTL, and run trial-03 (placement 
 | size | about 30,000 placed cells | 73,413 placed cells | runs/trial-03.rst (open) |
 | utilization | 50% | 49.4% in 2,560 x 1,292 um | runs/trial-03.rst |
 | global-route overflow | none | 0 | runs/trial-03.rst |
-| hold, fast corner | met | not run: needs the clock tree | open |
+| hold, fast corner | met | +0.049 ns after the clock tree, before routing | runs/cts-04.rst |
 | IR drop | 3% per rail | not run | open |
 | DRC, LVS | clean | not run | open |
 
@@ -43,8 +43,11 @@ Open:
 - 503 nets cross the spine against the plan's 250, since units are not yet held to their bands; gap 2 is counted at
   110% of its tracks, although the global route has no overflow;
 - timing with global-route parasitics is 3.8 ns short until the routing stage repairs it;
-- clock trees, routing, GDS and the full sign-off run (`make signoff`) are not built yet, so no check that needs a
-  routed database has run; signoff/pending lists them.
+- clock trees are built (`make cts`, run cts-04): the aclk tree matches clk's mean insertion delay within 72 ps at the
+  slow and fast corners, and repair after the tree leaves slow setup at -0.008 ns and fast hold at +0.049 ns; the
+  global route after the tree overflows on 14 edges at the east end of the north band, so detailed routing, the GDS
+  and the full sign-off run (`make signoff`, not written yet) have not run, and no check that needs a routed database
+  has run; signoff/pending lists them.
 
 ## Building
 
@@ -55,7 +58,8 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants; the four-state reset check and its bad case; the flow through detailed placement; `signoff run --early` on the placed database; the floorplan and scan check, and that check on a bad input |
-| `make synth`, `make floorplan`, `make place`, `make groute` | flow stages; each saves a database under build/lsg |
+| `make synth`, `make floorplan`, `make place`, `make groute`, `make cts`, `make route`, `make final` | flow stages; each saves a database under build/lsg |
+| `make xcheck`, `make scan-flush` | the four-state reset check and the scan shift simulation, each with a `-bad` target that must fail |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 model/make_cases.py` | regenerates tests/cases from the model |
 
