@@ -55,3 +55,12 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 14
      - not run
      - 76,440 cells
+   * - :doc:`bands-05`
+     - 934297a with a band script not in main
+     - detailed placement
+     - -0.059
+     - -0.256
+     - not read
+     - not run
+     - not run
+     - 1,067,658, 74,373
