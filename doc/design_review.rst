@@ -91,7 +91,7 @@ it.
      - serious
      - the chip must hold the two pins within 100 ps of each other at every corner (integration notes); the SDC adds
        those 100 ps to the setup and hold uncertainty of every path between the two clocks
-     - ``flow/lsg.sdc`` and sign-off timing in func
+     - ``flow/lsg_func.sdc`` and sign-off timing in func
    * - R2-2
      - ``rst_n`` alone cancelled an accepted mesh access and no response ever came
      - serious
