@@ -28,8 +28,16 @@ left free. Two runs were read; the run was stopped at the end of the session.
      - +0.017
      - -0.059
 
-Holding registers alone more than doubled the crossings. The free combinational cells between registers of two
-bands are pulled to either side, so every register-to-logic net of a split unit crosses, and gap 2, next to the pin
-corridor and the bus slave, took most of them. Band assignment stays open: it needs the combinational cells to carry
-their unit's name (hierarchical synthesis) or a cut of the units along registers that the data flow already
-registers on both sides of the spine.
+Two causes, measured apart, raised the crossings. About half comes from scan stitching: ``flow/scan_stitch.tcl``
+cuts the clk registers into stripes by height, so with registers held to their bands the stripe that straddles the
+spine zigzags across it, and so does the aclk chain, since the pending settings now sit in both bands. That added 649
+to 692 scan links across the spine, against 7 in trial-03. Stitching run 2's placement per band, by a scratch script
+not in main, brought the crossings to 637 and the global-route overflow from 28,110 to 375. The rest is the settings
+bus: about 290 nets at gap 2, under the pin corridor, carry the write and read-back paths between the bus slave and the
+576 plane-coefficient registers that the plan puts south. The plan's count of about 250 crossings has no read-back
+path, and placing pending or active settings on the other side costs 576 to 623 crossings instead.
+
+OpenROAD cannot hold registers alone and let logic follow: both placers keep every ungrouped cell out of a region,
+whatever its type, so the script placed each band's registers in a pass of their own and fixed them before the rest
+was placed. Unconstrained placement found a partition with fewer functional crossings (486 against about 630).
+Band assignment stays open, and needs per-band scan stitching and a decision on the settings path to the plane units.
