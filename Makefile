@@ -127,9 +127,10 @@ cts: $(BLOCK)/4_1_cts.odb
 
 # global route after the trees, repair on its parasitics, antenna repair and fill
 $(STAMPS)/groute.hash: FORCE $(BLOCK)/4_1_cts.odb
-	$(call stamp,$(STAMPS)/cts.hash flow/groute.tcl flow/clocks.tcl $(FLOW_TCL),$(FLOW_SETTINGS) \
-	    ROUTING_LAYER_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CLOCK_PAD_CELLS CLOCK_MATCH_TOLERANCE \
-	    ANTENNA_DIODE ANTENNA_RATIO_MARGIN ANTENNA_ITERATIONS FILL_CELLS)
+	$(call stamp,$(STAMPS)/cts.hash flow/groute.tcl flow/extract.tcl flow/clocks.tcl $(FLOW_TCL),$(FLOW_SETTINGS) \
+	    ROUTING_LAYER_ADJUSTMENTS RC_CORNER_CAP GROUTE_SLEW_MARGIN GROUTE_CAP_MARGIN SETUP_SLACK_MARGIN \
+	    HOLD_SLACK_MARGIN CLOCK_PAD_CELLS CLOCK_MATCH_TOLERANCE ANTENNA_DIODE ANTENNA_RATIO_MARGIN ANTENNA_ITERATIONS \
+	    FILL_CELLS)
 
 $(BLOCK)/5_1_groute.odb: $(STAMPS)/groute.hash
 	$(call openroad,flow/groute.tcl,$(BLOCK)/4_1_cts.odb,$@)
@@ -148,9 +149,10 @@ route: $(BLOCK)/5_2_route.odb
 
 # timing repair on the extracted routes, and the changed nets routed again
 $(STAMPS)/eco.hash: FORCE $(BLOCK)/5_2_route.odb
-	$(call stamp,$(STAMPS)/route.hash flow/eco.tcl flow/eco_wires.tcl flow/clocks.tcl $(FLOW_TCL),$(FLOW_SETTINGS) RCX_RULES \
-	    SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ANTENNA_DIODE ANTENNA_RATIO_MARGIN ANTENNA_ITERATIONS FILL_CELLS \
-	    CLOCK_PAD_CELLS CLOCK_MATCH_TOLERANCE HEAVY_NET_LOAD HEAVY_NET_BUFFER)
+	$(call stamp,$(STAMPS)/route.hash flow/eco.tcl flow/eco_wires.tcl flow/extract.tcl flow/clocks.tcl $(FLOW_TCL),\
+	    $(FLOW_SETTINGS) RCX_RULES RC_CORNER_CAP SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ANTENNA_DIODE ANTENNA_RATIO_MARGIN \
+	    ANTENNA_ITERATIONS FILL_CELLS CLOCK_PAD_CELLS CLOCK_MATCH_TOLERANCE HEAVY_NET_LOAD HEAVY_NET_BUFFER CLOCK_SLEW_ECO \
+	    CLOCK_BUFFER_LADDER CLOCK_PORT_EARLY CLOCK_PORT_DELAY_CELL)
 
 $(BLOCK)/5_3_eco.odb: $(STAMPS)/eco.hash
 	$(call openroad,flow/eco.tcl,$(BLOCK)/5_2_route.odb,$@)
@@ -164,7 +166,8 @@ FINAL_INPUT := $(if $(filter 1,$(ECO)),$(BLOCK)/5_3_eco.odb,$(BLOCK)/5_2_route.o
 FINAL_AFTER := $(if $(filter 1,$(ECO)),$(STAMPS)/eco.hash,$(STAMPS)/route.hash)
 
 $(STAMPS)/final.hash: FORCE $(FINAL_INPUT)
-	$(call stamp,$(FINAL_AFTER) flow/final.tcl flow/clocks.tcl $(FLOW_TCL),$(FLOW_SETTINGS) FILL_CELLS RCX_RULES ECO)
+	$(call stamp,$(FINAL_AFTER) flow/final.tcl flow/extract.tcl flow/clocks.tcl $(FLOW_TCL),$(FLOW_SETTINGS) FILL_CELLS \
+	    RCX_RULES RC_CORNER_CAP ECO)
 
 $(BLOCK)/6_final.odb: $(STAMPS)/final.hash
 	$(call openroad,flow/final.tcl,$(FINAL_INPUT),$@)

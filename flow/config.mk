@@ -85,6 +85,12 @@ export CLOCK_PAD_LIMIT = 16
 export CLOCK_MATCH_TOLERANCE = 0.03
 export CLOCK_MATCH_LIMIT = 0.1
 
+# repair on the global routes: margins in % on the Liberty slew and capacitance limits, for the nets round the macro
+# rows whose Metal5 runs the estimates undercount (a 1,438 um read-back net: 0.164 pF and 2.43 ns estimated, 0.298 pF
+# and 4.42 ns at sign-off in route-08)
+export GROUTE_SLEW_MARGIN = 30
+export GROUTE_CAP_MARGIN = 20
+
 # repair after the tree, in ns
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
@@ -97,6 +103,17 @@ export ROUTE_VIOLATIONS_MAX = 20
 # ECO on the routed database: a driver on a failing path whose net carries this load in pF gets a buffer beside it
 export HEAVY_NET_LOAD = 0.08
 export HEAVY_NET_BUFFER = sg13g2_buf_8
+# ECO on the routed database: a clock buffer whose sinks see more than this slew in ns at the slow corner takes the
+# next stronger buffer (sign-off holds clock pins to 150 ps at typical, which is about 190 ps at slow)
+export CLOCK_SLEW_ECO = 0.19
+export CLOCK_BUFFER_LADDER = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# ECO: a register on a port path whose clock arrives more than this many ns ahead of its clock's mean at the slow
+# corner gets this cell on its clock pin (sign-off holds them within 0.5 ns in func and 0.6 ns in shift)
+export CLOCK_PORT_EARLY = 0.45
+export CLOCK_PORT_DELAY_CELL = sg13g2_buf_2
+# extraction: capacitance factor of each timing corner against the kit's nominal rules, as sign-off's corners take
+# them (maximum capacitance at slow, minimum at fast)
+export RC_CORNER_CAP = slow 1.12 fast 0.88
 export ANTENNA_RATIO_MARGIN = 20
 export ANTENNA_ITERATIONS = 5
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -3,19 +3,16 @@ source flow/open.tcl
 source flow/clocks.tcl
 source flow/macros.tcl
 source flow/eco_wires.tcl
+source flow/extract.tcl
 
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set folder [file dirname $::env(OUTPUT_ODB)]
 
-# timing on the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $folder/5_3_eco_routed.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $folder/5_3_eco_routed.spef
-}
+# timing on the routed wires, each corner with its own capacitance
+extract_corners $folder/5_3_eco_routed
 set routed_timing [timing_report]
+set routed_clocks [clock_report]
 puts "routed, before the ECO\n$routed_timing"
 
 # connections and places of every instance, to find the nets that the repair touches
@@ -38,12 +35,95 @@ proc connections {} {
     return $state
 }
 
+# Clock nets that cross the spine carry several times the wire that the tree builder saw, and the slew at their sink
+# clock pins can pass sign-off's limit. Their driver first takes the strongest buffer of the ladder; sinks still over
+# the limit then get a buffer of their own at their centre, which drives them over short wire.
+proc clock_sink_slews {} {
+    set over [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $::env(CLOCK_SLEW_ECO)} {
+            set net [get_nets -of_objects $pin]
+            dict lappend over [get_full_name $net] $pin
+        }
+    }
+    return $over
+}
+
+proc strengthen_clock_nets {} {
+    set ladder $::env(CLOCK_BUFFER_LADDER)
+    set strongest [lindex $ladder end]
+    set swapped 0
+    dict for {net pins} [clock_sink_slews] {
+        set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
+        set cell [get_cells -of_objects $driver]
+        if {[lsearch -exact $ladder [get_property $cell ref_name]] >= 0 && [get_property $cell ref_name] ne $strongest} {
+            replace_cell [get_full_name $cell] $strongest
+            incr swapped
+        }
+    }
+    set split 0
+    dict for {net pins} [clock_sink_slews] {
+        set xs 0
+        set ys 0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+            incr xs $x
+            incr ys $y
+        }
+        set n [llength $pins]
+        insert_buffer -load_pins $pins -buffer_cell [lindex $ladder end-1] -buffer_name clock_split \
+            -net_name clock_split -location [list [microns [expr {$xs / $n}]] [microns [expr {$ys / $n}]]]
+        incr split
+    }
+    puts "clock nets: $swapped drivers strengthened, $split sink groups given a buffer of their own"
+    return [expr {$swapped + $split}]
+}
+
+# The SDC's port budgets count from each clock's mean arrival at its registers, and sign-off holds the registers on
+# port paths near that mean. A few scan chain ends sit on short branches near the root; each port register further
+# than CLOCK_PORT_EARLY ns ahead of its clock's mean at the slow corner gets a buffer on its clock pin.
+proc delay_early_port_registers {} {
+    set clock_ports [get_ports {clk aclk}]
+    set registers {}
+    foreach port [all_inputs] {
+        if {[lsearch -exact [get_full_name $clock_ports] [get_full_name $port]] >= 0} continue
+        lappend registers {*}[get_full_name [all_fanout -from $port -endpoints_only -only_cells]]
+    }
+    foreach port [all_outputs] {
+        lappend registers {*}[get_full_name [all_fanin -to $port -startpoints_only -only_cells]]
+    }
+    set delayed 0
+    foreach clock {clk aclk} {
+        set mean [clock_mean $clock slow]
+        foreach name [lsort -unique $registers] {
+            set pin [get_pins -quiet $name/CLK]
+            if {$pin eq ""} continue
+            set vertex [lindex [$pin vertices] 0]
+            set arrivals [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+            if {![dict exists $arrivals $clock slow]} continue
+            set early [expr {$mean - [sta::time_sta_ui [dict get $arrivals $clock slow]]}]
+            if {$early > $::env(CLOCK_PORT_EARLY)} {
+                lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+                insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_PORT_DELAY_CELL) -buffer_name clock_port \
+                    -net_name clock_port -location [list [microns $x] [microns $y]]
+                puts [format "%s: %.3f ns ahead of the %s mean, clock pin buffered" $name $early $clock]
+                incr delayed
+            }
+        }
+    }
+    puts "port registers: $delayed clock pins buffered"
+    return $delayed
+}
+
 remove_fillers
 set places [snapshot]
 set nets [connections]
 
 global_route -start_incremental
 
+strengthen_clock_nets
+delay_early_port_registers
 choose_aclk_pads
 
 # Nets that cross the spine under a macro row run round its end or through a gap, several times the length that
@@ -72,6 +152,8 @@ for {set round 0} {$round < 3} {incr round} {
 
 repair_design
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set repaired_timing [timing_report]
+puts "after repair, on the routed parasitics of unchanged nets\n$repaired_timing"
 detailed_placement
 check_placement -verbose
 
@@ -145,7 +227,8 @@ if {[file exists $::env(REPORTS)/eco_drc.rpt]} {
 }
 set antennas [check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt]
 set report [open $::env(REPORTS)/eco.rpt w]
-puts $report "routed, before the ECO\n$routed_timing\n"
+puts $report "routed, before the ECO\n$routed_timing\n\n$routed_clocks\n"
+puts $report "after repair, on the routed parasitics of unchanged nets\n$repaired_timing\n"
 puts $report "ECO: [llength $changed_insts] instances added, moved or resized, $destroyed routed nets cleared"
 puts $report "detailed route after the ECO: $violations violations, $antennas nets that break the antenna rules"
 close $report

@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/clocks.tcl
+source flow/extract.tcl
 
 set_propagated_clock [all_clocks]
 set folder [file dirname $::env(OUTPUT_ODB)]
@@ -21,11 +22,8 @@ write_db $::env(OUTPUT_ODB)
 write_def $folder/6_final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $folder/6_final.v
 
-# timing on extracted parasitics, one set for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $folder/6_final.spef
-read_spef $folder/6_final.spef
+# timing on extracted parasitics, each corner with its own capacitance
+extract_corners $folder/6_final
 
 set report [open $::env(REPORTS)/final.rpt w]
 puts $report "clock trees\n[clock_report]\n\ntiming on extracted parasitics\n[timing_report]\n"

@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/clocks.tcl
+source flow/extract.tcl
 
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -37,6 +38,9 @@ foreach inst [$block getInsts] {
     }
 }
 
+# each corner's estimates with its own capacitance, as sign-off extracts them
+corner_layer_rc
+
 # Metal2 and Metal3 keep most of their tracks back, which moves wiring up to Metal4 and Metal5 and shortens the
 # detailed route.
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
@@ -51,10 +55,12 @@ estimate_parasitics -global_routing
 set before_repair "clock trees\n[clock_report]\n\ntiming\n[timing_report]"
 puts "global route, before repair\n$before_repair"
 
-# Repair on the global routes, which see the nets that run round the macro rows. The resizer routes the nets that
+# Repair on the global routes, which see the nets that run round the macro rows. Those nets run long on Metal5, whose
+# capacitance the platform's figure puts at half of what extraction finds there, so slew and capacitance are repaired
+# with a margin. The resizer routes the nets that
 # it changes again, and the incremental global route takes the ones that legalisation moves. The aclk pads stay as
 # the tree stage chose them, since the global routes put the clk tree 0.3 to 0.5 ns later than extraction does.
-repair_design -verbose
+repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_CAP_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/groute_congestion.rpt

@@ -13,7 +13,12 @@ mkdir -p "$(dirname "$log")"
 status=0
 for mode in ${CLOCK_MODES:-func shift}; do
     for corner in ${CLOCK_CORNERS:-slow typ fast}; do
-        if ! INPUT_ODB=$odb SPEF=$spef CORNER=$corner MODE=$mode MODE_SDC=flow/lsg_$mode.sdc \
+        # the slow and fast corners take their own capacitance (flow/extract.tcl), typical the nominal
+        corner_spef=$spef
+        if [ -n "$spef" ] && [ "$corner" != typ ]; then
+            corner_spef=${spef%.spef}.$corner.spef
+        fi
+        if ! INPUT_ODB=$odb SPEF=$corner_spef CORNER=$corner MODE=$mode MODE_SDC=flow/lsg_$mode.sdc \
                 openroad -exit -no_init scripts/check_clocks.tcl > "$log.$mode.$corner" 2>&1; then
             status=1
         fi

@@ -1,0 +1,51 @@
+# Extraction of the routed wires with the kit's rules, and one parasitic set for each timing corner. The rules are
+# nominal; the slow corner takes the maximum capacitance and the fast corner the minimum, RC_CORNER_CAP giving the
+# factor for each (the kit's rules lie about 12% from nominal either way). Each corner's SPEF is the nominal one with
+# its capacitance unit scaled, so that the corners differ in that unit alone.
+proc extract_corners {stem} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $stem.spef
+    set spefs {}
+    foreach {corner factor} $::env(RC_CORNER_CAP) {
+        set in [open $stem.spef r]
+        set out [open $stem.$corner.spef w]
+        set scaled 0
+        while {[gets $in line] >= 0} {
+            if {!$scaled && [regexp {^\*C_UNIT ([0-9.eE+-]+) (\S+)$} $line - value unit]} {
+                set line "*C_UNIT [expr {$value * $factor}] $unit"
+                set scaled 1
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+        if {!$scaled} {
+            error "$stem.spef has no *C_UNIT line to scale"
+        }
+        read_spef -corner $corner $stem.$corner.spef
+        lappend spefs $stem.$corner.spef
+    }
+    return $spefs
+}
+
+# Global-route estimates for each timing corner: the platform's layer capacitances, correlated with nominal
+# extraction on small blocks, scaled by the corner's factor as extraction is.
+proc corner_layer_rc {} {
+    set rc [open $::env(PLATFORM_DIR)/setRC.tcl r]
+    set lines [split [read $rc] \n]
+    close $rc
+    set layers 0
+    foreach line $lines {
+        if {![regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $line - layer ohms farads]} {
+            continue
+        }
+        foreach {corner factor} $::env(RC_CORNER_CAP) {
+            set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $factor}] -corner $corner
+        }
+        incr layers
+    }
+    if {$layers == 0} {
+        error "no layer capacitance read from $::env(PLATFORM_DIR)/setRC.tcl"
+    }
+}
