@@ -16,7 +16,7 @@ LOGS := $(BLOCK)/logs
 export REPORTS := $(BLOCK)/reports
 export SDC_FILE
 
-.PHONY: all synth floorplan place place-groute cts groute route eco final signoff check-clocks check-clocks-bad check-final ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad check-gds-bad check-stream-bad early clean FORCE
+.PHONY: all synth floorplan place place-groute cts pads groute route eco final signoff check-clocks check-clocks-bad check-final ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad check-gds-bad check-stream-bad early clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -125,15 +125,26 @@ $(BLOCK)/4_1_cts.odb: $(STAMPS)/cts.hash
 
 cts: $(BLOCK)/4_1_cts.odb
 
-# global route after the trees, repair on its parasitics, antenna repair and fill
-$(STAMPS)/groute.hash: FORCE $(BLOCK)/4_1_cts.odb
-	$(call stamp,$(STAMPS)/cts.hash flow/groute.tcl flow/extract.tcl flow/clocks.tcl $(FLOW_TCL),$(FLOW_SETTINGS) \
+# the aclk pads chosen on the global routes of the trees; then global route, repair on its parasitics, antenna
+# repair and fill
+$(STAMPS)/pads.hash: FORCE $(BLOCK)/4_1_cts.odb
+	$(call stamp,$(STAMPS)/cts.hash flow/pads.tcl flow/global.tcl flow/extract.tcl flow/clocks.tcl $(FLOW_TCL),\
+	    $(FLOW_SETTINGS) ROUTING_LAYER_ADJUSTMENTS RC_CORNER_CAP CLOCK_PAD_CELLS CLOCK_MATCH_TOLERANCE)
+
+$(BLOCK)/5_0_pads.odb: $(STAMPS)/pads.hash
+	$(call openroad,flow/pads.tcl,$(BLOCK)/4_1_cts.odb,$@)
+
+pads: $(BLOCK)/5_0_pads.odb
+
+$(STAMPS)/groute.hash: FORCE $(BLOCK)/5_0_pads.odb
+	$(call stamp,$(STAMPS)/pads.hash flow/groute.tcl flow/global.tcl flow/extract.tcl flow/clocks.tcl $(FLOW_TCL),\
+	    $(FLOW_SETTINGS) \
 	    ROUTING_LAYER_ADJUSTMENTS RC_CORNER_CAP GROUTE_SLEW_MARGIN GROUTE_CAP_MARGIN SETUP_SLACK_MARGIN \
 	    HOLD_SLACK_MARGIN CLOCK_PAD_CELLS CLOCK_MATCH_TOLERANCE ANTENNA_DIODE ANTENNA_RATIO_MARGIN ANTENNA_ITERATIONS \
 	    FILL_CELLS)
 
 $(BLOCK)/5_1_groute.odb: $(STAMPS)/groute.hash
-	$(call openroad,flow/groute.tcl,$(BLOCK)/4_1_cts.odb,$@)
+	$(call openroad,flow/groute.tcl,$(BLOCK)/5_0_pads.odb,$@)
 
 groute: $(BLOCK)/5_1_groute.odb
 
@@ -149,10 +160,11 @@ route: $(BLOCK)/5_2_route.odb
 
 # timing repair on the extracted routes, and the changed nets routed again
 $(STAMPS)/eco.hash: FORCE $(BLOCK)/5_2_route.odb
-	$(call stamp,$(STAMPS)/route.hash flow/eco.tcl flow/eco_wires.tcl flow/extract.tcl flow/clocks.tcl $(FLOW_TCL),\
-	    $(FLOW_SETTINGS) RCX_RULES RC_CORNER_CAP SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ANTENNA_DIODE ANTENNA_RATIO_MARGIN \
-	    ANTENNA_ITERATIONS FILL_CELLS CLOCK_PAD_CELLS CLOCK_MATCH_TOLERANCE HEAVY_NET_LOAD HEAVY_NET_BUFFER CLOCK_SLEW_ECO \
-	    CLOCK_BUFFER_LADDER CLOCK_PORT_EARLY CLOCK_PORT_DELAY_CELL)
+	$(call stamp,$(STAMPS)/route.hash flow/eco.tcl flow/eco_wires.tcl flow/extract.tcl flow/global.tcl flow/clocks.tcl \
+	    $(FLOW_TCL),$(FLOW_SETTINGS) RCX_RULES RC_CORNER_CAP ROUTING_LAYER_ADJUSTMENTS SETUP_SLACK_MARGIN \
+	    HOLD_SLACK_MARGIN ANTENNA_DIODE ANTENNA_RATIO_MARGIN ANTENNA_ITERATIONS FILL_CELLS CLOCK_PAD_CELLS \
+	    CLOCK_MATCH_TOLERANCE HEAVY_NET_LOAD HEAVY_NET_BUFFER CLOCK_SLEW_ECO CLOCK_BUFFER_LADDER CLOCK_PORT_EARLY \
+	    CLOCK_PORT_DELAY_CELL CLOCK_PORT_MAX)
 
 $(BLOCK)/5_3_eco.odb: $(STAMPS)/eco.hash
 	$(call openroad,flow/eco.tcl,$(BLOCK)/5_2_route.odb,$@)

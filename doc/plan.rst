@@ -342,10 +342,21 @@ Signals route on Metal2 to Metal5. Global route runs after the clock trees and h
 of Metal3 and 10 to 15% of Metal4 and Metal5, which moves wiring off Metal2 and shortens the detailed route. For global
 route every macro is blocked on Metal2 to Metal4 except for 2 um along its pin edge. The SRAM obstructions leave short
 pieces of Metal2 and Metal4 track free over the macro, and without the blockage the global router strings them into
-crossings that the detailed router cannot use (run route-07). Timing is then repaired on the global-route parasitics,
-which see every net that runs round a macro row. Antenna diodes go in at global route with a 20% margin on the ratio,
-and again after the detailed route where needed. The fill is plain (no decap cells), placed ahead of the detailed
-route.
+crossings that the detailed router cannot use (run route-07).
+
+Timing is then repaired on the global-route parasitics, which see every net that runs round a macro row. Each corner's
+estimates take the capacitance that sign-off's extraction gives that corner: 1.12 times the kit's nominal rules at
+slow and 0.88 times at fast. The nets round the macro rows run long on Metal5, whose capacitance the platform's
+estimate puts at half of what extraction finds there, so repair at global route holds slew 30% and capacitance 20%
+under the Liberty limits. Antenna diodes go in at global route with a 20% margin on the ratio, and again after the
+detailed route where needed. The fill is plain (no decap cells), placed ahead of the detailed route.
+
+An ECO stage on the routed database closes what the estimates missed. It extracts the routed wires for each corner as
+sign-off does, gives the heaviest drivers on failing paths a buffer beside them, strengthens clock nets whose sink
+slew is over the limit, delays the few port registers clocked far ahead of their clock's mean, chooses the aclk pads
+again, and repairs slew, capacitance, setup and hold on the extracted parasitics. The changed nets, and the nets that
+hold the detailed router's own off-grid pin stubs, lose their wires; the whole design is then routed in detail again
+from new global routes with the stages' layer adjustments.
 
 Clocking
 --------
@@ -354,6 +365,9 @@ Clocking
 Both trees are rooted at their pins in the corridor, with leaves clustered at 8 at most, as the Liberty fanout limit of
 8 requires, and the SRAM clock pins on the register tree. The clk tree spans the whole die and is several levels deeper
 than the aclk tree, so the aclk tree is padded at its root to clk's mean insertion delay within 100 ps at every corner.
+The pads are chosen three times: by the tree stage on placement estimates, again on the global routes of the trees, in
+a stage of its own ahead of global-route repair (clk's mean grew 0.5 ns past aclk's between the two in route-08), and
+once more in the ECO stage on the extracted wires.
 Paths between the two clocks are timed as synchronous, with the chip's 100 ps pin-to-pin skew
 (:doc:`integration`) added to their uncertainty.
 

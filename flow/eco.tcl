@@ -4,6 +4,7 @@ source flow/clocks.tcl
 source flow/macros.tcl
 source flow/eco_wires.tcl
 source flow/extract.tcl
+source flow/global.tcl
 
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -81,45 +82,64 @@ proc strengthen_clock_nets {} {
 }
 
 # The SDC's port budgets count from each clock's mean arrival at its registers, and sign-off holds the registers on
-# port paths near that mean. A few scan chain ends sit on short branches near the root; each port register further
-# than CLOCK_PORT_EARLY ns ahead of its clock's mean at the slow corner gets a buffer on its clock pin.
+# port paths near that mean. Paths are traced through every arc, case analysis aside, so that the shift mode's reset
+# bypass counts too. Each port register further than CLOCK_PORT_EARLY ns ahead of its clock's mean at the slow corner
+# gets a buffer on its clock pin.
 proc delay_early_port_registers {} {
-    set clock_ports [get_ports {clk aclk}]
+    # the clocks, and the scan controls that both sign-off modes hold by case analysis, start no port path
+    set skipped {clk aclk scan_en scan_mode}
     set registers {}
     foreach port [all_inputs] {
-        if {[lsearch -exact [get_full_name $clock_ports] [get_full_name $port]] >= 0} continue
-        lappend registers {*}[get_full_name [all_fanout -from $port -endpoints_only -only_cells]]
+        if {[get_full_name $port] in $skipped} continue
+        foreach cell [get_fanout -from $port -flat -endpoints_only -only_cells -trace_arcs all] {
+            lappend registers [get_full_name $cell]
+        }
     }
     foreach port [all_outputs] {
-        lappend registers {*}[get_full_name [all_fanin -to $port -startpoints_only -only_cells]]
+        foreach cell [get_fanin -to $port -flat -startpoints_only -only_cells -trace_arcs all] {
+            lappend registers [get_full_name $cell]
+        }
     }
-    set delayed 0
+    set early_pins {}
     foreach clock {clk aclk} {
         set mean [clock_mean $clock slow]
         foreach name [lsort -unique $registers] {
             set pin [get_pins -quiet $name/CLK]
             if {$pin eq ""} continue
             set vertex [lindex [$pin vertices] 0]
-            set arrivals [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+            set edge [::clock_arrival::active_edge $vertex]
+            if {$edge eq ""} continue
+            set arrivals [::clock_arrival::at_vertex $vertex $edge]
             if {![dict exists $arrivals $clock slow]} continue
             set early [expr {$mean - [sta::time_sta_ui [dict get $arrivals $clock slow]]}]
             if {$early > $::env(CLOCK_PORT_EARLY)} {
-                lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
-                insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_PORT_DELAY_CELL) -buffer_name clock_port \
-                    -net_name clock_port -location [list [microns $x] [microns $y]]
-                puts [format "%s: %.3f ns ahead of the %s mean, clock pin buffered" $name $early $clock]
-                incr delayed
+                lappend early_pins $pin
+                puts [format "%s: %.3f ns ahead of the %s mean" $name $early $clock]
             }
         }
     }
-    puts "port registers: $delayed clock pins buffered"
-    return $delayed
+    # a few branches are mended here; many registers that early would mean a tree to build again
+    if {[llength $early_pins] > $::env(CLOCK_PORT_MAX)} {
+        error [format "%d port registers are over %s ns early, more than %s" [llength $early_pins] \
+            $::env(CLOCK_PORT_EARLY) $::env(CLOCK_PORT_MAX)]
+    }
+    foreach pin $early_pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_PORT_DELAY_CELL) -buffer_name clock_port \
+            -net_name clock_port -location [list [microns $x] [microns $y]]
+    }
+    puts "port registers: [llength $early_pins] clock pins buffered"
+    return [llength $early_pins]
 }
 
 remove_fillers
 set places [snapshot]
 set nets [connections]
 
+# The incremental global route routes every net again ahead of the changes, and the detailed router then takes its
+# guides for all of them: without the stages' layer adjustments, Metal3 was crowded and its first pass left 544,651
+# violations.
+global_route_settings
 global_route -start_incremental
 
 strengthen_clock_nets
