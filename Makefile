@@ -160,7 +160,7 @@ route: $(BLOCK)/5_2_route.odb
 
 # timing repair on the extracted routes, and the changed nets routed again
 $(STAMPS)/eco.hash: FORCE $(BLOCK)/5_2_route.odb
-	$(call stamp,$(STAMPS)/route.hash flow/eco.tcl flow/eco_wires.tcl flow/extract.tcl flow/global.tcl flow/clocks.tcl \
+	$(call stamp,$(STAMPS)/route.hash flow/eco.tcl flow/extract.tcl flow/global.tcl flow/clocks.tcl \
 	    $(FLOW_TCL),$(FLOW_SETTINGS) RCX_RULES RC_CORNER_CAP ROUTING_LAYER_ADJUSTMENTS SETUP_SLACK_MARGIN \
 	    HOLD_SLACK_MARGIN ANTENNA_DIODE ANTENNA_RATIO_MARGIN ANTENNA_ITERATIONS FILL_CELLS CLOCK_PAD_CELLS \
 	    CLOCK_MATCH_TOLERANCE HEAVY_NET_LOAD HEAVY_NET_BUFFER CLOCK_SLEW_ECO CLOCK_BUFFER_LADDER CLOCK_PORT_EARLY \

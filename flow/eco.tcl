@@ -2,7 +2,6 @@ set ::clock_tree_built 1
 source flow/open.tcl
 source flow/clocks.tcl
 source flow/macros.tcl
-source flow/eco_wires.tcl
 source flow/extract.tcl
 source flow/global.tcl
 
@@ -58,7 +57,8 @@ proc strengthen_clock_nets {} {
     dict for {net pins} [clock_sink_slews] {
         set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
         set cell [get_cells -of_objects $driver]
-        if {[lsearch -exact $ladder [get_property $cell ref_name]] >= 0 && [get_property $cell ref_name] ne $strongest} {
+        set master [get_property $cell ref_name]
+        if {[lsearch -exact $ladder $master] >= 0 && $master ne $strongest} {
             replace_cell [get_full_name $cell] $strongest
             incr swapped
         }
@@ -177,69 +177,54 @@ puts "after repair, on the routed parasitics of unchanged nets\n$repaired_timing
 detailed_placement
 check_placement -verbose
 
-# Nets whose pins moved, changed or went elsewhere lose their wires, so that the router builds them again rather
-# than patching routes that no longer reach their pins.
+# instances that the ECO added, moved or resized
 set changed_insts {}
 dict for {name place} [snapshot] {
     if {![dict exists $places $name] || [dict get $places $name] ne $place} {
         lappend changed_insts $name
     }
 }
-set dirty [dict create]
-foreach name $changed_insts {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set dirty [$net getName] 1
-        }
-    }
-}
+set changed_nets 0
 dict for {name pins} [connections] {
     if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
-        dict set dirty $name 1
+        incr changed_nets
     }
 }
+
 # The clock pins stand one track from their neighbours, where the doubled spacing of the tree's root rule cannot
 # be met, so the two port nets route with the default rule.
 foreach port {clk aclk} {
-    set net [[$block findBTerm $port] getNet]
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        dict set dirty [$net getName] 1
-    }
+    [[$block findBTerm $port] getNet] setNonDefaultRule NULL
 }
 
-# nets of the violations that the route stage left
-set route_drc [exec cat $::env(REPORTS)/route_drc.rpt]
-foreach {- name} [regexp -all -inline {net:(\S+)} $route_drc] {
-    dict set dirty $name 1
-}
-
-# pin stubs that the detailed router cannot read back
-foreach name [nonorthogonal_nets] {
-    dict set dirty $name 1
-}
-
+# The incremental global route gives every net new guides. Read against old wires that leave them, the detailed
+# router's first pass left 544,578 violations, where the route stage's, from guides alone, left 28,521; so every
+# signal net loses its wires and is routed again from the new guides, as in the route stage. That also clears the
+# router's own off-grid SRAM pin stubs, which it cannot read back (DRT-1010).
 set destroyed 0
-foreach name [dict keys $dirty] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
 }
-puts "ECO: [llength $changed_insts] instances added, moved or resized, $destroyed routed nets cleared"
+puts [format "ECO: %d instances added, moved or resized, %d nets changed, %d nets to route again" \
+    [llength $changed_insts] $changed_nets $destroyed]
+
+# plain fill ahead of the detailed route, as in the global-route stage
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -output_maze $folder/eco_maze.log -verbose 1
 for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
+    remove_fillers
     repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    filler_placement $::env(FILL_CELLS)
     check_placement -verbose
+    global_connect
     detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -output_maze $folder/eco_maze.log -verbose 1
 }
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
 
 set violations 0
 if {[file exists $::env(REPORTS)/eco_drc.rpt]} {
@@ -249,7 +234,8 @@ set antennas [check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt]
 set report [open $::env(REPORTS)/eco.rpt w]
 puts $report "routed, before the ECO\n$routed_timing\n\n$routed_clocks\n"
 puts $report "after repair, on the routed parasitics of unchanged nets\n$repaired_timing\n"
-puts $report "ECO: [llength $changed_insts] instances added, moved or resized, $destroyed routed nets cleared"
+puts $report "ECO: [llength $changed_insts] instances added, moved or resized, $changed_nets nets changed"
+puts $report "antenna repair rounds after the detailed route: $round"
 puts $report "detailed route after the ECO: $violations violations, $antennas nets that break the antenna rules"
 close $report
 puts [exec cat $::env(REPORTS)/eco.rpt]
