@@ -110,7 +110,7 @@ export CLOCK_BUFFER_LADDER = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_1
 # ECO: a register on a port path whose clock arrives more than this many ns ahead of its clock's mean at the slow
 # corner gets this cell on its clock pin, at most CLOCK_PORT_MAX of them. Sign-off holds them within 0.5 ns in func
 # and 0.6 ns in shift, where the reset bypass makes every register with a synchronous reset a port register.
-export CLOCK_PORT_EARLY = 0.55
+export CLOCK_PORT_EARLY = 0.58
 export CLOCK_PORT_DELAY_CELL = sg13g2_buf_2
 export CLOCK_PORT_MAX = 32
 # extraction: capacitance factor of each timing corner against the kit's nominal rules, as sign-off's corners take
