@@ -132,6 +132,62 @@ proc delay_early_port_registers {} {
     return [llength $early_pins]
 }
 
+# Nets over the slew or capacitance limit on the extracted wires run round a macro row, and repair on extracted
+# parasitics cannot buffer them (it sees no wire on a new net). Each such net is split by a buffer midway between
+# its driver and the centre of its loads, which takes all the loads.
+proc split_long_nets {} {
+    set block [ord::get_db_block]
+    set text [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -violators -digits 3 \
+        -no_line_splits; sta::redirect_string_end]
+    set nets [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line - name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        dict set nets [get_full_name $net] 1
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set south_top [expr {round([lindex [band south_band] 1] * $dbu)}]
+    set north_bottom [expr {round([lindex [band north_band] 0] * $dbu)}]
+    set edge [expr {5 * $dbu}]
+    set split 0
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        # clock nets are the tree's, and mended above
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [regexp {^(clk|clock_|aclk_pad|sram_clock)} $name]} {
+            continue
+        }
+        set driver ""
+        set xs 0
+        set ys 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            if {[$iterm isOutputSignal]} {
+                set driver [list $x $y]
+            } else {
+                incr xs $x
+                incr ys $y
+                incr loads
+            }
+        }
+        if {$driver eq "" || $loads == 0} continue
+        set x [expr {([lindex $driver 0] + $xs / $loads) / 2}]
+        set y [expr {([lindex $driver 1] + $ys / $loads) / 2}]
+        # a midpoint under the spine macros moves to the nearer band edge
+        if {$y > $south_top && $y < $north_bottom} {
+            set y [expr {$y - $south_top < $north_bottom - $y ? $south_top - $edge : $north_bottom + $edge}]
+        }
+        insert_buffer -net [get_nets $name] -buffer_cell $::env(HEAVY_NET_BUFFER) -buffer_name split \
+            -net_name split -location [list [microns $x] [microns $y]]
+        incr split
+    }
+    puts "long nets: $split split, of [dict size $nets] over the slew or capacitance limit"
+    return $split
+}
+
 remove_fillers
 set places [snapshot]
 set nets [connections]
@@ -145,6 +201,7 @@ global_route -start_incremental
 strengthen_clock_nets
 delay_early_port_registers
 choose_aclk_pads
+split_long_nets
 
 # Nets that cross the spine under a macro row run round its end or through a gap, several times the length that
 # placement saw, and their small drivers fail setup by up to 4.5 ns. Each such driver on a failing path gets a strong
