@@ -171,9 +171,9 @@ $(BLOCK)/5_3_eco.odb: $(STAMPS)/eco.hash
 
 eco: $(BLOCK)/5_3_eco.odb
 
-# final database, DEF, netlist and timing on extracted parasitics; ECO = 1 puts the ECO stage ahead of it, which has
-# not yet completed a run, so the final stage reads the routed database by default
-ECO ?= 0
+# final database, DEF, netlist and timing on extracted parasitics, from the ECO stage's database; ECO = 0 takes the
+# routed database instead
+ECO ?= 1
 FINAL_INPUT := $(if $(filter 1,$(ECO)),$(BLOCK)/5_3_eco.odb,$(BLOCK)/5_2_route.odb)
 FINAL_AFTER := $(if $(filter 1,$(ECO)),$(STAMPS)/eco.hash,$(STAMPS)/route.hash)
 
@@ -287,8 +287,8 @@ check-final: $(BLOCK)/6_final.gds
 signoff: $(BLOCK)/6_final.gds
 	status=0; \
 	$(SIGNOFF) run signoff/lsg.toml -j $(NUM_CORES) -D build=$(BUILD) --out $(abspath $(BUILD))/signoff/lsg || status=1; \
-	for check in check-final check-clocks xcheck check-floorplan-bad check-clocks-bad check-gds-bad check-stream-bad \
-	    xcheck-bad scan-flush-bad; do $(MAKE) --no-print-directory BUILD=$(BUILD) $$check || { echo "$$check failed"; status=1; }; done; \
+	for check in check-final check-clocks xcheck check-floorplan check-floorplan-bad check-clocks-bad check-gds-bad \
+	    check-stream-bad xcheck-bad scan-flush-bad; do $(MAKE) --no-print-directory BUILD=$(BUILD) $$check || { echo "$$check failed"; status=1; }; done; \
 	$(KLAYOUT) -zz -rd gds=$(BLOCK)/6_final.gds -r scripts/check_gds.py || status=1; \
 	exit $$status
 
