@@ -352,11 +352,12 @@ under the Liberty limits. Antenna diodes go in at global route with a 20% margin
 detailed route where needed. The fill is plain (no decap cells), placed ahead of the detailed route.
 
 An ECO stage on the routed database closes what the estimates missed. It extracts the routed wires for each corner as
-sign-off does, gives the heaviest drivers on failing paths a buffer beside them, strengthens clock nets whose sink
-slew is over the limit, delays the few port registers clocked far ahead of their clock's mean, chooses the aclk pads
-again, and repairs slew, capacitance, setup and hold on the extracted parasitics. The changed nets, and the nets that
-hold the detailed router's own off-grid pin stubs, lose their wires; the whole design is then routed in detail again
-from new global routes with the stages' layer adjustments.
+sign-off does, strengthens clock nets whose sink slew is over the limit, delays the few port registers clocked far
+ahead of their clock's mean, chooses the aclk pads again, splits the nets still over the slew or capacitance limit
+with a buffer midway, gives the heaviest drivers on failing paths a buffer beside them, and repairs slew,
+capacitance, setup and hold on the extracted parasitics. Every signal net then loses its wires and the design is
+routed in detail again from new global routes with the stages' layer adjustments: kept wires against new guides left
+the detailed router twenty times the violations of a route from guides alone (run route-09).
 
 Clocking
 --------

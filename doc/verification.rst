@@ -97,7 +97,8 @@ Clock trees
 
 ``scripts/check_clocks.sh`` (``make check-clocks``) reads the final database with its extracted parasitics in each
 mode (func, shift) at each corner (slow, typical, fast), one corner per session, so that no corner's delays leak into
-another. For each clock it gives the mean, earliest and latest insertion delay at the registers and their spread, and
+another. The slow and fast corners take their own parasitic files, with the capacitance scaled as sign-off scales it
+(flow/extract.tcl), and typical the nominal one; a missing file stops the check. For each clock it gives the mean, earliest and latest insertion delay at the registers and their spread, and
 for the SRAM clock pins their offset from the clk mean. It fails where the aclk and clk means differ by more than
 100 ps. With the aclk root pads taken out (``tests/cases/bad_clocks.tcl``, ``make check-clocks-bad``) it fails, by
 -1.197 ns at the slow corner on the cts-04 database.

@@ -91,3 +91,12 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 0
      - not run (route-07 clean)
      - 1,090,355, 70,399
+   * - :doc:`route-09`
+     - b531be1
+     - ECO stage, GDS, whole sign-off
+     - -0.728 (sign-off -0.728)
+     - -115.9 (sign-off -116.1)
+     - -0.221 (fast -0.151)
+     - 0
+     - clean (sign-off)
+     - 1,105,659, 71,253
