@@ -277,10 +277,13 @@ check-clocks-bad: $(BLOCK)/6_final.gds
 	grep -q '^CLOCK FAIL: aclk and clk mean insertion differ' $(LOGS)/check_clocks_bad.log
 
 # floorplan figures, scan chains and their shift on the final database
+# The scan flush runs whatever the floorplan figures found, since it needs only the chain lengths from their log.
 check-final: $(BLOCK)/6_final.gds
-	set -o pipefail; INPUT_ODB=$(BLOCK)/6_final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 \
-	    | tee $(LOGS)/check_floorplan_final.log
-	BUILD=$(BUILD) scripts/scan_flush.sh $(BLOCK)/6_final.odb $(LOGS)/check_floorplan_final.log
+	status=0; set -o pipefail; INPUT_ODB=$(BLOCK)/6_final.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	    2>&1 | tee $(LOGS)/check_floorplan_final.log || status=1; \
+	grep -q '^scan chain 0:' $(LOGS)/check_floorplan_final.log || { echo "no scan chain lengths in the log"; exit 1; }; \
+	BUILD=$(BUILD) scripts/scan_flush.sh $(BLOCK)/6_final.odb $(LOGS)/check_floorplan_final.log || status=1; \
+	exit $$status
 
 # Every result from the committed files to GDS, the whole sign-off and the project's own checks. Each step runs
 # whatever an earlier one found, and the target fails if any did.
