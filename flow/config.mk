@@ -103,6 +103,13 @@ export ROUTE_VIOLATIONS_MAX = 20
 # ECO on the routed database: a driver on a failing path whose net carries this load in pF gets a buffer beside it
 export HEAVY_NET_LOAD = 0.08
 export HEAVY_NET_BUFFER = sg13g2_buf_8
+# buffers that the ECO replaces by HEAVY_NET_BUFFER on a failing path, and drivers that need no buffer beside them
+export HEAVY_WEAK_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+export HEAVY_STRONG_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
+# ECO: an SRAM whose read misses by more than this many ns takes its clock from an earlier clk net, with a load pin
+# within SRAM_TAP_REACH um of its clock buffer
+export SRAM_READ_MARGIN = 0.1
+export SRAM_TAP_REACH = 400
 # ECO on the routed database: a clock buffer whose sinks see more than this slew in ns at the slow corner takes the
 # next stronger buffer (sign-off holds clock pins to 150 ps at typical, which is about 190 ps at slow)
 export CLOCK_SLEW_ECO = 0.19

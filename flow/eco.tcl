@@ -132,6 +132,128 @@ proc delay_early_port_registers {} {
     return [llength $early_pins]
 }
 
+# The key store's reads land in registers behind clock gates, whose branches came out of routing up to 1.1 ns ahead
+# of the SRAM clock pins (route-09), while the paths into those SRAMs had over a nanosecond to spare. An SRAM whose
+# read misses by more than SRAM_READ_MARGIN moves its clock buffer's input to the clk tree net that brings the clock
+# pin closest to the time that shares the read's and the inputs' slack evenly: a net of the ungated tree, with fewer
+# loads than the Liberty fanout limit and a load pin within SRAM_TAP_REACH um of the buffer, whose arrival there
+# stands for the arrival at the buffer.
+proc clk_tree_nets {} {
+    set block [ord::get_db_block]
+    set found {}
+    set nets [list [[$block findBTerm clk] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend nets $output
+            }
+        }
+    }
+    return $found
+}
+
+proc iterm_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc rise_arrival {pin} {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [sta::time_sta_ui [dict get $arrivals clk slow]]
+}
+
+proc path_slack {args} {
+    set paths [find_timing_paths {*}$args -path_delay max -corner slow -group_path_count 1]
+    if {![llength $paths]} {
+        return Inf
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc retime_sram_clocks {} {
+    set block [ord::get_db_block]
+    set reach [expr {$::env(SRAM_TAP_REACH) * [$block getDbUnitsPerMicron]}]
+    set fanout_limit 8
+    set tree [clk_tree_nets]
+    set moves {}
+    set touched {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set read [path_slack -from [get_cells $name]]
+        set input [path_slack -to [get_cells $name]]
+        if {$read >= $::env(SRAM_READ_MARGIN) || $input == Inf} continue
+        set shift [expr {($input - $read) / 2}]
+        set clock_iterm [$inst findITerm A_CLK]
+        set buffer ""
+        foreach iterm [[$clock_iterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq "" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+            error "$name/A_CLK is not driven by a buffer of its own"
+        }
+        set input_iterm [$buffer findITerm A]
+        set parent [$input_iterm getNet]
+        set now [rise_arrival [iterm_pin $input_iterm]]
+        set wanted [expr {$now - $shift}]
+        lassign [$buffer getLocation] x y
+        set best ""
+        set best_error Inf
+        foreach net $tree {
+            if {$net eq $parent} continue
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] >= $fanout_limit} continue
+            set nearest ""
+            set distance Inf
+            foreach iterm $loads {
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                set length [expr {abs($load_x - $x) + abs($load_y - $y)}]
+                if {$length < $distance} {
+                    set distance $length
+                    set nearest $iterm
+                }
+            }
+            if {$nearest eq "" || $distance > $reach} continue
+            set error [expr {abs([rise_arrival [iterm_pin $nearest]] - $wanted)}]
+            if {$error < $best_error} {
+                set best_error $error
+                set best $net
+            }
+        }
+        if {$best eq "" || $best_error >= abs($shift)} {
+            puts [format "%s: read slack %.3f ns, inputs %.3f ns; no earlier tap within reach" $name $read $input]
+            continue
+        }
+        $input_iterm disconnect
+        $input_iterm connect $best
+        lappend moves $name [$best getName] $shift $best_error
+        lappend touched [$best getName] [$parent getName]
+    }
+    # the nets that gained or lost a buffer get placement parasitics, as the aclk pads' nets do
+    foreach net [lsort -unique $touched] {
+        est::estimate_parasitic_net [get_nets $net]
+    }
+    sta::worst_slack_cmd max
+    foreach {name net shift error} $moves {
+        puts [format "%s: clock from %s, %.3f ns earlier wanted (error %.3f); now read slack %.3f ns, inputs %.3f ns" \
+            $name $net $shift $error [path_slack -from [get_cells $name]] [path_slack -to [get_cells $name]]]
+    }
+    puts "SRAM clocks: [expr {[llength $moves] / 4}] taken from earlier nets"
+    return [expr {[llength $moves] / 4}]
+}
+
 # Nets over the slew or capacitance limit on the extracted wires run round a macro row, and repair on extracted
 # parasitics cannot buffer them (it sees no wire on a new net). Each such net is split by a buffer midway between
 # its driver and the centre of its loads, which takes all the loads.
@@ -153,6 +275,7 @@ proc split_long_nets {} {
     set north_bottom [expr {round([lindex [band north_band] 0] * $dbu)}]
     set edge [expr {5 * $dbu}]
     set split 0
+    set driven 0
     foreach name [dict keys $nets] {
         set net [$block findNet $name]
         # clock nets are the tree's, and mended above
@@ -167,6 +290,7 @@ proc split_long_nets {} {
             lassign [[$iterm getInst] getLocation] x y
             if {[$iterm isOutputSignal]} {
                 set driver [list $x $y]
+                set driver_inst [$iterm getInst]
             } else {
                 incr xs $x
                 incr ys $y
@@ -183,8 +307,16 @@ proc split_long_nets {} {
         insert_buffer -net [get_nets $name] -buffer_cell $::env(HEAVY_NET_BUFFER) -buffer_name split \
             -net_name split -location [list [microns $x] [microns $y]]
         incr split
+        # In route-09 two nets split so still broke the slew limit on their first half, behind a small logic
+        # driver, so a driver that is not a strong buffer gets one beside it for the wire to the split.
+        if {[lsearch -exact $::env(HEAVY_STRONG_BUFFERS) [[$driver_inst getMaster] getName]] < 0} {
+            lassign $driver x y
+            insert_buffer -net [get_nets $name] -buffer_cell $::env(HEAVY_NET_BUFFER) -buffer_name split_drive \
+                -net_name split_drive -location [list [microns $x] [microns $y]]
+            incr driven
+        }
     }
-    puts "long nets: $split split, of [dict size $nets] over the slew or capacitance limit"
+    puts "long nets: $split split, $driven given a strong driver, of [dict size $nets] over the slew or capacitance limit"
     return $split
 }
 
@@ -205,27 +337,46 @@ split_long_nets
 
 # Nets that cross the spine under a macro row run round its end or through a gap, several times the length that
 # placement saw, and their small drivers fail setup by up to 4.5 ns. Each such driver on a failing path gets a strong
-# buffer beside it, since repair reads the extracted parasitics and can only resize cells on them. The global routes of
-# a routed database are incomplete (RSZ-0074), so repair cannot work on their estimates either.
-set heavy [dict create]
-for {set round 0} {$round < 3} {incr round} {
-    set paths [sta::redirect_string_begin; report_checks -path_delay max -corner slow -group_path_count 2000 \
-        -endpoint_path_count 1 -slack_max 0 -fields {cap} -digits 3; sta::redirect_string_end]
-    set added 0
-    foreach line [split $paths \n] {
-        if {![regexp {^\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+ [v^] (\S+/\S+) \((\S+)\)} $line - load pin cell]} continue
-        if {$load < $::env(HEAVY_NET_LOAD) || [dict exists $heavy $pin] || [string match sg13g2_buf_* $cell]} continue
-        set driver [get_pins $pin]
-        lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
-        insert_buffer -net [get_nets -of_objects $driver] -buffer_cell $::env(HEAVY_NET_BUFFER) -buffer_name heavy \
-            -net_name heavy -location [list [microns $x] [microns $y]]
-        dict set heavy $pin $cell
-        incr added
+# buffer beside it, and a weak buffer on one is replaced by the strong one, since repair reads the extracted
+# parasitics and can only resize cells on them. In route-09 repair stopped on the SRAM reads, which no resizing mends,
+# and left the core reset's chains of sg13g2_buf_1 as placement had built them. The global routes of a routed
+# database are incomplete (RSZ-0074), so repair cannot work on their estimates either.
+set ::heavy [dict create]
+proc buffer_heavy_drivers {} {
+    for {set round 0} {$round < 3} {incr round} {
+        set paths [sta::redirect_string_begin; report_checks -path_delay max -corner slow -group_path_count 2000 \
+            -endpoint_path_count 1 -slack_max 0 -fields {cap} -digits 3; sta::redirect_string_end]
+        set added 0
+        foreach line [split $paths \n] {
+            if {![regexp {^\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+ [v^] (\S+/\S+) \((\S+)\)} $line - load pin cell]} continue
+            if {$load < $::env(HEAVY_NET_LOAD) || [dict exists $::heavy $pin]} continue
+            set driver [get_pins $pin]
+            # a weak buffer takes the strong one's place; a strong one is left
+            if {[string match sg13g2_buf_* $cell]} {
+                if {[lsearch -exact $::env(HEAVY_WEAK_BUFFERS) $cell] >= 0} {
+                    replace_cell [get_full_name [$driver instance]] $::env(HEAVY_NET_BUFFER)
+                    dict set ::heavy $pin $cell
+                    incr added
+                }
+                continue
+            }
+            lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
+            insert_buffer -net [get_nets -of_objects $driver] -buffer_cell $::env(HEAVY_NET_BUFFER) \
+                -buffer_name heavy -net_name heavy -location [list [microns $x] [microns $y]]
+            dict set ::heavy $pin $cell
+            incr added
+        }
+        puts [format "heavy nets, round %d: %d buffered, slow setup WNS %.3f ns" $round $added \
+            [sta::worst_slack -max -corner slow]]
+        if {!$added} break
     }
-    puts [format "heavy nets, round %d: %d buffered, slow setup WNS %.3f ns" $round $added \
-        [sta::worst_slack -max -corner slow]]
-    if {!$added} break
 }
+
+# The SRAM clocks move once the heavy drivers have mended the paths into the SRAMs, since the inputs' slack sets how
+# far each clock may move; the drivers on paths that the move made fail are then buffered in turn.
+buffer_heavy_drivers
+retime_sram_clocks
+buffer_heavy_drivers
 
 repair_design
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
