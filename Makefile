@@ -118,7 +118,7 @@ CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_L
     CLOCK_PAD_LIMIT CLOCK_MATCH_TOLERANCE CLOCK_MATCH_LIMIT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FILL_CELLS
 
 $(STAMPS)/cts.hash: FORCE $(BLOCK)/3_4_detail.odb
-	$(call stamp,$(STAMPS)/detail.hash flow/cts.tcl flow/clocks.tcl $(FLOW_TCL),$(FLOW_SETTINGS) $(CTS_SETTINGS))
+	$(call stamp,$(STAMPS)/detail.hash flow/cts.tcl flow/clocks.tcl flow/scan.tcl flow/scan_order.tcl $(FLOW_TCL),$(FLOW_SETTINGS) $(CTS_SETTINGS))
 
 $(BLOCK)/4_1_cts.odb: $(STAMPS)/cts.hash
 	$(call openroad,flow/cts.tcl,$(BLOCK)/3_4_detail.odb,$@)

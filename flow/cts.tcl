@@ -1,6 +1,8 @@
 source flow/open.tcl
 source flow/macros.tcl
 source flow/clocks.tcl
+source flow/scan.tcl
+source flow/scan_order.tcl
 
 set block [ord::get_db_block]
 
@@ -92,6 +94,8 @@ foreach iterm $sram_clocks {
     puts [format "%s/A_CLK: copy of %s, %.1f um away" [[$iterm getInst] getName] [$nearest getName] [microns $distance]]
 }
 detailed_placement
+
+order_chains_by_leaf
 estimate_parasitics -placement
 
 # aclk - clk insertion delay at each corner, in ns. The nets along the pads get fresh parasitics first, since their
