@@ -128,8 +128,9 @@ cts: $(BLOCK)/4_1_cts.odb
 # the aclk pads chosen on the global routes of the trees; then global route, repair on its parasitics, antenna
 # repair and fill
 $(STAMPS)/pads.hash: FORCE $(BLOCK)/4_1_cts.odb
-	$(call stamp,$(STAMPS)/cts.hash flow/pads.tcl flow/global.tcl flow/extract.tcl flow/clocks.tcl $(FLOW_TCL),\
-	    $(FLOW_SETTINGS) ROUTING_LAYER_ADJUSTMENTS RC_CORNER_CAP CLOCK_PAD_CELLS CLOCK_MATCH_TOLERANCE)
+	$(call stamp,$(STAMPS)/cts.hash flow/pads.tcl flow/balance.tcl flow/global.tcl flow/extract.tcl flow/clocks.tcl $(FLOW_TCL),\
+	    $(FLOW_SETTINGS) ROUTING_LAYER_ADJUSTMENTS RC_CORNER_CAP CLOCK_PAD_CELLS CLOCK_MATCH_TOLERANCE \
+	    CLOCK_PAD_LIMIT CLOCK_BALANCE_CELLS CLOCK_BALANCE_QUANTILE CLOCK_BALANCE_MIN CLOCK_BALANCE_LIMIT)
 
 $(BLOCK)/5_0_pads.odb: $(STAMPS)/pads.hash
 	$(call openroad,flow/pads.tcl,$(BLOCK)/4_1_cts.odb,$@)

@@ -81,9 +81,17 @@ export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 # aclk root padding: the cells that the chain may use and its longest length, then in ns the mismatch to clk's mean
 # insertion delay at which refinement stops, and the plan's limit at every corner
 export CLOCK_PAD_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8 sg13g2_buf_16
-export CLOCK_PAD_LIMIT = 16
+export CLOCK_PAD_LIMIT = 24
 export CLOCK_MATCH_TOLERANCE = 0.03
 export CLOCK_MATCH_LIMIT = 0.1
+# clk balance on the global routes: delay cells with their delay at slow in ns, longest first (measured ahead of the
+# clk root buffer on the global routes of a clean build), ahead of tree buffers whose registers arrive over
+# CLOCK_BALANCE_MIN ns before the CLOCK_BALANCE_QUANTILE quantile of all arrivals at slow; at most
+# CLOCK_BALANCE_LIMIT cells
+export CLOCK_BALANCE_CELLS = sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.23 sg13g2_buf_2 0.10
+export CLOCK_BALANCE_QUANTILE = 0.9
+export CLOCK_BALANCE_MIN = 0.08
+export CLOCK_BALANCE_LIMIT = 600
 
 # repair on the global routes: margins in % on the Liberty slew and capacitance limits, for the nets round the macro
 # rows whose Metal5 runs the estimates undercount (a 1,438 um read-back net: 0.164 pF and 2.43 ns estimated, 0.298 pF
