@@ -304,17 +304,18 @@ proc split_long_nets {} {
         if {$y > $south_top && $y < $north_bottom} {
             set y [expr {$y - $south_top < $north_bottom - $y ? $south_top - $edge : $north_bottom + $edge}]
         }
+        # A small logic driver gets a strong buffer beside it first, which then drives the wire to the split: in
+        # route-09 two split nets still broke the slew limit on their first half. insert_buffer leaves the loads on
+        # the named net, so the buffer beside the driver goes in first and the split after it.
+        if {[lsearch -exact $::env(HEAVY_STRONG_BUFFERS) [[$driver_inst getMaster] getName]] < 0} {
+            lassign $driver driver_x driver_y
+            insert_buffer -net [get_nets $name] -buffer_cell $::env(HEAVY_NET_BUFFER) -buffer_name split_drive \
+                -net_name split_drive -location [list [microns $driver_x] [microns $driver_y]]
+            incr driven
+        }
         insert_buffer -net [get_nets $name] -buffer_cell $::env(HEAVY_NET_BUFFER) -buffer_name split \
             -net_name split -location [list [microns $x] [microns $y]]
         incr split
-        # In route-09 two nets split so still broke the slew limit on their first half, behind a small logic
-        # driver, so a driver that is not a strong buffer gets one beside it for the wire to the split.
-        if {[lsearch -exact $::env(HEAVY_STRONG_BUFFERS) [[$driver_inst getMaster] getName]] < 0} {
-            lassign $driver x y
-            insert_buffer -net [get_nets $name] -buffer_cell $::env(HEAVY_NET_BUFFER) -buffer_name split_drive \
-                -net_name split_drive -location [list [microns $x] [microns $y]]
-            incr driven
-        }
     }
     puts "long nets: $split split, $driven given a strong driver, of [dict size $nets] over the slew or capacitance limit"
     return $split
@@ -393,9 +394,18 @@ dict for {name place} [snapshot] {
     }
 }
 set changed_nets 0
+set touched [dict create]
 dict for {name pins} [connections] {
     if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
         incr changed_nets
+        dict set touched $name 1
+    }
+}
+foreach name $changed_insts {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set touched [[$iterm getNet] getName] 1
+        }
     }
 }
 
@@ -409,14 +419,23 @@ foreach port {clk aclk} {
 # router's first pass left 544,578 violations, where the route stage's, from guides alone, left 28,521; so every
 # signal net loses its wires and is routed again from the new guides, as in the route stage. That also clears the
 # router's own off-grid SRAM pin stubs, which it cannot read back (DRT-1010).
+#
+# Clock nets that the ECO left alone keep their wires. Routed again in route-10's ECO, a clk trunk across the spine
+# found a way 0.67 ns shorter than before, and the east half of the tree moved 0.67 ns earlier after every choice
+# had been made on the old routes: aclk - clk went from +0.04 to +0.32 ns at slow, and hold TNS to -6.1 ns at fast.
 set destroyed 0
+set kept 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+        incr kept
+        continue
+    }
     odb::dbWire_destroy [$net getWire]
     incr destroyed
 }
-puts [format "ECO: %d instances added, moved or resized, %d nets changed, %d nets to route again" \
-    [llength $changed_insts] $changed_nets $destroyed]
+puts [format "ECO: %d instances added, moved or resized, %d nets changed, %d nets to route again, %d clock nets kept" \
+    [llength $changed_insts] $changed_nets $destroyed $kept]
 
 # plain fill ahead of the detailed route, as in the global-route stage
 filler_placement $::env(FILL_CELLS)
