@@ -8,6 +8,19 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set folder [file dirname $::env(OUTPUT_ODB)]
 
+# Incremental global route has no rip-up rounds of its own, and after repair in route-11 it left two overflowing edges;
+# the design is then routed globally again in full, which has them.
+proc end_incremental_route {} {
+    if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS)/groute_congestion.rpt} message]} {
+        puts "incremental global route left overflow ($message): every net routed again"
+        if {[catch {global_route -congestion_report_file $::env(REPORTS)/groute_congestion.rpt -verbose} message]} {
+            write_db [file dirname $::env(OUTPUT_ODB)]/groute_failed.odb
+            puts "global route overflows ($message): see $::env(REPORTS)/groute_congestion.rpt"
+            exit 1
+        }
+    }
+}
+
 route_globally groute
 estimate_parasitics -global_routing
 set before_repair "clock trees\n[clock_report]\n\ntiming\n[timing_report]"
@@ -20,14 +33,14 @@ puts "global route, before repair\n$before_repair"
 repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_CAP_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/groute_congestion.rpt
+end_incremental_route
 estimate_parasitics -global_routing
 puts "after repair_design\n[timing_report]"
 
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/groute_congestion.rpt
+end_incremental_route
 estimate_parasitics -global_routing
 check_placement -verbose
 set after_repair "clock trees\n[clock_report]\n\ntiming\n[timing_report]"
