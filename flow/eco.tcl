@@ -423,11 +423,21 @@ foreach port {clk aclk} {
 # Clock nets that the ECO left alone keep their wires. Routed again in route-10's ECO, a clk trunk across the spine
 # found a way 0.67 ns shorter than before, and the east half of the tree moved 0.67 ns earlier after every choice
 # had been made on the old routes: aclk - clk went from +0.04 to +0.32 ns at slow, and hold TNS to -6.1 ns at fast.
+# The nets to the SRAM clock pins are routed again all the same, since the router cannot read back its own off-grid
+# stubs at those pins (DRT-1010); they run from a buffer beside the pin.
+proc on_macro {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
 set destroyed 0
 set kept 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]] && ![on_macro $net]} {
         incr kept
         continue
     }
