@@ -394,18 +394,9 @@ dict for {name place} [snapshot] {
     }
 }
 set changed_nets 0
-set touched [dict create]
 dict for {name pins} [connections] {
     if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
         incr changed_nets
-        dict set touched $name 1
-    }
-}
-foreach name $changed_insts {
-    foreach iterm [[$block findInst $name] getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-            dict set touched [[$iterm getNet] getName] 1
-        }
     }
 }
 
@@ -420,32 +411,18 @@ foreach port {clk aclk} {
 # signal net loses its wires and is routed again from the new guides, as in the route stage. That also clears the
 # router's own off-grid SRAM pin stubs, which it cannot read back (DRT-1010).
 #
-# Clock nets that the ECO left alone keep their wires. Routed again in route-10's ECO, a clk trunk across the spine
-# found a way 0.67 ns shorter than before, and the east half of the tree moved 0.67 ns earlier after every choice
-# had been made on the old routes: aclk - clk went from +0.04 to +0.32 ns at slow, and hold TNS to -6.1 ns at fast.
-# The nets to the SRAM clock pins are routed again all the same, since the router cannot read back its own off-grid
-# stubs at those pins (DRT-1010); they run from a buffer beside the pin.
-proc on_macro {net} {
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            return 1
-        }
-    }
-    return 0
-}
+# Clock nets are routed again too. Kept, in a run of route-10, their wires left the detailed router 46,402, 36,333 and
+# 34,880 violations in its first three passes (Metal2 spacing and minimum area, shorts on Metal2 to Metal5), against
+# 22,688, 10,293 and 9,466 with every wire gone. The clock arrivals therefore move with the new routes, and the final
+# stage measures them again.
 set destroyed 0
-set kept 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]] && ![on_macro $net]} {
-        incr kept
-        continue
-    }
     odb::dbWire_destroy [$net getWire]
     incr destroyed
 }
-puts [format "ECO: %d instances added, moved or resized, %d nets changed, %d nets to route again, %d clock nets kept" \
-    [llength $changed_insts] $changed_nets $destroyed $kept]
+puts [format "ECO: %d instances added, moved or resized, %d nets changed, %d nets to route again" \
+    [llength $changed_insts] $changed_nets $destroyed]
 
 # plain fill ahead of the detailed route, as in the global-route stage
 filler_placement $::env(FILL_CELLS)
