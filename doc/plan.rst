@@ -354,10 +354,15 @@ detailed route where needed. The fill is plain (no decap cells), placed ahead of
 An ECO stage on the routed database closes what the estimates missed. It extracts the routed wires for each corner as
 sign-off does, strengthens clock nets whose sink slew is over the limit, delays the few port registers clocked far
 ahead of their clock's mean, chooses the aclk pads again, splits the nets still over the slew or capacitance limit
-with a buffer midway, gives the heaviest drivers on failing paths a buffer beside them, and repairs slew,
-capacitance, setup and hold on the extracted parasitics. Every signal net then loses its wires and the design is
-routed in detail again from new global routes with the stages' layer adjustments: kept wires against new guides left
-the detailed router twenty times the violations of a route from guides alone (run route-09).
+with a buffer midway (and a strong buffer beside a small driver), gives the heaviest drivers on failing paths a
+buffer beside them or a strong buffer in place of a weak one, moves the clock of an SRAM whose read still misses to an
+earlier net of the clk tree, and repairs slew, capacitance, setup and hold on the extracted parasitics. Every signal
+net then loses its wires and the design is routed in detail again from new global routes with the stages' layer
+adjustments: kept signal wires against new guides left the detailed router twenty times the violations of a route
+from guides alone (run route-09). The clock nets are routed again too. That moves the tree after the ECO has chosen
+the aclk pads and repaired hold on the old routes: in route-10 a clk trunk took another way round the spine and half
+the tree came 0.67 ns earlier. Kept clock wires, tried in the same run, left the detailed router over 34,000
+violations after three passes, so keeping the tree's routes through the ECO is still open.
 
 Clocking
 --------
@@ -369,6 +374,16 @@ than the aclk tree, so the aclk tree is padded at its root to clk's mean inserti
 The pads are chosen three times: by the tree stage on placement estimates, again on the global routes of the trees, in
 a stage of its own ahead of global-route repair (clk's mean grew 0.5 ns past aclk's between the two in route-08), and
 once more in the ECO stage on the extracted wires.
+
+The tree builder balances the clk tree on straight wires, but the trunks that cross a macro row run round it or
+through a spine gap once routed: on the global routes of a clean build the clk registers spread over 1.17 ns at slow,
+against 0.47 ns at the tree stage, with the gated branches (the key store's held registers among them) the earliest.
+The stage that chooses the pads on the global routes therefore balances clk first: each tree buffer whose latest
+register arrives more than 0.08 ns before the 90% quantile of all arrivals at slow gets delay cells ahead of it
+(sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd1_1 and sg13g2_buf_2, planned from the routed arrivals top down), and the aclk
+pads follow clk's later mean. In route-11, 85 cells ahead of 72 buffers took the spread at slow from 1.167 to 0.737 ns
+on the global routes; routed in detail it was 0.685 ns, against 1.335 ns in route-09, and no SRAM read missed. The
+ECO stage routes the clock nets again, and the spread came out at 0.994 ns after it.
 Paths between the two clocks are timed as synchronous, with the chip's 100 ps pin-to-pin skew
 (:doc:`integration`) added to their uncertainty.
 
@@ -380,5 +395,9 @@ Scan
 
 The flip-flops are replaced by scan flip-flops after the floorplan and stitched by location from west to east into
 eight chains after global placement: seven of about 955 ``clk`` flip-flops and one of the 827 ``aclk`` flip-flops.
+Once the clock trees are built, each chain is ordered again by clock leaf: it keeps its registers and its two ends,
+and between them goes leaf by leaf, the leaves from west to east by their registers' mean place. Stitched by place
+alone, 6,082 shift hops joined registers on different leaf nets and needed hold buffers where those leaves' clocks
+differ; ordered by leaf, 1,356 do, and the tree stage's hold buffers on scan inputs fell from 333 to 57.
 No chain ends on a synchronizer's first stage. The chains are stitched in the layout, so the RTL ties ``scan_out``
 low, and the sign-off configuration holds ``scan_en`` and ``scan_mode`` at 0 when it compares functional behavior.

@@ -100,3 +100,30 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 0
      - clean (sign-off)
      - 1,105,659, 71,253
+   * - :doc:`route-10`
+     - 110becd, 3b7193d
+     - ECO stage and final stage on route-09's routed database; second run stopped in detailed route
+     - -0.598 (flow)
+     - -26.9 (flow)
+     - -0.213 (fast -0.225)
+     - 0
+     - not run
+     - not kept
+   * - :doc:`clean-01`
+     - 3e9c789
+     - make signoff from a clean checkout
+     - -0.728 (flow)
+     - -115.9 (flow)
+     - -0.221 (fast -0.151)
+     - 0
+     - CLEAN01_DRC
+     - 1,105,659, 71,253
+   * - :doc:`route-11`
+     - 04802d0 to b420d86
+     - ECO stage, GDS; whole sign-off on the routed database, part on the final one
+     - -0.052 (sign-off)
+     - -0.065 (sign-off)
+     - -0.268 (fast -0.195)
+     - 0
+     - clean on the routed database (sign-off)
+     - 1,076,034, 69,497

@@ -6,33 +6,36 @@ the lit video, the key and a 10-bit shadow key exactly 36 clocks later. Settings
 normals and a specular falloff table load over AXI4-Lite. It is one flat hardened block in IHP SG13G2 with 14 SRAM
 macros, in a base and a highlight revision that share one outline and one pin placement.
 
-![routed block](runs/route-09/layout.png)
+![routed block](runs/route-11/layout.png)
 
-The picture is the routed block (run route-09, outline 2,640 x 1,292 um): four rows of key store and normal macros, two
+The picture is the routed block (run route-11, outline 2,640 x 1,292 um): four rows of key store and normal macros, two
 logic bands between them, the falloff table at the east end of the north band and the column-sum memory at the west
 end of the south band.
 
 ## Targets and results
 
-Figures come from run route-09 (the flow of commit b531be1 from route-07's clock trees, RTL of commit 80faf6d) and its
-whole `signoff run`, and from the bench on RTL.
+Figures come from run route-11 (placement of the clean build of commit 3e9c789, then the flow of commits 04802d0 to
+b420d86; RTL of commit 80faf6d). Its final database, after the ECO stage, was judged by `signoff run --only
+slack,electrical,clocks,placement,antenna,routing,parasitics`; its routed database before the ECO had a whole
+`signoff run`. Where a row says "routed database", the figure is from that whole run and was not repeated on the
+final database. The bench figures are from RTL.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| core clock | 148.5 MHz (6.734 ns), slow corner, OCV, 0.2 ns uncertainty | setup WNS -0.73 ns at slow, 367 of 16,605 endpoints missing, TNS -116.1 ns (sign-off) | runs/route-09.rst (open) |
-| hold | met at every corner | -0.22 ns at slow (1 endpoint), -0.17 ns at typical (3), -0.15 ns at fast (7) (sign-off) | runs/route-09.rst (open) |
-| register bus clock | 74.25 MHz, matched to clk within 100 ps | aclk - clk mean insertion +0.053, -0.021 and -0.038 ns at slow, typical and fast | runs/route-09.rst |
-| clock-pin slew, port skew | 150 ps at typical; port registers near the clock mean | pass (sign-off) | runs/route-09.rst |
-| slew, capacitance | Liberty limits | slew over on 2 pins (2.59 ns against 2.51), capacitance on 4 pins (335 fF against 300) at slow (sign-off) | runs/route-09.rst (open) |
+| core clock | 148.5 MHz (6.734 ns), slow corner, OCV, 0.2 ns uncertainty | setup WNS -0.052 ns at slow, 3 of 16,605 endpoints missing, TNS -0.065 ns (sign-off, final database) | runs/route-11.rst (open) |
+| hold | met at every corner | -0.268 ns at slow (17 endpoints), -0.196 ns at typical (19), -0.195 ns at fast (26); output hold -0.021 ns on 15 outputs at fast (sign-off, final database) | runs/route-11.rst (open) |
+| register bus clock | 74.25 MHz, matched to clk within 100 ps | aclk - clk mean insertion -0.035 and -0.011 ns at slow and fast (flow extraction, final database) | runs/route-11.rst |
+| clock-pin slew, port skew | 150 ps at typical; port registers near the clock mean | pass (sign-off, final database) | runs/route-11.rst |
+| slew, capacitance | Liberty limits | slew over on 9 pins (1.28 ns against 0.60 at an SRAM data pin), capacitance on 7 pins (315 fF against 300) at slow (sign-off, final database) | runs/route-11.rst (open) |
 | throughput | 1,000 pixels per 1,000 clocks | 1000 | bench, test=workload |
 | latency | exactly 36 clocks | 36 | bench, every run |
-| utilization | 50% | 49.3% of the core outside the macros | runs/route-09.rst |
-| band density | about 50%, at most the highlight's 55% | north 56.0%, south 51.4% | runs/route-09.rst (open) |
-| global-route overflow | none | 0 | runs/route-09.rst |
-| LVS, routing, antennas | clean | clean (sign-off) | runs/route-09.rst |
-| gate-level bench | passes on both netlists | passes (sign-off) | runs/route-09.rst |
-| IR drop | 3% per rail | passes, ideal supplies at the TopMetal1 pins (sign-off) | runs/route-09.rst |
-| DRC | clean | clean, every rule of the kit's deck; density not checked (sign-off) | runs/route-09.rst |
+| utilization | 50% | 48.0% of the core outside the macros (final database) | runs/route-11.rst |
+| band density | about 50%, at most the highlight's 55% | north 54.2%, south 50.2% (final database) | runs/route-11.rst |
+| global-route overflow | none | 0 (after a full reroute when the incremental one after repair left 2 edges) | runs/route-11.rst |
+| LVS, routing, antennas | clean | clean (sign-off, routed database); routing and antennas also on the final database | runs/route-11.rst |
+| gate-level bench | passes on both netlists | passes (sign-off, routed database) | runs/route-11.rst |
+| IR drop | 3% per rail | passes, ideal supplies at the TopMetal1 pins (sign-off, routed database) | runs/route-11.rst |
+| DRC | clean | clean, every rule of the kit's deck; density not checked (sign-off, routed database); not run on the final database | runs/route-11.rst |
 
 The block is flat, so there is no hierarchy to time flat: block sign-off times the whole design.
 
@@ -41,38 +44,32 @@ The block is flat, so there is no hierarchy to time flat: block sign-off times t
 RTL freeze: the RTL is frozen at commit 80faf6d, the last commit that changed rtl/. From here an RTL change needs a
 reason from a report, a review finding or a failing test. The outline of 2,640 x 1,292 um is final.
 
-The block is not signed off. Run route-09's whole `signoff run --record` ended in SIGNOFF FAIL with 26 checks passed,
-slack and electrical open on their pending rows, and clocks and record failed only on two pending rows that nothing
-failed under any more. Those rows are now gone, so every failure of that run stands under a pending row. The run
-wrote runs/signoff.csv.
+The block is not signed off. Route-11's final database misses setup by 0.052 ns on 3 endpoints and hold on up to 26,
+and breaks the slew or capacitance limit on 16 pins; the whole sign-off was run on its routed database before the
+ECO stage (SIGNOFF FAIL with 26 checks passed: slack and electrical open, clocks failed on the clock-pin slew of 6
+registers that the ECO then mended, and record failed against route-09's recorded figures), not on the final one. `make signoff` ran end to end from a clean checkout of commit
+3e9c789 (run clean-01): CLEAN01_VERDICT.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the bit-exact model, the RTL at NORMAL_BITS = 9, the
 self-checking testbench (10 runs, all pass), coverage (99.7% of lines, 99.1% of branches) and mutants over the bench,
 all in CI, constraints for func and shift, and the flow from synthesis to GDS: floorplan, power grid, scan
-replacement, placement, shared tie cells, scan stitching, repair, clock trees with the aclk root padding, the aclk
-pads chosen again on the global routes, global route with repair on its parasitics, detailed route with antenna
-repair and fill, the ECO stage on the extracted routed wires, the final stage and the GDS stream with each SRAM tree
-kept as in the kit. The flow's extraction gives each corner sign-off's capacitance factor, and on route-08's layout
-its timer gave sign-off's slack to the picosecond. The aclk/clk match, clock-pin slew and port skew pass.
+replacement, placement, shared tie cells, scan stitching, repair, clock trees with the aclk root padding, scan chains
+ordered by clock leaf, the clk tree balanced on the global routes, the aclk pads chosen again there, global route with
+repair on its parasitics, detailed route with antenna repair and fill, the ECO stage on the extracted routed wires,
+the final stage and the GDS stream with each SRAM tree kept as in the kit. The flow is deterministic: the clean build
+gave route-09's figures to the last digit. The band density (north 54.2%) and the aclk/clk match are met on
+route-11's final database.
 
 Open, each with its figure in signoff/pending:
-- setup misses by up to 0.73 ns at the slow corner on 367 endpoints. 344 of them are key store SRAM reads: the macro
-  clock arrives 1.4 ns after the clock of the gated registers that take the data, and with no skew the read would
-  meet timing by 0.7 ns (the SRAM gives its data 5.5 ns after its clock at slow). The SRAM clock pins want a tap
-  ahead of those registers in the tree. 15 are the synchronous core reset, which repair at placement spread over
-  chains of sg13g2_buf_1 driving up to 301 fF across the die; the ECO stage resizes on extracted wires, but its
-  repair cannot place buffers on setup paths (EST-0027);
-- hold misses by up to 0.22 ns on an SRAM address pin whose macro clock arrives late, on 7 endpoints at the fast
-  corner in func and 9 in shift;
-- slew over the limit on 2 pins and capacitance on 4 pins at the slow corner, on nets still routed round the spine;
-- the north band is at 56.0%, over the highlight revision's 55%. Hold buffers on scan paths between flip-flops of
-  different clock branches take about 3% of the north band (1,819 cells in route-08); a scan order that follows the
-  clock tree's leaves is the next thing to try;
-- the clk tree spreads over 1.31 ns at slow after routing, since its trunk nets across the spine run round the macro
-  rows; the tree builder does not see those detours;
-- `make signoff` has not yet run from a clean checkout; route-09 ran its stages one by one in scratch folders, with
-  the same scripts;
-- the placed cell count (71,253) is 2.4 times the plan's 30,000 (doc/plan.rst, Sizing), and 508 nets crossed the
+- setup misses by 0.052 ns on 3 endpoints at the slow corner (an SRAM enable from the active settings);
+- hold misses by up to 0.27 ns on 17 to 26 endpoints per corner, most of them scan inputs, and output hold by
+  0.021 ns on 15 outputs at fast. The ECO stage routes the clock nets again, since kept clock wires did not converge
+  in the detailed router (run route-10), and the clk spread at slow grew from 0.685 to 0.994 ns after its hold
+  repair was made on the old routes. Keeping the tree's routes through the ECO is the next thing to solve;
+- slew over the limit on 9 pins (key store SRAM data inputs) and capacitance on 7 pins at the slow corner;
+- the whole sign-off has not been run on route-11's final database: DRC, LVS, IR drop and the gate-level bench there
+  are not yet known;
+- the placed cell count (69,497) is 2.3 times the plan's 30,000 (doc/plan.rst, Sizing), and 508 nets crossed the
   spine in route-07 against the plan's 250.
 
 ## Building
