@@ -6,6 +6,9 @@ STAGE_TIMER ?= /usr/bin/time -f 'elapsed %e s, peak %M kB'
 
 include flow/config.mk
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+# The platform appends its cells to DONT_USE_CELLS, so the list starts empty here: a make called from a recipe
+# inherits the exported list, and appended to twice it changed every stamp and rebuilt the design from synthesis.
+DONT_USE_CELLS :=
 include $(PLATFORM_DIR)/config.mk
 
 BLOCK := $(abspath $(BUILD))/lsg

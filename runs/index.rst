@@ -116,7 +116,7 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - -115.9 (flow)
      - -0.221 (fast -0.151)
      - 0
-     - CLEAN01_DRC
+     - clean (sign-off)
      - 1,105,659, 71,253
    * - :doc:`route-11`
      - 04802d0 to b420d86

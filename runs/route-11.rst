@@ -172,3 +172,12 @@ Sign-off on the final database: ``signoff run --only slack,electrical,clocks,pla
 The own clock check (``scripts/check_clocks.sh``) passed on the final database in both modes at the three corners
 (aclk - clk -0.035 ns at slow), and the floorplan check passed (north band 54.2%). The electrical misses are new in
 kind: the key store SRAM data inputs of frame1_bank0 see 1.28 ns of slew at slow against the SRAM's 0.595 ns limit.
+
+The rest of the sign-off on the final database, ``signoff run --only size,structure,crossings,grid,equiv,corners,
+macros,exceptions,constrained,sdc,power,gatesim,ir,lvs`` (12 cores, 17 minutes), passed all 14 checks::
+
+    SIGNOFF PARTIAL lsg (not signed off): 14 passed; not run: lock, design, bench, coverage, mutants, rtl, frozen,
+    placement, routing, antenna, drc, parasitics, slack, clocks, electrical, rebuilt, levels, ...
+
+LVS, IR drop, equivalence and the gate-level bench pass on the final database. DRC was not run on it; the function
+checks (design, bench, coverage, mutants, rtl) judge the RTL, which the routed database's whole run passed.

@@ -15,10 +15,9 @@ end of the south band.
 ## Targets and results
 
 Figures come from run route-11 (placement of the clean build of commit 3e9c789, then the flow of commits 04802d0 to
-b420d86; RTL of commit 80faf6d). Its final database, after the ECO stage, was judged by `signoff run --only
-slack,electrical,clocks,placement,antenna,routing,parasitics`; its routed database before the ECO had a whole
-`signoff run`. Where a row says "routed database", the figure is from that whole run and was not repeated on the
-final database. The bench figures are from RTL.
+b420d86; RTL of commit 80faf6d). Its final database, after the ECO stage, was judged by `signoff run --only` in two
+parts that together hold every check but DRC and the function checks on RTL; its routed database before the ECO had
+a whole `signoff run`, whose DRC stands in the table. The bench figures are from RTL.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -32,9 +31,9 @@ final database. The bench figures are from RTL.
 | utilization | 50% | 48.0% of the core outside the macros (final database) | runs/route-11.rst |
 | band density | about 50%, at most the highlight's 55% | north 54.2%, south 50.2% (final database) | runs/route-11.rst |
 | global-route overflow | none | 0 (after a full reroute when the incremental one after repair left 2 edges) | runs/route-11.rst |
-| LVS, routing, antennas | clean | clean (sign-off, routed database); routing and antennas also on the final database | runs/route-11.rst |
-| gate-level bench | passes on both netlists | passes (sign-off, routed database) | runs/route-11.rst |
-| IR drop | 3% per rail | passes, ideal supplies at the TopMetal1 pins (sign-off, routed database) | runs/route-11.rst |
+| LVS, routing, antennas | clean | clean (sign-off, final database) | runs/route-11.rst |
+| gate-level bench | passes on both netlists | passes (sign-off, final database) | runs/route-11.rst |
+| IR drop | 3% per rail | passes, ideal supplies at the TopMetal1 pins (sign-off, final database) | runs/route-11.rst |
 | DRC | clean | clean, every rule of the kit's deck; density not checked (sign-off, routed database); not run on the final database | runs/route-11.rst |
 
 The block is flat, so there is no hierarchy to time flat: block sign-off times the whole design.
@@ -45,10 +44,14 @@ RTL freeze: the RTL is frozen at commit 80faf6d, the last commit that changed rt
 reason from a report, a review finding or a failing test. The outline of 2,640 x 1,292 um is final.
 
 The block is not signed off. Route-11's final database misses setup by 0.052 ns on 3 endpoints and hold on up to 26,
-and breaks the slew or capacitance limit on 16 pins; the whole sign-off was run on its routed database before the
-ECO stage (SIGNOFF FAIL with 26 checks passed: slack and electrical open, clocks failed on the clock-pin slew of 6
-registers that the ECO then mended, and record failed against route-09's recorded figures), not on the final one. `make signoff` ran end to end from a clean checkout of commit
-3e9c789 (run clean-01): CLEAN01_VERDICT.
+and breaks the slew or capacitance limit on 16 pins; every other sign-off check passed on it except DRC, which was
+not run there (it passed on the routed database, 4,403 s). `make signoff` ran from a clean checkout of commit
+3e9c789 (run clean-01) through synthesis, every stage, the GDS and the whole sign-off (SIGNOFF OPEN, 28 checks
+passed, slack and electrical open on their rows, route-09's figures to the last digit); its loop over the own checks
+then rebuilt the design from synthesis, since the recursive make appended the platform's DONT_USE_CELLS a second
+time, and was stopped. The Makefile is fixed, and the loop ran on route-11's final build without rebuilding (check-final with the
+scan flush of all eight chains on the final netlist: PASS; the other checks: see runs/route-11.rst); a clean run
+of the whole target with the fix is still to come.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the bit-exact model, the RTL at NORMAL_BITS = 9, the
 self-checking testbench (10 runs, all pass), coverage (99.7% of lines, 99.1% of branches) and mutants over the bench,
@@ -67,8 +70,8 @@ Open, each with its figure in signoff/pending:
   in the detailed router (run route-10), and the clk spread at slow grew from 0.685 to 0.994 ns after its hold
   repair was made on the old routes. Keeping the tree's routes through the ECO is the next thing to solve;
 - slew over the limit on 9 pins (key store SRAM data inputs) and capacitance on 7 pins at the slow corner;
-- the whole sign-off has not been run on route-11's final database: DRC, LVS, IR drop and the gate-level bench there
-  are not yet known;
+- DRC has not been run on route-11's final database;
+- `make signoff` has not yet run whole from a clean checkout with the DONT_USE_CELLS fix;
 - the placed cell count (69,497) is 2.3 times the plan's 30,000 (doc/plan.rst, Sizing), and 508 nets crossed the
   spine in route-07 against the plan's 250.
 
