@@ -181,3 +181,13 @@ macros,exceptions,constrained,sdc,power,gatesim,ir,lvs`` (12 cores, 17 minutes),
 
 LVS, IR drop, equivalence and the gate-level bench pass on the final database. DRC was not run on it; the function
 checks (design, bench, coverage, mutants, rtl) judge the RTL, which the routed database's whole run passed.
+
+Own checks
+----------
+
+The loop of ``make signoff`` over the own checks, run from the main tree on this build with DONT_USE_CELLS exported
+as the recipe exports it (after the fix recorded in :doc:`clean-01`), rebuilt nothing and passed: check-final
+(floorplan figures, then the scan flush through all eight chains on the final netlist: ``SCAN PASS: 8 chains of 952
+952 952 953 952 952 953 827 registers``), check-clocks (``CLOCK CHECK PASS``, both modes, three corners), xcheck,
+check-floorplan on the placed database, the GDS layer check, and the bad cases of the floorplan, clock, GDS, stream,
+four-state and scan checks, each of which failed on its bad input as required.

@@ -49,9 +49,9 @@ not run there (it passed on the routed database, 4,403 s). `make signoff` ran fr
 3e9c789 (run clean-01) through synthesis, every stage, the GDS and the whole sign-off (SIGNOFF OPEN, 28 checks
 passed, slack and electrical open on their rows, route-09's figures to the last digit); its loop over the own checks
 then rebuilt the design from synthesis, since the recursive make appended the platform's DONT_USE_CELLS a second
-time, and was stopped. The Makefile is fixed, and the loop ran on route-11's final build without rebuilding (check-final with the
-scan flush of all eight chains on the final netlist: PASS; the other checks: see runs/route-11.rst); a clean run
-of the whole target with the fix is still to come.
+time, and was stopped. The Makefile is fixed, and the loop then ran on route-11's final build without rebuilding: every own check and
+every bad case passed, the scan flush through all eight reordered chains on the final netlist among them. A clean
+run of the whole target with the fix is still to come.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the bit-exact model, the RTL at NORMAL_BITS = 9, the
 self-checking testbench (10 runs, all pass), coverage (99.7% of lines, 99.1% of branches) and mutants over the bench,
