@@ -359,10 +359,15 @@ buffer beside them or a strong buffer in place of a weak one, moves the clock of
 earlier net of the clk tree, and repairs slew, capacitance, setup and hold on the extracted parasitics. Every signal
 net then loses its wires and the design is routed in detail again from new global routes with the stages' layer
 adjustments: kept signal wires against new guides left the detailed router twenty times the violations of a route
-from guides alone (run route-09). The clock nets are routed again too. That moves the tree after the ECO has chosen
-the aclk pads and repaired hold on the old routes: in route-10 a clk trunk took another way round the spine and half
-the tree came 0.67 ns earlier. Kept clock wires, tried in the same run, left the detailed router over 34,000
-violations after three passes, so keeping the tree's routes through the ECO is still open.
+from guides alone (run route-09). The clock nets are routed again too, since kept clock wires left the detailed router
+over 34,000 violations after three passes (run route-10). That moves the tree after the repair: in route-11 the clk
+spread at slow grew from 0.685 to 0.994 ns, and hold missed on up to 26 endpoints a corner.
+
+The ECO stage therefore repairs a second time in the same session, once the new routes are in detail: it extracts
+them, repairs slew, capacitance, setup and hold (with a 0.05 ns hold margin), places only the new and resized cells
+with the rest locked, and routes again only the nets whose pins or cells changed. The clock nets keep their wires, and
+the nets that keep their wires keep their guides. Read back in a new session, the router's own wires left it 545,589
+violations in its first pass and did not converge, so this second repair cannot be a stage of its own.
 
 Clocking
 --------
@@ -383,7 +388,8 @@ register arrives more than 0.08 ns before the 90% quantile of all arrivals at sl
 (sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd1_1 and sg13g2_buf_2, planned from the routed arrivals top down), and the aclk
 pads follow clk's later mean. In route-11, 85 cells ahead of 72 buffers took the spread at slow from 1.167 to 0.737 ns
 on the global routes; routed in detail it was 0.685 ns, against 1.335 ns in route-09, and no SRAM read missed. The
-ECO stage routes the clock nets again, and the spread came out at 0.994 ns after it.
+ECO stage routes the clock nets again, and the spread came out at 0.994 ns after it, which the ECO's second repair
+on the new routes allows for.
 Paths between the two clocks are timed as synchronous, with the chip's 100 ps pin-to-pin skew
 (:doc:`integration`) added to their uncertainty.
 

@@ -102,6 +102,8 @@ export GROUTE_CAP_MARGIN = 20
 # repair after the tree, in ns
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
+# the ECO's second hold repair, on its own extracted routes, after which no clock net is routed again
+export HOLD_ECO_MARGIN = 0.05
 
 # routing; decap cells break M1.b on this kit, so the fill is plain
 export ANTENNA_DIODE = sg13g2_antennanp

@@ -4,6 +4,8 @@ source flow/clocks.tcl
 source flow/macros.tcl
 source flow/extract.tcl
 source flow/global.tcl
+source flow/netstate.tcl
+source flow/hold.tcl
 
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -14,26 +16,6 @@ extract_corners $folder/5_3_eco_routed
 set routed_timing [timing_report]
 set routed_clocks [clock_report]
 puts "routed, before the ECO\n$routed_timing"
-
-# connections and places of every instance, to find the nets that the repair touches
-proc snapshot {} {
-    set state [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    }
-    return $state
-}
-
-proc connections {} {
-    set state [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        dict set state [$net getName] [lsort [lmap iterm [$net getITerms] {
-            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-        }]]
-    }
-    return $state
-}
 
 # Clock nets that cross the spine carry several times the wire that the tree builder saw, and the slew at their sink
 # clock pins can pass sign-off's limit. Their driver first takes the strongest buffer of the ladder; sinks still over
@@ -387,12 +369,7 @@ detailed_placement
 check_placement -verbose
 
 # instances that the ECO added, moved or resized
-set changed_insts {}
-dict for {name place} [snapshot] {
-    if {![dict exists $places $name] || [dict get $places $name] ne $place} {
-        lappend changed_insts $name
-    }
-}
+set changed_insts [changed_instances $places]
 set changed_nets 0
 dict for {name pins} [connections] {
     if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
@@ -430,15 +407,10 @@ check_placement -verbose
 global_connect
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -output_maze $folder/eco_maze.log -verbose 1
-for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
-    remove_fillers
-    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-    filler_placement $::env(FILL_CELLS)
-    check_placement -verbose
-    global_connect
-    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -output_maze $folder/eco_maze.log -verbose 1
-}
+set round [route_in_detail]
+
+set on_routes [repair_on_routes $folder/5_3_eco_rerouted]
+set second_round [route_in_detail]
 
 set violations 0
 if {[file exists $::env(REPORTS)/eco_drc.rpt]} {
@@ -450,6 +422,7 @@ puts $report "routed, before the ECO\n$routed_timing\n\n$routed_clocks\n"
 puts $report "after repair, on the routed parasitics of unchanged nets\n$repaired_timing\n"
 puts $report "ECO: [llength $changed_insts] instances added, moved or resized, $changed_nets nets changed"
 puts $report "antenna repair rounds after the detailed route: $round"
+puts $report "\n$on_routes\nantenna repair rounds after the second detailed route: $second_round"
 puts $report "detailed route after the ECO: $violations violations, $antennas nets that break the antenna rules"
 close $report
 puts [exec cat $::env(REPORTS)/eco.rpt]
