@@ -183,7 +183,8 @@ FINAL_INPUT := $(if $(filter 1,$(ECO)),$(BLOCK)/5_3_eco.odb,$(BLOCK)/5_2_route.o
 FINAL_AFTER := $(if $(filter 1,$(ECO)),$(STAMPS)/eco.hash,$(STAMPS)/route.hash)
 
 $(STAMPS)/final.hash: FORCE $(FINAL_INPUT)
-	$(call stamp,$(FINAL_AFTER) flow/final.tcl flow/extract.tcl flow/clocks.tcl $(FLOW_TCL),$(FLOW_SETTINGS) FILL_CELLS \
+	$(call stamp,$(FINAL_AFTER) flow/final.tcl flow/netstate.tcl flow/extract.tcl flow/clocks.tcl $(FLOW_TCL),$(FLOW_SETTINGS) \
+	    FILL_CELLS \
 	    RCX_RULES RC_CORNER_CAP ECO)
 
 $(BLOCK)/6_final.odb: $(STAMPS)/final.hash

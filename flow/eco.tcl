@@ -10,6 +10,7 @@ source flow/hold.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set folder [file dirname $::env(OUTPUT_ODB)]
+rename_shadowed_nets
 
 # timing on the routed wires, each corner with its own capacitance
 extract_corners $folder/5_3_eco_routed

@@ -2,20 +2,13 @@ set ::clock_tree_built 1
 source flow/open.tcl
 source flow/clocks.tcl
 source flow/extract.tcl
+source flow/netstate.tcl
 
 set_propagated_clock [all_clocks]
 set folder [file dirname $::env(OUTPUT_ODB)]
 global_connect
 
-# The aclk root pads and their output nets were created under one name, which a Verilog netlist cannot hold, so the
-# nets take their own.
-foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-        puts "net $name renamed ${name}_net: a cell has its name"
-    }
-}
+rename_shadowed_nets
 
 # the database, the DEF and the netlist go out ahead of extraction, which drops the router's patches
 write_db $::env(OUTPUT_ODB)

@@ -5,6 +5,7 @@
 # its first pass and did not converge, and its stubs to the off-grid SRAM pins stopped it (DRT-1010).
 proc repair_on_routes {stem} {
     set block [ord::get_db_block]
+    rename_shadowed_nets
     extract_corners $stem
     set routed [timing_report]
 
@@ -15,6 +16,7 @@ proc repair_on_routes {stem} {
 
     # slew and capacitance first, then setup, then hold, each keeping the slack that the one before left
     repair_design
+    strengthen_overloaded_drivers
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
     repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -verbose
     set repaired [timing_report]
@@ -88,4 +90,43 @@ proc route_in_detail {} {
         detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -output_maze $folder/eco_maze.log -verbose 1
     }
     return $round
+}
+
+# On the extracted routes repair_design left a key store data net at 1.23 ns of slew against the SRAM's 0.595, driven
+# by an sg13g2_buf_1 over 250 um (route-11). The driver of each net still over a slew or capacitance limit takes the
+# strong buffer in place of a weak one, or a strong buffer beside it.
+proc strengthen_overloaded_drivers {} {
+    set block [ord::get_db_block]
+    set text [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -violators -digits 3 \
+        -no_line_splits; sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line - name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] == 1} {
+            dict set drivers [get_full_name $driver] [get_full_name $net]
+        }
+    }
+    set swapped 0
+    set added 0
+    dict for {name net} $drivers {
+        set cell [get_cells -of_objects [get_pins $name]]
+        set master [get_property $cell ref_name]
+        if {[lsearch -exact $::env(HEAVY_STRONG_BUFFERS) $master] >= 0} continue
+        if {[lsearch -exact $::env(HEAVY_WEAK_BUFFERS) $master] >= 0} {
+            replace_cell [get_full_name $cell] $::env(HEAVY_NET_BUFFER)
+            incr swapped
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        set box [[$inst findITerm [get_property [get_pins $name] lib_pin_name]] getBBox]
+        insert_buffer -net [get_nets $net] -buffer_cell $::env(HEAVY_NET_BUFFER) -buffer_name overload \
+            -net_name overload -location [list [microns [$box xCenter]] [microns [$box yCenter]]]
+        incr added
+    }
+    puts "overloaded nets: $swapped weak buffers replaced, $added strong buffers added beside their drivers"
 }

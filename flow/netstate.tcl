@@ -80,3 +80,20 @@ proc restore_guides {saved} {
     return $changed
 }
 
+
+# Nets that were created under the name of the cell that drives them (the aclk root pads, and the buffers that the ECO
+# inserts) take a name of their own: a Verilog netlist cannot hold both, and in a SPEF the net's nodes, such as
+# split28437:16, read as pins of that cell, so the net loses its parasitics (STA-1652).
+proc rename_shadowed_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] ne "NULL"} {
+            $net rename ${name}_net
+            incr renamed
+        }
+    }
+    puts "nets renamed, since a cell had their name: $renamed"
+    return $renamed
+}
