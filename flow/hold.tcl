@@ -37,27 +37,31 @@ proc repair_on_routes {stem} {
     }
     check_placement -verbose
 
-    # A net loses its wires when its pins changed, or when one of its cells was added, moved or resized.
+    # A net loses its wires when its pins changed, or when one of its cells was added, moved or resized. A clock net
+    # may only lose them for a resized register: in a run of route-12 the setup repair resized two.
     set changed_insts [changed_instances $places]
     set touched [dict create]
     dict for {name pins} [connections] {
         if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
             dict set touched $name 1
+            if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+                error "the repair on the routes changed the pins of the clock net $name"
+            }
         }
     }
+    set clock_nets 0
     foreach name $changed_insts {
         foreach iterm [[$block findInst $name] getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] 1
+            if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+            dict set touched [$net getName] 1
+            if {[$net getSigType] eq "CLOCK"} {
+                incr clock_nets
             }
         }
     }
     foreach name [dict keys $touched] {
         set net [$block findNet $name]
-        if {[$net getSigType] eq "CLOCK"} {
-            error "the repair on the routes touched the clock net $name"
-        }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
@@ -71,8 +75,8 @@ proc repair_on_routes {stem} {
 
     # the nets that kept their wires keep their guides
     set regained [restore_guides $guides]
-    set summary [format "repair on the routes: %d instances added, moved or resized, %d nets routed again, %d kept nets given their guides back" \
-        [llength $changed_insts] [dict size $touched] $regained]
+    set summary [format "repair on the routes: %d instances added, moved or resized, %d nets routed again (%d clock nets), %d kept nets given their guides back" \
+        [llength $changed_insts] [dict size $touched] $clock_nets $regained]
     puts "on the routes\n$routed\nafter repair, on the routed parasitics of unchanged nets\n$repaired\n$summary"
     return "on the routes\n$routed\n\nafter repair, on the routed parasitics of unchanged nets\n$repaired\n\n$summary"
 }
