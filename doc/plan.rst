@@ -369,6 +369,12 @@ with the rest locked, and routes again only the nets whose pins or cells changed
 the nets that keep their wires keep their guides. Read back in a new session, the router's own wires left it 545,589
 violations in its first pass and did not converge, so this second repair cannot be a stage of its own.
 
+The port budgets count from the register nearest each clock's mean arrival, which the SDC chooses when it is read, so
+every extraction is followed by reading the SDC again. Chosen before the wires were extracted, the reference of
+route-12's first run was not sign-off's, and its repair added a hold buffer that left an input 0.34 ns short of setup.
+The driver of a net still over a slew or capacitance limit after repair_design takes an sg13g2_buf_8, since
+repair_design sizes the buffers that it adds for the short wires that placement estimates.
+
 Clocking
 --------
 

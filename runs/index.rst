@@ -127,3 +127,21 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 0
      - clean on the routed database (sign-off)
      - 1,076,034, 69,497
+   * - :doc:`clean-02`
+     - 4d550c2
+     - make signoff from a clean checkout: every stage, whole sign-off, own checks
+     - -0.052 (sign-off)
+     - -0.065 (sign-off)
+     - -0.268 (fast -0.195)
+     - 0
+     - clean (sign-off)
+     - 1,076,034, 69,497
+   * - :doc:`route-12`
+     - 3e3d880 (run 1), c5e03c5 (run 2)
+     - ECO with a second repair on its own routes, GDS; sign-off in two parts on run 1's final database
+     - -0.342 (sign-off)
+     - -0.402 (sign-off)
+     - met in func (shift -0.029 at fast)
+     - 0
+     - not run
+     - 1,077,073, 69,565
