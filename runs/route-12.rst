@@ -68,8 +68,9 @@ extraction, and after repair_design the driver of each net still over a slew or 
 sg13g2_buf_8 in place of a weak buffer, or an sg13g2_buf_8 beside it. Tried on run 1's final database, the last rule
 replaced 6 buffers and added 3, and left no slew over the limit.
 
-With the SDC read again, the ECO's first repair saw the routed database as sign-off does (slow setup -1.354 ns, TNS
--32.7 ns, against -28.2 ns with the old reference) and made 682 changes, one more than before. Its detailed route
+With the SDC read again, the ECO's first repair saw the routed database with a reference chosen on its extracted
+wires (slow setup -1.354 ns, TNS -32.7 ns, against -28.2 ns with the old reference; fast setup +2.070 against
++2.113 ns) and made 682 changes, one more than before. Its detailed route
 left 27,529 and 10,100 violations in the first passes and 0 after two antenna rounds. The second repair then found on
 the new routes::
 
@@ -83,8 +84,7 @@ the new routes::
 
 The setup repair had resized two registers, and the guard against touched clock nets stopped the stage after
 3,980 s, before its second detailed route. Only a clock net whose pins change now stops it (commit 7f0a24e); a clock
-net on a resized cell is routed again. That version has not run: there was no time left in the session for another
-ECO of 90 minutes, so the figures below are run 1's.
+net on a resized cell is routed again. That version has not run, so the figures below are run 1's.
 
 Sign-off on run 1's final database
 ----------------------------------
