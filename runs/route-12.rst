@@ -52,7 +52,8 @@ Three causes were found in the reports:
 
 - The port budgets count from the register nearest each clock's mean arrival, which the SDC chooses when it is read.
   Every stage reads it ahead of the extracted wires, so the ECO's reference register was not sign-off's. Read again
-  on the final database's SPEF, the flow gave sign-off's -0.342 ns and -0.027 ns exactly; the hold buffer
+  on the final database's SPEF, the flow gave sign-off's -0.342 ns of setup to the digit, and -0.027 ns of output
+  hold against sign-off's -0.023 ns; the hold buffer
   ``hold28625`` (1.03 ns at slow) on the vin_valid path came from the second repair, on the old reference.
 - Nets that insert_buffer named after their cell (``split*``, ``heavy*``, ``split_drive*``; 32 in this run) lost
   their parasitics in the ECO's own extraction, since the SPEF's nodes ``split28437:16`` read as pins of the cell

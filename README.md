@@ -54,7 +54,7 @@ The ECO stage has changed since: it now repairs a second time on its own new rou
 again only what that repair touched (run route-12). In run 1 that met hold in func at every corner, where route-11
 missed on up to 26 endpoints a corner, but its repair used port budgets from a reference register chosen before the
 extracted wires were read, and sign-off found an input 0.342 ns short of setup. Commit c5e03c5 reads the SDC again
-after each extraction (the flow then gives sign-off's figures exactly), renames nets that share a cell's name (their
+after each extraction (on run 1's final database the flow then gave sign-off's -0.342 ns of setup to the digit), renames nets that share a cell's name (their
 parasitics were lost in the ECO's own extraction), and strengthens the drivers of nets still over a limit. Its run
 (route-12, run 2) stopped at a guard that refused a clock leaf net whose register the setup repair had resized;
 commit 7f0a24e lets such a net be routed again. The ECO of commit 7f0a24e has not run, and neither has the whole
