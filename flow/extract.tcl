@@ -28,8 +28,8 @@ proc extract_corners {stem} {
     }
 
     # The port budgets count from the register nearest each clock's mean arrival, chosen when the SDC is read, so the
-    # SDC is read again on the extracted wires. Chosen without them, the reference in route-12's first ECO run was not sign-off's,
-    # and the repair there left an input 0.34 ns short of setup and 15 outputs short of hold by sign-off's reckoning.
+    # SDC is read again on the extracted wires. Chosen without them, the reference in route-12's first ECO run was not
+    # sign-off's, and the repair there left an input 0.34 ns short of setup and 15 outputs short of hold.
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
     return $spefs
