@@ -130,6 +130,8 @@ export CLOCK_BUFFER_LADDER = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_1
 export CLOCK_PORT_EARLY = 0.58
 export CLOCK_PORT_DELAY_CELL = sg13g2_buf_2
 export CLOCK_PORT_MAX = 32
+# ECO: the delay cell between each reset port and its synchronizer's first stage, for hold in shift
+export RESET_HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
 # extraction: capacitance factor of each timing corner against the kit's nominal rules, as sign-off's corners take
 # them (maximum capacitance at slow, minimum at fast)
 export RC_CORNER_CAP = slow 1.12 fast 0.88

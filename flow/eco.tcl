@@ -115,6 +115,33 @@ proc delay_early_port_registers {} {
     return [llength $early_pins]
 }
 
+# The reset ports reach the first stage of their synchronizers through one input buffer. Functional timing bounds
+# only their arrival there (the hold check is false in func), but shift holds that stage's D pin against the tester's
+# 0 ns input delay, where sign-off measured aresetn at -0.029 ns of hold at fast (route-12). Each first-stage D pin
+# behind a reset port gets RESET_HOLD_DELAY_CELL, which the functional bound of one clk period easily takes.
+proc delay_reset_synchronizers {} {
+    set ports [get_ports {rst_n aresetn}]
+    set delayed 0
+    foreach pin [get_pins {u_core_reset.stage*/D u_bus_reset.stage*/D}] {
+        set from_port 0
+        foreach start [get_fanin -to $pin -flat -startpoints_only] {
+            if {[get_full_name $start] in {rst_n aresetn}} {
+                set from_port 1
+            }
+        }
+        if {!$from_port} continue
+        set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+        insert_buffer -load_pins $pin -buffer_cell $::env(RESET_HOLD_DELAY_CELL) -buffer_name reset_hold \
+            -net_name reset_hold -location [list [microns [$box xCenter]] [microns [$box yCenter]]]
+        puts "reset synchronizer: [get_full_name $pin] given $::env(RESET_HOLD_DELAY_CELL)"
+        incr delayed
+    }
+    if {$delayed != [llength $ports]} {
+        error "found $delayed synchronizer first stages behind the [llength $ports] reset ports"
+    }
+    return $delayed
+}
+
 # The key store's reads land in registers behind clock gates, whose branches came out of routing up to 1.1 ns ahead
 # of the SRAM clock pins (route-09), while the paths into those SRAMs had over a nanosecond to spare. An SRAM whose
 # read misses by more than SRAM_READ_MARGIN moves its clock buffer's input to the clk tree net that brings the clock
@@ -316,6 +343,7 @@ global_route -start_incremental
 
 strengthen_clock_nets
 delay_early_port_registers
+delay_reset_synchronizers
 choose_aclk_pads
 split_long_nets
 
