@@ -130,9 +130,9 @@ proc delay_reset_synchronizers {} {
             }
         }
         if {!$from_port} continue
-        set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
         insert_buffer -load_pins $pin -buffer_cell $::env(RESET_HOLD_DELAY_CELL) -buffer_name reset_hold \
-            -net_name reset_hold -location [list [microns [$box xCenter]] [microns [$box yCenter]]]
+            -net_name reset_hold -location [list [microns $x] [microns $y]]
         puts "reset synchronizer: [get_full_name $pin] given $::env(RESET_HOLD_DELAY_CELL)"
         incr delayed
     }
