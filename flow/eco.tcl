@@ -421,6 +421,10 @@ foreach port {clk aclk} {
 # 34,880 violations in its first three passes (Metal2 spacing and minimum area, shorts on Metal2 to Metal5), against
 # 22,688, 10,293 and 9,466 with every wire gone. The clock arrivals therefore move with the new routes, and the final
 # stage measures them again.
+#
+# The nets that the repair named after their cell are renamed now, while they have no wires: renamed once routed, in
+# a run of route-13, one of them stopped the second detailed route with a broken connection (DRT-0206).
+rename_shadowed_nets
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue

@@ -5,7 +5,11 @@
 # its first pass and did not converge, and its stubs to the off-grid SRAM pins stopped it (DRT-1010).
 proc repair_on_routes {stem} {
     set block [ord::get_db_block]
-    rename_shadowed_nets
+    # every net that shares a cell's name was renamed before the first detailed route; a routed net renamed here
+    # would break the detailed router's connectivity (DRT-0206)
+    if {[rename_shadowed_nets]} {
+        error "nets that share a cell's name were left for the repair on the routes"
+    }
     extract_corners $stem
     set routed [timing_report]
 
