@@ -365,8 +365,8 @@ spread at slow grew from 0.685 to 0.994 ns, and hold missed on up to 26 endpoint
 
 The ECO stage therefore repairs a second time in the same session, once the new routes are in detail: it extracts
 them, repairs slew, capacitance, setup and hold (with a 0.05 ns hold margin), places only the new and resized cells
-with the rest locked, and routes again only the nets whose pins or cells changed. The clock nets keep their wires, and
-the nets that keep their wires keep their guides. Read back in a new session, the router's own wires left it 545,589
+with the rest locked, and routes again only the nets whose pins or cells changed. A clock net keeps its wires unless
+its register was resized, and the nets that keep their wires keep their guides. Read back in a new session, the router's own wires left it 545,589
 violations in its first pass and did not converge, so this second repair cannot be a stage of its own.
 
 The port budgets count from the register nearest each clock's mean arrival, which the SDC chooses when it is read, so
@@ -374,6 +374,11 @@ every extraction is followed by reading the SDC again. Chosen before the wires w
 route-12's first run was not sign-off's, and its repair added a hold buffer that left an input 0.34 ns short of setup.
 The driver of a net still over a slew or capacitance limit after repair_design takes an sg13g2_buf_8, since
 repair_design sizes the buffers that it adds for the short wires that placement estimates.
+
+The func SDC checks no hold from a reset port into its synchronizer's first stage, but the shift SDC times that D pin
+as a port path against the tester's 0 ns input delay, and the flow repairs with the func SDC only. In route-12 it
+missed hold by 29 ps at fast on aresetn, behind a single input buffer, so the ECO puts an sg13g2_dlygate4sd3_1 ahead
+of each first stage; the functional bound of one clk period from the port takes it easily.
 
 Clocking
 --------

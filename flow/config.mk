@@ -104,6 +104,8 @@ export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
 # the ECO's second hold repair, on its own extracted routes, after which no clock net is routed again
 export HOLD_ECO_MARGIN = 0.05
+# and the slew and capacitance margin in percent of its repair_design
+export ECO_DESIGN_MARGIN = 10
 
 # routing; decap cells break M1.b on this kit, so the fill is plain
 export ANTENNA_DIODE = sg13g2_antennanp

@@ -18,8 +18,11 @@ proc repair_on_routes {stem} {
     set nets [connections]
     global_route -start_incremental
 
-    # slew and capacitance first, then setup, then hold, each keeping the slack that the one before left
-    repair_design
+    # slew and capacitance first, then setup, then hold, each keeping the slack that the one before left. Slew and
+    # capacitance keep a margin, since nets that the second detailed route passes by gain coupling: in route-13 an
+    # sg13g2_inv_1 came out at the capacitance limit.
+    repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+    strengthen_new_buffers $places
     strengthen_overloaded_drivers
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
     repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -verbose
@@ -137,4 +140,21 @@ proc strengthen_overloaded_drivers {} {
         incr added
     }
     puts "overloaded nets: $swapped weak buffers replaced, $added strong buffers added beside their drivers"
+}
+
+# repair_design sizes the buffers that it adds here for nets with no wire, since only the nets that were there at the
+# extraction have parasitics. In route-13 it put an sg13g2_buf_1 on a key store data net that, once routed, drove
+# both SRAM pins of one bit pair at 1.18 ns of slew against 0.595; and no later repair saw it. Each weak buffer that it
+# added therefore takes the strong one.
+proc strengthen_new_buffers {places} {
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $places [$inst getName]]} continue
+        if {[lsearch -exact $::env(HEAVY_WEAK_BUFFERS) [[$inst getMaster] getName]] >= 0} {
+            replace_cell [$inst getName] $::env(HEAVY_NET_BUFFER)
+            incr swapped
+        }
+    }
+    puts "buffers that repair_design added: $swapped weak ones given $::env(HEAVY_NET_BUFFER)"
+    return $swapped
 }
