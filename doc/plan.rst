@@ -373,7 +373,10 @@ The port budgets count from the register nearest each clock's mean arrival, whic
 every extraction is followed by reading the SDC again. Chosen before the wires were extracted, the reference of
 route-12's first run was not sign-off's, and its repair added a hold buffer that left an input 0.34 ns short of setup.
 The driver of a net still over a slew or capacitance limit after repair_design takes an sg13g2_buf_8, since
-repair_design sizes the buffers that it adds for the short wires that placement estimates.
+repair_design sizes the buffers that it adds for the short wires that placement estimates. On the routes, the nets
+that the second repair makes have no wire in view at all, so every weak buffer that its repair_design adds takes
+sg13g2_buf_8 too, and that repair_design keeps a 10% margin on slew and capacitance, since the second detailed route
+adds coupling to nets that it passes (route-13).
 
 The func SDC checks no hold from a reset port into its synchronizer's first stage, but the shift SDC times that D pin
 as a port path against the tester's 0 ns input delay, and the flow repairs with the func SDC only. In route-12 it

@@ -145,3 +145,12 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 0
      - not run
      - 1,077,073, 69,565
+   * - :doc:`route-13`
+     - 22011e1 to route, aa2f4a1 ECO (run 1); 5bd3d76 (run 2)
+     - every stage from a clean clone, ECO with the reset delay cells, GDS; sign-off in two parts and DRC on run 1
+     - +0.025 (sign-off)
+     - 0.000 (sign-off)
+     - +0.042 at fast, both modes (sign-off)
+     - 0
+     - clean (sign-off, run 1)
+     - 1,077,625, 69,596

@@ -6,36 +6,35 @@ the lit video, the key and a 10-bit shadow key exactly 36 clocks later. Settings
 normals and a specular falloff table load over AXI4-Lite. It is one flat hardened block in IHP SG13G2 with 14 SRAM
 macros, in a base and a highlight revision that share one outline and one pin placement.
 
-![routed block](runs/route-12/layout.png)
+![routed block](runs/route-13/layout.png)
 
-The picture is the routed block (run route-12, outline 2,640 x 1,292 um): four rows of key store and normal macros, two
-logic bands between them, the falloff table at the east end of the north band and the column-sum memory at the west
-end of the south band.
+The picture is the routed block (run route-13, run 1; outline 2,640 x 1,292 um): four rows of key store and normal
+macros, two logic bands between them, the falloff table at the east end of the north band and the column-sum memory at
+the west end of the south band.
 
 ## Targets and results
 
-Figures come from run route-12, run 1 (route-11's routed database, then the ECO and final stages of commit 3e3d880;
-RTL of commit 80faf6d). Its final database was judged by `signoff run --only` in two parts that together hold every
-check but DRC and the function checks on RTL. DRC stands from run clean-02, the whole `make signoff` of commit
-4d550c2, whose final database differs from route-12's by the ECO's second repair (67 cells, 133 nets). The bench
-figures are from RTL.
+Figures come from run route-13, run 1: every stage rebuilt from a clean clone (commit 22011e1; its routed database
+equals route-11's byte for byte), then the ECO and final stages of commit aa2f4a1; RTL of commit 80faf6d. Its final
+database was judged by `signoff run --only` in two parts that together hold every check but DRC and the function
+checks on RTL, and DRC ran on it in a run of its own. The bench figures are from RTL.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| core clock | 148.5 MHz (6.734 ns), slow corner, OCV, 0.2 ns uncertainty | setup WNS -0.342 ns at slow, 2 of 16,605 endpoints missing, TNS -0.402 ns, on the vin_valid input (sign-off) | runs/route-12.rst (open) |
-| hold | met at every corner | met in func at slow, typical and fast; in shift -0.029 ns at fast on 1 endpoint (aresetn); output hold -0.023 ns on 15 outputs at fast (sign-off) | runs/route-12.rst (open) |
-| register bus clock | 74.25 MHz, matched to clk within 100 ps | aclk - clk mean insertion -0.037 and -0.012 ns at slow and fast (flow extraction) | runs/route-12.rst |
-| clock-pin slew, port skew | 150 ps at typical; port registers near the clock mean | pass (sign-off) | runs/route-12.rst |
-| slew, capacitance | Liberty limits | slew over on 5 pins (1.23 ns against 0.60 at an SRAM data pin), capacitance on 6 pins (315 fF against 300) at slow (sign-off) | runs/route-12.rst (open) |
+| core clock | 148.5 MHz (6.734 ns), slow corner, OCV, 0.2 ns uncertainty | setup met: +0.025 ns at slow in func (sign-off) | runs/route-13.rst |
+| hold | met at every corner | met in func and shift at slow, typical and fast: +0.042 ns at fast on an input, outputs +0.064 ns (sign-off) | runs/route-13.rst |
+| register bus clock | 74.25 MHz, matched to clk within 100 ps | aclk - clk mean insertion -0.006 and +0.005 ns at slow and fast (flow extraction) | runs/route-13.rst |
+| clock-pin slew, port skew | 150 ps at typical; port registers near the clock mean | pass: 120 ps; port skew 0.445 ns against 0.5 (sign-off) | runs/route-13.rst |
+| slew, capacitance | Liberty limits | slew over on 2 pins (1.18 ns against 0.60 at a key store SRAM data pin pair), capacitance on 1 pin (301.3 fF against 300) at slow (sign-off) | runs/route-13.rst (open) |
 | throughput | 1,000 pixels per 1,000 clocks | 1000 | bench, test=workload |
 | latency | exactly 36 clocks | 36 | bench, every run |
-| utilization | 50% | 48.0% of the core outside the macros | runs/route-12.rst |
-| band density | about 50%, at most the highlight's 55% | north 54.3%, south 50.2% | runs/route-12.rst |
+| utilization | 50% | 48.1% of the core outside the macros | runs/route-13.rst |
+| band density | about 50%, at most the highlight's 55% | north 54.3%, south 50.3% | runs/route-13.rst |
 | global-route overflow | none | 0 | runs/route-11.rst |
-| LVS, routing, antennas | clean | clean (sign-off) | runs/route-12.rst |
-| gate-level bench | passes on both netlists | passes (sign-off) | runs/route-12.rst |
-| IR drop | 3% per rail | passes, ideal supplies at the TopMetal1 pins (sign-off) | runs/route-12.rst |
-| DRC | clean | clean, every rule of the kit's deck, density not checked (sign-off, clean-02's final database); not run on route-12's | runs/clean-02.rst |
+| LVS, routing, antennas | clean | clean (sign-off) | runs/route-13.rst |
+| gate-level bench | passes on both netlists | passes (sign-off) | runs/route-13.rst |
+| IR drop | 3% per rail | passes, ideal supplies at the TopMetal1 pins (sign-off) | runs/route-13.rst |
+| DRC | clean | clean, every rule of the kit's deck, density not checked (sign-off, route-13 run 1) | runs/route-13.rst |
 
 The block is flat, so there is no hierarchy to time flat: block sign-off times the whole design.
 
@@ -44,21 +43,15 @@ The block is flat, so there is no hierarchy to time flat: block sign-off times t
 RTL freeze: the RTL is frozen at commit 80faf6d, the last commit that changed rtl/. From here an RTL change needs a
 reason from a report, a review finding or a failing test. The outline of 2,640 x 1,292 um is final.
 
-The block is not signed off. `make signoff` ran whole from a clean checkout of commit 4d550c2 (run clean-02, 4 hours
-11 minutes at 8 threads): every stage from synthesis to GDS, the whole sign-off (SIGNOFF FAIL with 27 checks passed:
-slack and electrical open on their rows, and record failed, since runs/signoff.csv then held route-09's figures),
-and every own check with its bad case, all passing; the target exited non-zero, as it must. Its final database
-equals route-11's to the last digit, and DRC passed on it.
+The block is not signed off. Timing is met in both modes at every corner (route-13, run 1): setup +0.025 ns at slow,
+hold +0.042 ns at fast, and the clock, port skew, LVS, routing, antenna, IR, equivalence and gate-level checks pass.
+What stays open is electrical: one net over the slew limit and one pin 1.3 fF over the capacitance limit, both left by
+the ECO's second repair. Commit 5bd3d76 answers both; its ECO (route-13, run 2) has not been judged by sign-off.
 
-The ECO stage has changed since: it now repairs a second time on its own new routes in the same session and routes
-again only what that repair touched (run route-12). In run 1 that met hold in func at every corner, where route-11
-missed on up to 26 endpoints a corner, but its repair used port budgets from a reference register chosen before the
-extracted wires were read, and sign-off found an input 0.342 ns short of setup. Commit c5e03c5 reads the SDC again
-after each extraction (on run 1's final database the flow then gave sign-off's -0.342 ns of setup to the digit), renames nets that share a cell's name (their
-parasitics were lost in the ECO's own extraction), and strengthens the drivers of nets still over a limit. Its run
-(route-12, run 2) stopped at a guard that refused a clock leaf net whose register the setup repair had resized;
-commit 7f0a24e lets such a net be routed again. The ECO of commit 7f0a24e has not run, and neither has the whole
-`make signoff` since commit 4d550c2.
+`make signoff` ran whole from a clean checkout of commit 4d550c2 (run clean-02, 4 hours 11 minutes at 8 threads,
+SIGNOFF FAIL with slack and electrical open, every own check and bad case passing). Route-13's run 1 rebuilt every
+stage from a clean clone of commit 22011e1, but ran the ECO and final stages of commit aa2f4a1 after the first ECO
+failed, and ran sign-off and the own checks by their own commands; the whole target has not run since commit 4d550c2.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the bit-exact model, the RTL at NORMAL_BITS = 9, the
 self-checking testbench (10 runs, all pass), coverage (99.7% of lines, 99.1% of branches) and mutants over the bench,
@@ -67,17 +60,13 @@ replacement, placement, shared tie cells, scan stitching, repair, clock trees wi
 ordered by clock leaf, the clk tree balanced on the global routes, the aclk pads chosen again there, global route with
 repair on its parasitics, detailed route with antenna repair and fill, the ECO stage with its second repair on the
 new routes, the final stage and the GDS stream with each SRAM tree kept as in the kit. The flow is deterministic at a
-fixed thread count. The band density, the aclk/clk match and hold in func are met on route-12's final database.
+fixed thread count. Setup, hold, clock slew, port skew, the band density and the aclk/clk match are met on route-13's
+final database.
 
 Open, each with its figure in signoff/pending:
-- setup misses by 0.342 ns on 2 endpoints at slow (the vin_valid input, through a hold buffer that the second repair
-  added on the stale port reference); the ECO of commit 7f0a24e is meant to close it and has not run;
-- output hold misses by 0.023 ns on 15 outputs at fast, and shift-mode hold by 0.029 ns on aresetn into the bus
-  reset synchronizer, which the flow does not time (it repairs with the func SDC, where that path has no hold check);
-- slew over the limit on 5 pins (a key store SRAM data net that repair_design gave an sg13g2_buf_1) and capacitance
-  on 6 pins at slow;
-- DRC has not been run on route-12's final database;
-- the placed cell count (69,565) is 2.3 times the plan's 30,000 (doc/plan.rst, Sizing), and 508 nets crossed the
+- slew over the limit on 2 pins (one key store SRAM data net driven by an sg13g2_buf_1 that the ECO's second repair
+  added with no wire in view) and capacitance 1.3 fF over on 1 pin at slow;
+- the placed cell count (69,596) is 2.3 times the plan's 30,000 (doc/plan.rst, Sizing), and 508 nets crossed the
   spine in route-07 against the plan's 250.
 
 ## Building
