@@ -146,11 +146,11 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - not run
      - 1,077,073, 69,565
    * - :doc:`route-13`
-     - 22011e1 to route, aa2f4a1 ECO (run 1); 5bd3d76 (run 2)
-     - every stage from a clean clone, ECO with the reset delay cells, GDS; sign-off in two parts and DRC on run 1
-     - +0.025 (sign-off)
+     - 22011e1 to route, aa2f4a1 ECO (run 1); 5bd3d76 ECO (run 2)
+     - every stage from a clean clone, ECO with the reset delay cells, GDS; sign-off in two parts on both runs, DRC on run 1
+     - +0.023 (sign-off, run 2)
      - 0.000 (sign-off)
-     - +0.042 at fast, both modes (sign-off)
+     - +0.048 at fast, both modes (sign-off, run 2)
      - 0
      - clean (sign-off, run 1)
-     - 1,077,625, 69,596
+     - 1,077,741, 69,599

@@ -2,8 +2,9 @@ route-13: the stages again from a clean checkout, and the ECO closing timing
 ==============================================================================
 
 Run 1 rebuilt every stage from a clean clone and took the routed database through the ECO and final stages of
-commit aa2f4a1; sign-off found timing met in both modes at every corner. Run 2 is the ECO of commit 5bd3d76 on the
-same routed database. Both ran at 8 threads beside other runs.
+commit aa2f4a1; sign-off found timing met in both modes at every corner, with one net over the slew limit and one pin
+over the capacitance limit. Run 2 is the ECO of commit 5bd3d76 on the same routed database, which closed the slew miss
+and left the capacitance miss. Both ran at 8 threads beside other runs.
 
 .. image:: route-13/layout.png
 
@@ -143,3 +144,64 @@ Run 2: the ECO of commit 5bd3d76 (build h4)
 
 The second repair gives each weak buffer that its repair_design adds an ``sg13g2_buf_8``, and that repair_design keeps
 a 10% margin on slew and capacitance. Run on route-11's routed database (the same file as run 1's).
+The stage took 5,108 s. Its first part repeated run 1's to the digit (684 changes; 27,335 violations in the first
+detailed pass, 0 after one antenna round). The second repair, in ``reports/eco.rpt`` and the log::
+
+    slow setup WNS -0.299 ns, TNS -0.557 ns, hold WNS -0.301 ns, hold TNS -3.051 ns
+    [INFO RSZ-0036] Found 24 capacitance violations.
+    [INFO RSZ-0038] Inserted 6 buffers in 31 nets.
+    buffers that repair_design added: 6 weak ones given sg13g2_buf_8
+    overloaded nets: 5 weak buffers replaced, 2 strong buffers added beside their drivers
+    [INFO RSZ-0032] Inserted 81 hold buffers.
+    slow setup WNS 0.013 ns, TNS 0.000 ns, hold WNS 0.115 ns, hold TNS 0.000 ns
+    repair on the routes: 96 instances added, moved or resized, 194 nets routed again (1 clock nets), 91 kept nets given their guides back
+
+The second detailed route went from 1,296 violations to 0 in five passes, with one antenna round after it. The final
+stage::
+
+    clk   slow  insertion mean 3.139 ns, min 2.509, max 3.477, spread 0.968
+    aclk - clk at slow: +0.003 ns
+    aclk - clk at fast: +0.009 ns
+    slow setup WNS 0.023 ns, TNS 0.000 ns, hold WNS 0.102 ns, hold TNS 0.000 ns
+    fast setup WNS 2.205 ns, TNS 0.000 ns, hold WNS 0.051 ns, hold TNS 0.000 ns
+    _136329_/Y                              0.30    0.31   -0.01 (VIOLATED)
+
+.. image:: route-13/run2.png
+
+Sign-off of run 2, ``--only slack,electrical,clocks,placement,antenna,routing,parasitics --record`` (7 cores,
+7 minutes; the pending reason left out)::
+
+    PASS  placement    3 of 3 items passed, 20 s
+    PASS  antenna      1 of 1 items passed, 76 s
+    OPEN  electrical   17 of 19 items passed, 226 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _136329_/Y 306.1 fF (at most 300)
+            fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst _136329_/Y 306.1 fF (at most 300)
+            note: antenna diodes count as capacitance, and not as fanout
+    PASS  parasitics   3 of 3 items passed, 226 s
+    PASS  slack        30 of 30 items passed, 227 s
+    PASS  clocks       16 of 16 items passed, 347 s
+    PASS  routing      6 of 6 items passed, 401 s
+    N/A   record       7 figures were written to runs/signoff.csv, not compared
+    figures: die_area_um2=3.4109e+06 core_area_um2=3.3274e+06 cell_area_um2=1.0777e+06 wire_length_um=3.7066e+06 period_ns=6.734 setup_slack_ns=0.02276 hold_slack_ns=0.047702
+
+The worst items::
+
+    setup/func/slow_1p08V_125C         0.02276 ns, u_active.active[66]$_SDFF_PN0_/Q to u_light.half_sum_25[12]$_DFF_P_/D
+    hold/func/slow_1p08V_125C          0.10218 ns, u_video.stage[363]$_DFF_P_/Q to u_keystore.frame_registers[1].bank_registers[2].held[42]$_DFF_P_/SCD
+    hold/func/fast_1p32V_m40C          0.047702 ns, vin_key[9] to in_key[9]$_DFF_P_/D
+    output_hold/func/fast_1p32V_m40C   0.069145 ns, vout_b[9]$_SDFF_PN0_/Q to vout_b[9]
+    hold/shift/fast_1p32V_m40C         0.047702 ns, vin_key[9] to in_key[9]$_DFF_P_/D
+    port_skew/func/slow_1p08V_125C/clk 0.43864 ns (at most 0.5), vout_key[1]$_SDFF_PN0_/CLK at 2.701, mean 3.139
+    slew/func/typ_1p20V_25C            119.67 ps (at most 150), u_active.height[3]$_SDFF_PN1_/CLK
+
+The slew miss is gone: the key store data net is now driven by an sg13g2_buf_8. The capacitance miss stands and grew
+from 301.3 to 306.1 fF. ``_136329_`` is an sg13g2_inv_1 that drives three loads, one of them an sg13g2_buf_1
+(``place22783``) placed far off; the second repair's repair_design, with its 10% margin, found 24 capacitance
+violations and left this net, for a reason not yet found. The flow's final stage reports it too (0.31 pF against
+0.30).
+
+The second part (``size`` to ``lvs``, 7 cores) passed all 14 checks, with 88.192 mW of power. The two parts wrote run
+2's figures to runs/signoff.csv in place of run 1's. By their make targets on this build: ``utilization: 48.1% (69599
+cells, 1077741 of 2242308 um2)``, north band 54.3%, south band 50.3%, ``SCAN PASS: 8 chains of 952 952 952 953 952 952
+953 827 registers``, and ``CLOCK CHECK PASS`` (aclk - clk +0.003, -0.005 and +0.009 ns at slow, typical and fast in
+both modes). DRC has not run on this database: its run had not ended when this record was written.

@@ -6,26 +6,27 @@ the lit video, the key and a 10-bit shadow key exactly 36 clocks later. Settings
 normals and a specular falloff table load over AXI4-Lite. It is one flat hardened block in IHP SG13G2 with 14 SRAM
 macros, in a base and a highlight revision that share one outline and one pin placement.
 
-![routed block](runs/route-13/layout.png)
+![routed block](runs/route-13/run2.png)
 
-The picture is the routed block (run route-13, run 1; outline 2,640 x 1,292 um): four rows of key store and normal
+The picture is the routed block (run route-13, run 2; outline 2,640 x 1,292 um): four rows of key store and normal
 macros, two logic bands between them, the falloff table at the east end of the north band and the column-sum memory at
 the west end of the south band.
 
 ## Targets and results
 
-Figures come from run route-13, run 1: every stage rebuilt from a clean clone (commit 22011e1; its routed database
-equals route-11's byte for byte), then the ECO and final stages of commit aa2f4a1; RTL of commit 80faf6d. Its final
-database was judged by `signoff run --only` in two parts that together hold every check but DRC and the function
-checks on RTL, and DRC ran on it in a run of its own. The bench figures are from RTL.
+Figures come from run route-13, run 2: the ECO and final stages of commit 5bd3d76 on the routed database that run 1
+rebuilt from a clean clone of commit 22011e1 (byte for byte route-11's); RTL of commit 80faf6d. Its final database was
+judged by `signoff run --only` in two parts that together hold every check but DRC and the function checks on RTL.
+DRC ran on run 1's final database, which differs from run 2's by the second repair's strengthened buffers and the
+nets routed again with them; it has not run on run 2's. The bench figures are from RTL.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| core clock | 148.5 MHz (6.734 ns), slow corner, OCV, 0.2 ns uncertainty | setup met: +0.025 ns at slow in func (sign-off) | runs/route-13.rst |
-| hold | met at every corner | met in func and shift at slow, typical and fast: +0.042 ns at fast on an input, outputs +0.064 ns (sign-off) | runs/route-13.rst |
-| register bus clock | 74.25 MHz, matched to clk within 100 ps | aclk - clk mean insertion -0.006 and +0.005 ns at slow and fast (flow extraction) | runs/route-13.rst |
-| clock-pin slew, port skew | 150 ps at typical; port registers near the clock mean | pass: 120 ps; port skew 0.445 ns against 0.5 (sign-off) | runs/route-13.rst |
-| slew, capacitance | Liberty limits | slew over on 2 pins (1.18 ns against 0.60 at a key store SRAM data pin pair), capacitance on 1 pin (301.3 fF against 300) at slow (sign-off) | runs/route-13.rst (open) |
+| core clock | 148.5 MHz (6.734 ns), slow corner, OCV, 0.2 ns uncertainty | setup met: +0.023 ns at slow in func (sign-off) | runs/route-13.rst |
+| hold | met at every corner | met in func and shift at slow, typical and fast: +0.048 ns at fast on an input, outputs +0.069 ns (sign-off) | runs/route-13.rst |
+| register bus clock | 74.25 MHz, matched to clk within 100 ps | aclk - clk mean insertion +0.003 and +0.009 ns at slow and fast (flow extraction) | runs/route-13.rst |
+| clock-pin slew, port skew | 150 ps at typical; port registers near the clock mean | pass: 120 ps; port skew 0.439 ns against 0.5 (sign-off) | runs/route-13.rst |
+| slew, capacitance | Liberty limits | slew met; capacitance over on 1 pin (306.1 fF against 300) at slow (sign-off) | runs/route-13.rst (open) |
 | throughput | 1,000 pixels per 1,000 clocks | 1000 | bench, test=workload |
 | latency | exactly 36 clocks | 36 | bench, every run |
 | utilization | 50% | 48.1% of the core outside the macros | runs/route-13.rst |
@@ -34,7 +35,7 @@ checks on RTL, and DRC ran on it in a run of its own. The bench figures are from
 | LVS, routing, antennas | clean | clean (sign-off) | runs/route-13.rst |
 | gate-level bench | passes on both netlists | passes (sign-off) | runs/route-13.rst |
 | IR drop | 3% per rail | passes, ideal supplies at the TopMetal1 pins (sign-off) | runs/route-13.rst |
-| DRC | clean | clean, every rule of the kit's deck, density not checked (sign-off, route-13 run 1) | runs/route-13.rst |
+| DRC | clean | clean, every rule of the kit's deck, density not checked (sign-off, route-13 run 1's final database; not run on run 2's) | runs/route-13.rst |
 
 The block is flat, so there is no hierarchy to time flat: block sign-off times the whole design.
 
@@ -43,10 +44,11 @@ The block is flat, so there is no hierarchy to time flat: block sign-off times t
 RTL freeze: the RTL is frozen at commit 80faf6d, the last commit that changed rtl/. From here an RTL change needs a
 reason from a report, a review finding or a failing test. The outline of 2,640 x 1,292 um is final.
 
-The block is not signed off. Timing is met in both modes at every corner (route-13, run 1): setup +0.025 ns at slow,
-hold +0.042 ns at fast, and the clock, port skew, LVS, routing, antenna, IR, equivalence and gate-level checks pass.
-What stays open is electrical: one net over the slew limit and one pin 1.3 fF over the capacitance limit, both left by
-the ECO's second repair. Commit 5bd3d76 answers both; its ECO (route-13, run 2) has not been judged by sign-off.
+The block is not signed off. Timing is met in both modes at every corner (route-13, run 2): setup +0.023 ns at slow,
+hold +0.048 ns at fast, and the clock, port skew, LVS, routing, antenna, IR, equivalence and gate-level checks pass.
+What stays open is electrical: one pin 6.1 fF over the capacitance limit, an sg13g2_inv_1 that the ECO's second repair
+left. Run 1 (commit aa2f4a1) had met timing too, with one net over the slew limit behind a buffer that the second
+repair added with no wire in view; commit 5bd3d76 closed that.
 
 `make signoff` ran whole from a clean checkout of commit 4d550c2 (run clean-02, 4 hours 11 minutes at 8 threads,
 SIGNOFF FAIL with slack and electrical open, every own check and bad case passing). Route-13's run 1 rebuilt every
@@ -64,10 +66,11 @@ fixed thread count. Setup, hold, clock slew, port skew, the band density and the
 final database.
 
 Open, each with its figure in signoff/pending:
-- slew over the limit on 2 pins (one key store SRAM data net driven by an sg13g2_buf_1 that the ECO's second repair
-  added with no wire in view) and capacitance 1.3 fF over on 1 pin at slow;
-- the placed cell count (69,596) is 2.3 times the plan's 30,000 (doc/plan.rst, Sizing), and 508 nets crossed the
+- capacitance 6.1 fF over the limit on 1 pin at slow, in both modes (an sg13g2_inv_1 driving a buffer placed far off);
+- the placed cell count (69,599) is 2.3 times the plan's 30,000 (doc/plan.rst, Sizing), and 508 nets crossed the
   spine in route-07 against the plan's 250.
+
+Not run: DRC on route-13 run 2's final database, and the whole `make signoff` target on the ECO of commit 5bd3d76.
 
 ## Building
 
