@@ -198,7 +198,11 @@ The slew miss is gone: the key store data net is now driven by an sg13g2_buf_8. 
 from 301.3 to 306.1 fF. ``_136329_`` is an sg13g2_inv_1 that drives three loads, one of them an sg13g2_buf_1
 (``place22783``) placed far off; the second repair's repair_design, with its 10% margin, found 24 capacitance
 violations and left this net, for a reason not yet found. The flow's final stage reports it too (0.31 pF against
-0.30).
+0.30). In the ECO's SPEF of the new routes, which the second repair read, the net ``_048102_`` carries 0.2601 pF of
+wire at the nominal scale, 291 fF at slow (the SPEF's unit is 1.12 pF) before its three pins, so it stood at about the
+limit then and well over the margin; it carries 0.2663 pF (298 fF at slow) in the final SPEF. Neither the
+strengthening of overloaded drivers, which added two buffers elsewhere, nor repair_design changed it, and the setup
+repair removed no buffer (it resized two cells and swapped the pins of one).
 
 The second part (``size`` to ``lvs``, 7 cores) passed all 14 checks, with 88.192 mW of power. The two parts wrote run
 2's figures to runs/signoff.csv in place of run 1's. By their make targets on this build: ``utilization: 48.1% (69599
