@@ -23,7 +23,7 @@ proc repair_on_routes {stem} {
     # sg13g2_inv_1 came out at the capacitance limit.
     repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
     strengthen_new_buffers $places
-    strengthen_overloaded_drivers
+    strengthen_overloaded_drivers $::env(ECO_DESIGN_MARGIN)
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
     repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -verbose
     set repaired [timing_report]
@@ -104,22 +104,32 @@ proc route_in_detail {} {
 }
 
 # On the extracted routes repair_design left a key store data net at 1.23 ns of slew against the SRAM's 0.595, driven
-# by an sg13g2_buf_1 over 250 um (route-11). The driver of each net still over a slew or capacitance limit takes the
-# strong buffer in place of a weak one, or a strong buffer beside it.
-proc strengthen_overloaded_drivers {} {
+# by an sg13g2_buf_1 over 250 um (route-11). In route-13 it left an sg13g2_inv_1 at 300 fF against 300: its net
+# crosses the spine 420 um from gap 1 and runs through the west spine end, about 1.3 mm of wire (0.26 pF) for 410 um of
+# bounding box, and repair_design judges its buffering on a Steiner estimate of the wire, so it saw nothing to mend;
+# the second detailed route then added 6 fF of coupling. The driver of each net within the margin of a slew or capacitance limit
+# on the extracted routes therefore takes the strong buffer in place of a weak one, or a strong buffer beside it. The
+# margin also holds the antenna diodes that the last antenna round may add to such a net, each a few fF. An SRAM output
+# within the margin keeps its pin, since a buffer there lengthens the read path; one over the limit is buffered.
+proc strengthen_overloaded_drivers {{margin 0}} {
     set block [ord::get_db_block]
-    set text [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -violators -digits 3 \
+    set text [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -max_count 2000 -digits 4 \
         -no_line_splits; sta::redirect_string_end]
     set drivers [dict create]
+    set near 0
     foreach line [split $text \n] {
-        if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line - name]} continue
+        if {![regexp {^(\S+/\S+)\s+([0-9.]+)\s+[0-9.]+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line - name limit slack]} continue
+        if {$slack >= $limit * $margin / 100.0} continue
         set pin [get_pins -quiet $name]
         if {$pin eq ""} continue
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
         set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-        if {[llength $driver] == 1} {
-            dict set drivers [get_full_name $driver] [get_full_name $net]
+        if {[llength $driver] != 1} continue
+        if {$slack >= 0 && [[[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster] isBlock]} continue
+        dict set drivers [get_full_name $driver] [get_full_name $net]
+        if {$slack >= 0} {
+            incr near
         }
     }
     set swapped 0
@@ -139,7 +149,9 @@ proc strengthen_overloaded_drivers {} {
             -net_name overload -location [list [microns [$box xCenter]] [microns [$box yCenter]]]
         incr added
     }
-    puts "overloaded nets: $swapped weak buffers replaced, $added strong buffers added beside their drivers"
+    puts "nets within $margin% of a slew or capacitance limit: [dict size $drivers] drivers ($near not over the limit),\
+ $swapped weak buffers replaced, $added strong buffers added beside their drivers"
+    return [dict size $drivers]
 }
 
 # repair_design sizes the buffers that it adds here for nets with no wire, since only the nets that were there at the
