@@ -19,7 +19,7 @@ LOGS := $(BLOCK)/logs
 export REPORTS := $(BLOCK)/reports
 export SDC_FILE
 
-.PHONY: all synth floorplan place place-groute cts pads groute route eco final signoff check-clocks check-clocks-bad check-final ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad check-gds-bad check-stream-bad early clean FORCE
+.PHONY: all synth floorplan place place-groute cts pads groute route eco final signoff check-clocks check-clocks-bad check-final ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad check-spine check-spine-bad check-gds-bad check-stream-bad early clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -220,6 +220,17 @@ ci-flow: $(BLOCK)/3_4_detail.odb
 	set -o pipefail; INPUT_ODB=$< $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # the check must fail on a placed design with a bad floorplan
+# spine track use on the global-route guides, and its bad case: gap 1 given 100 more crossings
+check-spine: $(BLOCK)/5_1_groute.odb
+	set -o pipefail; INPUT_ODB=$< $(OPENROAD) -exit -no_init scripts/check_spine.tcl 2>&1 | tee $(LOGS)/check_spine.log
+
+check-spine-bad: $(BLOCK)/5_1_groute.odb
+	INPUT_ODB=$< OUTPUT_ODB=$(BLOCK)/bad_spine.odb $(OPENROAD) -exit -no_init tests/cases/bad_spine.tcl
+	if INPUT_ODB=$(BLOCK)/bad_spine.odb $(OPENROAD) -exit -no_init scripts/check_spine.tcl \
+	    > $(LOGS)/check_spine_bad.log 2>&1; then \
+	    echo "check_spine passed a crowded spine gap"; exit 1; fi
+	grep 'FAIL: spine gap 1:' $(LOGS)/check_spine_bad.log
+
 check-floorplan-bad: $(BLOCK)/3_4_detail.odb
 	INPUT_ODB=$< OUTPUT_ODB=$(BLOCK)/bad_floorplan.odb $(OPENROAD) -exit -no_init tests/cases/bad_floorplan.tcl
 	if INPUT_ODB=$(BLOCK)/bad_floorplan.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
@@ -297,8 +308,8 @@ check-final: $(BLOCK)/6_final.gds
 signoff: $(BLOCK)/6_final.gds
 	status=0; \
 	$(SIGNOFF) run signoff/lsg.toml -j $(NUM_CORES) -D build=$(BUILD) --out $(abspath $(BUILD))/signoff/lsg || status=1; \
-	for check in check-final check-clocks xcheck check-floorplan check-floorplan-bad check-clocks-bad check-gds-bad \
-	    check-stream-bad xcheck-bad scan-flush-bad; do $(MAKE) --no-print-directory BUILD=$(BUILD) $$check || { echo "$$check failed"; status=1; }; done; \
+	for check in check-final check-clocks xcheck check-floorplan check-floorplan-bad check-spine check-spine-bad \
+	    check-clocks-bad check-gds-bad check-stream-bad xcheck-bad scan-flush-bad; do $(MAKE) --no-print-directory BUILD=$(BUILD) $$check || { echo "$$check failed"; status=1; }; done; \
 	$(KLAYOUT) -zz -rd gds=$(BLOCK)/6_final.gds -r scripts/check_gds.py || status=1; \
 	exit $$status
 
@@ -308,3 +319,6 @@ clean:
 	rm -rf $(BLOCK) $(ORFS_WORK)
 
 FORCE:
+
+# rules of the highlight revision and the hand-off views, one file each
+include $(wildcard mk/*.mk)

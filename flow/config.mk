@@ -71,6 +71,10 @@ export TIE_BIN = 50
 # global route of the placed design, and by layer after the clock trees
 export ROUTING_LAYER_ADJUSTMENT = 0.3
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.1
+# most of the Metal2 and Metal4 tracks that the global routes may take in an opening of the spine rows, at either row's
+# middle line (scripts/check_spine.tcl). Route-11's global routes take 53% in gap 1, 50% in gap 2 and 71% at the east
+# end, and route clean; the bar keeps a fifth of each opening for the detailed router's pin access and detours.
+export SPINE_TRACK_USE_MAX = 80
 
 # clock trees; the Liberty fanout limit of 8 binds them too
 export CTS_CLUSTER_SIZE = 8

@@ -1,0 +1,128 @@
+# Spine track use at global route: on the global-route guides of INPUT_ODB, the nets that cross the middle of the
+# spine rows in each of their openings (the west end, the two gaps, the east end) against the vertical tracks
+# there. The spine macros block Metal1 to Metal4 and Metal5 runs east-west, so every crossing takes a Metal2 or a
+# Metal4 track in an opening. The check fails where an opening's crossings exceed SPINE_TRACK_USE_MAX percent of its
+# tracks, where a guide crosses the spine over a macro, and where the database holds no guides. Prints one FIGURE line
+# an opening.
+source flow/macros.tcl
+
+read_db $::env(INPUT_ODB)
+set block [ord::get_db_block]
+set limit $::env(SPINE_TRACK_USE_MAX)
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "FAIL: $message"
+    incr failures
+}
+
+lassign [extent [concat [row_macros spine_upper] [row_macros spine_lower]]] - spine_y0 - spine_y1
+lassign [extent [row_macros spine_lower]] - lower_y0 - lower_y1
+lassign [extent [row_macros spine_upper]] - upper_y0 - upper_y1
+set lower_line [dbu [expr {($lower_y0 + $lower_y1) / 2}]]
+set upper_line [dbu [expr {($upper_y0 + $upper_y1) / 2}]]
+
+# the openings between the die's edges and the spine macros, from west to east
+set die [$block getDieArea]
+set edges [list [$die xMin]]
+foreach name [row_macros spine_upper] {
+    set box [[find_macro $name] getBBox]
+    lappend edges [$box xMin] [$box xMax]
+}
+lappend edges [$die xMax]
+set openings [lmap {x0 x1} $edges {list $x0 $x1}]
+set labels {"west end" "gap 1" "gap 2" "east end"}
+if {[llength $openings] != [llength $labels]} {
+    error "expected [llength $labels] openings in the spine rows, found [llength $openings]"
+}
+
+# vertical tracks of a layer between x0 and x1 (database units)
+proc tracks {layer x0 x1} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set count 0
+    for {set i 0} {$i < [$grid getNumGridPatternsX]} {incr i} {
+        lassign [$grid getGridPatternX $i] origin number step
+        set first [expr {max(0, ($x0 - $origin + $step - 1) / $step)}]
+        set last [expr {min($number - 1, ($x1 - 1 - $origin) / $step)}]
+        incr count [expr {max(0, $last - $first + 1)}]
+    }
+    return $count
+}
+
+# Track use at two lines across the spine, the middle line of each spine row: there a guide on Metal2 or Metal4 that
+# spans the line takes a track of the opening that it overlaps most (a guide is a whole global-route cell wide, so one
+# at a gap's edge reaches over the macro beside it), and one that overlaps no opening runs over a macro. An opening's
+# figure is its more crowded line. The spine ends hold standard cells, so their figures count local wiring too. A net
+# crosses the spine where it has pins both north and south of it.
+set lines [list $lower_line $upper_line]
+set counts [lrepeat [llength $lines] [lrepeat [llength $openings] 0]]
+set over_macros 0
+set guides 0
+set crossing_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    foreach guide [$net getGuides] {
+        incr guides
+        set layer [[$guide getLayer] getName]
+        if {$layer ni {Metal2 Metal4}} continue
+        set box [$guide getBox]
+        for {set line 0} {$line < [llength $lines]} {incr line} {
+            set y [lindex $lines $line]
+            if {[$box yMin] >= $y || [$box yMax] <= $y} continue
+            set found 0
+            set widest 0
+            for {set i 0} {$i < [llength $openings]} {incr i} {
+                lassign [lindex $openings $i] x0 x1
+                set width [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+                if {$width > $widest} {
+                    set widest $width
+                    set found [expr {$i + 1}]
+                }
+            }
+            if {$found} {
+                set i [expr {$found - 1}]
+                lset counts $line $i [expr {[lindex $counts $line $i] + 1}]
+            } else {
+                incr over_macros
+            }
+        }
+    }
+    set north 0
+    set south 0
+    foreach box [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]] {
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {$y > $spine_y1} {
+            set north 1
+        } elseif {$y < $spine_y0} {
+            set south 1
+        }
+    }
+    incr crossing_nets [expr {$north && $south}]
+}
+if {$guides == 0} {
+    fail "$::env(INPUT_ODB) holds no global-route guides"
+}
+
+puts [format "spine %.1f to %.1f um, lines at %s um: %d nets cross it" $spine_y0 $spine_y1 \
+    [join [lmap y $lines {format %.1f [microns $y]}] ", "] $crossing_nets]
+for {set i 0} {$i < [llength $openings]} {incr i} {
+    lassign [lindex $openings $i] x0 x1
+    set available [expr {[tracks Metal2 $x0 $x1] + [tracks Metal4 $x0 $x1]}]
+    set used [tcl::mathfunc::max {*}[lmap row $counts {lindex $row $i}]]
+    set use [expr {$available ? 100.0 * $used / $available : 100.0}]
+    puts [format "FIGURE spine %-8s %7.1f to %7.1f um: %4d tracks used of %4d on Metal2 and Metal4, %5.1f%% (rows: %s; bar %s%%)" \
+        [lindex $labels $i] [microns $x0] [microns $x1] $used $available $use \
+        [join [lmap row $counts {lindex $row $i}] " "] $limit]
+    if {$use > $limit} {
+        fail [format "spine %s: %.1f%% of its tracks at global route, over %s%%" [lindex $labels $i] $use $limit]
+    }
+}
+if {$over_macros} {
+    fail "$over_macros guides cross the spine over a macro on Metal2 or Metal4"
+}
+if {$failures} {
+    puts "SPINE CHECK FAIL: $failures"
+    exit 1
+}
+puts "SPINE CHECK PASS"
