@@ -71,10 +71,12 @@ export TIE_BIN = 50
 # global route of the placed design, and by layer after the clock trees
 export ROUTING_LAYER_ADJUSTMENT = 0.3
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.1
-# most of the Metal2 and Metal4 tracks that the global routes may take in an opening of the spine rows, at either row's
-# middle line (scripts/check_spine.tcl). Route-11's global routes take 53% in gap 1, 50% in gap 2 and 71% at the east
-# end, and route clean; the bar keeps a fifth of each opening for the detailed router's pin access and detours.
-export SPINE_TRACK_USE_MAX = 80
+# most of the Metal2 and Metal4 tracks in an opening of the spine rows that the global routes of crossing nets may take,
+# at either row's middle line (scripts/check_spine.tcl). The plan sizes the openings for at most half; route-11's
+# global routes take 52.6% in gap 1 and 49.5% in gap 2 and route clean. The bar stands within the 60% of the two
+# layers that the global route's adjustments leave (35% of Metal2, 85% of Metal4), beyond which crossings overflow or
+# run to a farther opening.
+export SPINE_TRACK_USE_MAX = 55
 
 # clock trees; the Liberty fanout limit of 8 binds them too
 export CTS_CLUSTER_SIZE = 8

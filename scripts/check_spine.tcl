@@ -1,6 +1,6 @@
-# Spine track use at global route: on the global-route guides of INPUT_ODB, the nets that cross the middle of the
-# spine rows in each of their openings (the west end, the two gaps, the east end) against the vertical tracks
-# there. The spine macros block Metal1 to Metal4 and Metal5 runs east-west, so every crossing takes a Metal2 or a
+# Spine track use at global route: on the global-route guides of INPUT_ODB, the nets that cross the spine (pins both
+# north and south of it) in each opening of the spine rows (the west end, the two gaps, the east end) against the
+# vertical tracks there. The spine macros block Metal1 to Metal4 and Metal5 runs east-west, so every crossing takes a Metal2 or a
 # Metal4 track in an opening. The check fails where an opening's crossings exceed SPINE_TRACK_USE_MAX percent of its
 # tracks, where a guide crosses the spine over a macro, and where the database holds no guides. Prints one FIGURE line
 # an opening.
@@ -53,8 +53,8 @@ proc tracks {layer x0 x1} {
 # Track use at two lines across the spine, the middle line of each spine row: there a guide on Metal2 or Metal4 that
 # spans the line takes a track of the opening that it overlaps most (a guide is a whole global-route cell wide, so one
 # at a gap's edge reaches over the macro beside it), and one that overlaps no opening runs over a macro. An opening's
-# figure is its more crowded line. The spine ends hold standard cells, so their figures count local wiring too. A net
-# crosses the spine where it has pins both north and south of it.
+# figure is its more crowded line. Only the crossing nets count: the spine ends hold standard cells, whose local
+# wiring there is left out.
 set lines [list $lower_line $upper_line]
 set counts [lrepeat [llength $lines] [lrepeat [llength $openings] 0]]
 set over_macros 0
@@ -62,10 +62,21 @@ set guides 0
 set crossing_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set north 0
+    set south 0
+    foreach box [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]] {
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {$y > $spine_y1} {
+            set north 1
+        } elseif {$y < $spine_y0} {
+            set south 1
+        }
+    }
+    set crossing [expr {$north && $south}]
     foreach guide [$net getGuides] {
         incr guides
         set layer [[$guide getLayer] getName]
-        if {$layer ni {Metal2 Metal4}} continue
+        if {$layer ni {Metal2 Metal4} || !$crossing} continue
         set box [$guide getBox]
         for {set line 0} {$line < [llength $lines]} {incr line} {
             set y [lindex $lines $line]
@@ -88,17 +99,7 @@ foreach net [$block getNets] {
             }
         }
     }
-    set north 0
-    set south 0
-    foreach box [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]] {
-        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        if {$y > $spine_y1} {
-            set north 1
-        } elseif {$y < $spine_y0} {
-            set south 1
-        }
-    }
-    incr crossing_nets [expr {$north && $south}]
+    incr crossing_nets $crossing
 }
 if {$guides == 0} {
     fail "$::env(INPUT_ODB) holds no global-route guides"

@@ -1,5 +1,5 @@
-# Gap 1 of the spine crowded: 100 more Metal4 guides across both spine rows in the gap, each on a net of its own,
-# so that its track use at global route passes any bar below 100%.
+# Gap 1 of the spine crowded: 100 more Metal4 guides across both spine rows in the gap, each on a net of its own that
+# crosses the spine, so that its track use at global route passes any bar below 100%.
 source flow/macros.tcl
 read_db $::env(INPUT_ODB)
 set block [ord::get_db_block]
@@ -14,6 +14,17 @@ set added 0
 foreach net [$block getNets] {
     if {$added == 100} break
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set north 0
+    set south 0
+    foreach box [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]] {
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$y > [$upper yMax]} {
+            set north 1
+        } elseif {$y < [$lower yMin]} {
+            set south 1
+        }
+    }
+    if {!($north && $south)} continue
     odb::dbGuide_create $net $metal4 $metal4 [odb::new_Rect $x [$lower yMin] [expr {$x + 1000}] [$upper yMax]] 0
     incr added
 }
