@@ -262,14 +262,79 @@ Modes
 Sizing
 ------
 
-NORMAL_BITS is 9. The first placement at 10 bits held 74,301 cells against the 30,000 that the requirements
-estimate, and each bit costs about 1,600 cells in the normal and lighting units, so the smallest accepted value is the
-one nearest the estimate. At 9 bits the design places about 73,400 cells in 1.06 mm2 with 7,493 flip-flops (run
-trial-03). The flip-flops are on the estimate. The cells are not, for three reasons: the carry-save multiplier trees
-of the plane, normal and lighting units came out at 1.5 to 3 times their estimates, every IHP flip-flop has a reset
-pin, so each register without a reset takes a tie cell, and repair adds about 7,000 buffers. Floorplanning puts one
-tie cell on every constant pin (about 9,200), and after global placement the loads in each 50 um square share one, up
-to the fanout limit of 8, which leaves about 1,500 and saves about 56,000 um2.
+NORMAL_BITS is 9. The first placement at 10 bits held 74,301 cells, and each bit costs about 1,600 cells in the normal
+and lighting units, so the smallest accepted value is the one nearest the requirements' estimate of 30,000 placed
+cells. The requirements' 30,000 for the base and 32,500 for the highlight were estimates. The planned size is the
+measured one: about 70,000 placed cells for the base (69,599 in run route-13, clock trees, repair, hold buffers and tie
+cells included, fill excluded) and about 75,000 for the highlight. The function is neither padded nor cut to meet either
+figure.
+
+The flip-flops are on the estimate, and the logic is not. Synthesis at 9 bits leaves 58,796 logic cells once its
+buffers are removed (run trial-03), against 29,000 in the unit estimates below. Placement adds a tie cell for the reset
+pin of every flip-flop without a reset, since every IHP flip-flop has one. Floorplanning puts one tie cell on every
+constant pin (about 9,200), and after global placement the loads in each 50 um square share one, up to the fanout
+limit of 8, which leaves about 1,500 and saves about 56,000 um2. With repair, the clock trees and the hold buffers the
+base places 10,803 cells more than synthesis gives (run route-13).
+
+.. list-table:: Size by unit at NORMAL_BITS = 9 (run trial-03; cells from each unit's own synthesis)
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Cells
+     - Estimate (flip-flops, cells)
+     - Cause of the difference
+   * - two plane units
+     - 1,748
+     - 18,800
+     - 1,400, 7,000
+     - each plane forms two 32 x 17 bit products (Nu * r, Nv * r), the reciprocal's interpolation product and two
+       shifts by 8 + e, and the carry-save trees of the products came out near three times the estimate
+   * - normal unit
+     - 952
+     - 10,550
+     - 1,300, 7,500
+     - nine interpolation products of the three components and the corner selection over four banks
+   * - lighting unit
+     - 223
+     - 5,293
+     - 320, 2,500
+     - the two dot products N . L and N . H, six products of the 9-bit normal by the 16-bit vectors
+   * - shader
+     - 394
+     - 3,543
+     - 350, 3,000
+     - on the estimate
+   * - shadow unit and key store
+     - 974
+     - 6,400
+     - 1,000, 3,000
+     - the sample selection from the 64-bit words of four banks in two frames, and the interpolation and gain products
+   * - decimator
+     - 212
+     - 1,381
+     - 170, 600
+     - the 16-bit read-modify-write adder and the 16 x 17 bit product of the last block row's scaling
+   * - video, key and marker delay lines
+     - 1,282
+     - 1,282
+     - 1,300, 1,400
+     - on the estimate
+   * - bus slave, pending and active settings
+     - 1,575
+     - 5,732
+     - 1,600, 4,000
+     - the read-back selection over every setting and the write decode
+   * - reset synchronizers and ports
+     - 133
+     -
+     -
+     -
+   * - total
+     - 7,493
+     - 58,796 after synthesis, 69,599 placed
+     - 7,400, 34,000
+     -
 
 Floorplan
 ---------
@@ -300,7 +365,42 @@ macros must be 2.232 mm2 at the required 50%, and the core 3.32 mm2. The macro r
 1,270 um (336 rows), and the width follows at 2,620 um. With a 10 um margin the die is 2,640 by 1,292 um (3,410,880 um2), at an
 aspect of 2.04. Run route-06 measures 49.8% in it, with the north band at 56.0% and the south band at 52.2%. The two
 bands are about 398 um tall each, and each spine end is (2,620 - 2,245.44) / 2 = 187 um wide, about 890 Metal2 and
-Metal4 tracks, against 190 tracks in each 40 um gap. The highlight revision's 8% more logic comes to about 54% in the
+Metal4 tracks, against 190 tracks in each 40 um gap.
+
+The signals that cross the spine were estimated at 250. On the global routes of the final outline (run route-11, the
+same routed design as route-13), 452 nets have pins on both sides of the spine, and their guides take these Metal2
+and Metal4 tracks at the more crowded of the two spine rows' middle lines:
+
+.. list-table:: Spine track use at global route (run route-11)
+   :header-rows: 1
+
+   * - Opening
+     - Span (um)
+     - Tracks
+     - Used by crossing nets
+   * - west end
+     - 0.0 to 197.3
+     - 938
+     - 131 (14.0%)
+   * - gap 1
+     - 981.8 to 1,021.9
+     - 192
+     - 101 (52.6%)
+   * - gap 2
+     - 1,806.4 to 1,846.6
+     - 192
+     - 95 (49.5%)
+   * - east end
+     - 2,443.0 to 2,640.0
+     - 938
+     - 163 (17.4%)
+
+The openings were sized for half their tracks. Gap 1 stands 2.6 points over that and routes clean. The global route
+holds back 65% of Metal2 and 15% of Metal4, so it can give crossings at most 60% of an opening's tracks, and a crossing
+that finds its nearest gap full runs to a farther opening: in route-13 one such net ran through the west end, 1.3 mm of
+wire for 410 um between its pins. The floorplan is therefore held to at most 55% of each opening's tracks for crossing
+nets at global route (``make check-spine``, SPINE_TRACK_USE_MAX), rather than to a count of nets. The highlight's
+logic adds crossings, so both revisions are measured. The highlight revision's 8% more logic comes to about 54% in the
 same outline. This outline is final from RTL freeze.
 
 Every macro has a 10 um halo. Row channels narrower than 100 um and the pin corridor hold no logic. The lit video pins
