@@ -185,7 +185,8 @@ Registers
 ~~~~~~~~~
 
 Every register except CONTROL and STATUS belongs to the pending set, which is written over the bus and takes effect
-only when it is committed. Unused bits read 0 and are ignored on write.
+only when it is committed. Unused bits read 0 and are ignored on write. The base and highlight revisions differ only
+in the three registers at 0x090 to 0x098.
 
 .. list-table::
    :header-rows: 1
@@ -268,10 +269,11 @@ only when it is committed. Unused bits read 0 and are ignored on write.
      - 1024
      - shadow key gain; 1024 maps a full key of 255 to 1020
    * - 0x090, 0x094, 0x098
-     - reserved
-     - 
-     - 
-     - read 0, writes ignored with OKAY; the highlight revision's per-channel specular scales
+     - HIGHLIGHT_RED, HIGHLIGHT_GREEN, HIGHLIGHT_BLUE
+     - [10:0]
+     - 1024 each (base: 0)
+     - highlight revision: specular scale of the red, green and blue channel, Q1.10, in the pending set and
+       committed like every other setting. Base revision: reserved, read 0, writes are ignored with OKAY
 
 With the reset values the output color equals the input color. The reset shadow plane maps every pixel to sample
 (0, 0) of the key image, so the shadow key is 0 until a whole frame has been decimated and then follows that sample.
@@ -313,6 +315,10 @@ on that edge uses the new settings. Without a commit the active set stays as it 
      - the copy takes the written value
    * - the COMMIT write and the frame start edge
      - the commit is armed after the edge and copies at the following frame start
+   * - a HIGHLIGHT_RED, _GREEN or _BLUE write and the frame start edge, commit armed
+     - highlight revision: as for every pending register, the copy takes the scale from before the write and the
+       written scale goes into the next commit. Base revision: the write has no effect. A scale write and a COMMIT
+       write are never performed in one cycle, because the slave serves one access at a time
    * - a COMMIT write while the previous copy's handshake is still finishing
      - the write response waits (at most two ``aclk`` cycles) and the commit is then armed
    * - a read and a write of one register

@@ -98,8 +98,44 @@ For each channel X of the input color (10 bits) and the gains AMBIENT (Ka), DIFF
 
    gain = Ka + ((Kd * diffuse) >> 10),   term = (Ks * specular) >> 10,   out = min(1023, ((X * gain) >> 10) + term).
 
-In the highlight revision the term of each channel is (term * scale) >> 10, with the three scale registers at
-0x090, 0x094 and 0x098 (Q1.10, reset 1024).
+In the highlight revision each channel scales the term by its own register before the sum, red by HIGHLIGHT_RED
+(0x090), green by HIGHLIGHT_GREEN (0x094) and blue by HIGHLIGHT_BLUE (0x098), each Q1.10 with a reset value of 1024:
+
+   term_X = (term * scale_X) >> 10,   out = min(1023, ((X * gain) >> 10) + term_X).
+
+A scale of 1024 leaves the term unchanged, so at reset scales the highlight revision's output equals the base's bit
+for bit. The scaled term reaches 4,088 (12 bits), and the sum before the clamp stays below 2^13.
+
+The highlight revision is the frozen RTL with the patch ``eco/rtl.patch`` applied (``make highlight-rtl``). It keeps
+the shader at six stages. The product Ks * specular moves forward into the reserved stage 30 and stage 31, so that
+each scaled term gets two stages of its own. Because the term is weighted 2^10, it joins its channel's sum only after
+the carry out of the low ten bits is formed.
+
+.. list-table:: Shader stages
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Stage
+     - Base
+     - Highlight
+   * - 30
+     - input registers only
+     - Ks * specular in carry-save form
+   * - 31
+     - Kd * diffuse plus Ka, and Ks * specular, in carry-save form
+     - term from its carry-save pair (11 bits), and Kd * diffuse plus Ka in carry-save form
+   * - 32
+     - gain (12 bits) and term (11 bits) from their carry-save pairs
+     - gain from its carry-save pair, and term * scale_X in carry-save form for each channel (22 bits)
+   * - 33
+     - X * gain + term * 2^10 in carry-save form for each channel (23 bits)
+     - X * gain in carry-save form (23 bits) and term_X from its carry-save pair (12 bits), for each channel
+   * - 34
+     - carry out of the low ten bits
+     - carry out of the low ten bits, and term_X added to the upper bits in one row of full adders
+   * - 35
+     - upper bits added, clamp to 1023
+     - upper bits added, clamp to 1023
 
 Decimator
 ~~~~~~~~~
@@ -171,7 +207,8 @@ port registers.
      - 5
    * - 30 to 35
      - ``lsg_shade``
-     - stage 30 reserved for the highlight scale, then gain, multiply-add and clamp
+     - gain, specular term, multiply-add and clamp. Stage 30 holds registers only in the base and starts the
+       specular term in the highlight revision (Shader)
      - 6
    * - 13 to 35
      - ``lsg_shadow``, ``lsg_keystore``
@@ -198,7 +235,8 @@ active set (about 750 flip-flops behind one clock gate) on the frame-start edge,
 pixel with ``vin_sof``. The copy enable is formed from the ports in the cycle before that edge, so the first pixel of
 the frame and all later ones see the new set, and the 36-cycle blanking rule ensures that no pixel of the old frame is
 in flight. The copy is a four-phase handshake between the two domains (commit request in ``aclk``, acknowledge in
-``clk``), whose registers change only on their own clock's edges, so they need no synchronizer.
+``clk``), whose registers change only on their own clock's edges, so they need no synchronizer. The highlight
+revision's three scales (33 bits) are part of both sets, in the active set's shading bank with the other shader gains.
 
 Memories
 --------

@@ -1,0 +1,34 @@
+# highlight revision: rtl/ and tb/ with the patches of eco/ applied, in a build folder of its own
+HIGHLIGHT := $(abspath $(BUILD))/highlight
+HIGHLIGHT_SOURCES := $(sort $(shell find rtl tb eco -type f) mk/highlight.mk)
+HIGHLIGHT_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+
+.PHONY: highlight-rtl
+
+$(HIGHLIGHT)/stamps/sources.hash: FORCE
+	$(call stamp,$(HIGHLIGHT_SOURCES))
+
+# Every hunk must apply with neither fuzz nor offset, so that the copy is the frozen RTL changed exactly as the
+# patch shows. The copy is made aside and moved in whole, so a patch that fails leaves no half-patched folder.
+$(HIGHLIGHT)/stamps/copy: $(HIGHLIGHT)/stamps/sources.hash
+	rm -rf $(HIGHLIGHT)/staging
+	mkdir -p $(HIGHLIGHT)/staging
+	cp -r rtl tb $(HIGHLIGHT)/staging
+	for file in $(HIGHLIGHT_PATCHES); do \
+	    if ! patch -d $(HIGHLIGHT)/staging -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	        < $$file > $(HIGHLIGHT)/patch.log 2>&1; then \
+	        cat $(HIGHLIGHT)/patch.log; echo "$$file does not apply to the frozen sources"; exit 1; fi; \
+	    cat $(HIGHLIGHT)/patch.log; \
+	    if grep -q 'offset' $(HIGHLIGHT)/patch.log; then \
+	        echo "$$file applies only at an offset: make it again against the frozen sources"; exit 1; fi; \
+	done
+	rm -rf $(HIGHLIGHT)/rtl $(HIGHLIGHT)/tb
+	mv $(HIGHLIGHT)/staging/rtl $(HIGHLIGHT)/staging/tb $(HIGHLIGHT)
+	rmdir $(HIGHLIGHT)/staging
+	touch $@
+
+highlight-rtl: $(HIGHLIGHT)/stamps/copy
+
+# any target of the flow on the patched copy, for example make highlight-synth or make highlight-place
+highlight-%: $(HIGHLIGHT)/stamps/copy FORCE
+	$(MAKE) BUILD=$(abspath $(BUILD))/highlight RTL_DIR=$(abspath $(BUILD))/highlight/rtl $*
