@@ -128,6 +128,17 @@ cell or a LEF file that the technology file cannot reach from the DEF's folder. 
 check-stream-bad``, run in CI) streams a small block with two SRAMs both ways, and the check fails with the merged
 trees.
 
+Hand-off views
+--------------
+
+``scripts/compare_lef_pins.py`` (``make compare-views``) compares the LEF abstracts of the two revisions pin by pin:
+name, direction, use, and every shape with its layer and place, as well as the outline. It prints each difference and
+fails on any, on a missing file and on an abstract without pins. ``tests/cases/bad_lef_pins.py`` moves ``vin_valid``
+by one track (0.48 um on Metal3) in a copy of the base's abstract, and ``make compare-views-bad`` requires the
+comparison to fail on that pin. The views of route-13 run 2's final database were built in a scratch folder. Their
+abstract's 230 pins equal the DEF's shape for shape, with ``VDD`` and ``VSS`` on 34 and 35 TopMetal1 straps, and the
+slow and fast SPEF equal the final stage's byte for byte. The highlight revision's views have not been built.
+
 Utilization and bands
 ---------------------
 

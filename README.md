@@ -85,6 +85,8 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place-groute` | a global route of the placed design, for overflow and timing with routed wire estimates ahead of the clock trees |
 | `make signoff` | every result from the committed files to GDS, then `signoff run` and the own checks with their bad cases; fails if any fails |
 | `make check-final`, `make check-clocks` | utilization, band density and scan shift on the final database; clock insertion, spread and the aclk/clk match in both modes at three corners |
+| `make views` | the hand-off views of the revision in `BUILD` from its final database: GDS, LEF abstract, Liberty at slow, typical and fast, netlist, SPEF of each corner and the SDC of each mode, in build/views/lsg (`make highlight-views` for the highlight revision, in build/highlight/views/lsg); `-j4` runs the corners side by side |
+| `make compare-views`, `make compare-views-bad` | the two revisions' LEF abstracts compared pin by pin, and the comparison failing on a copy with one pin moved by one track |
 | `make xcheck`, `make scan-flush` | the four-state reset check and the scan shift simulation, each with a `-bad` target that must fail |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 model/make_cases.py` | regenerates tests/cases from the model |
@@ -99,8 +101,9 @@ Stages rerun when the content of their inputs changes. `build/` may be a link to
 | tb/ | the top-level testbench |
 | model/ | the reference model and the case generator |
 | tests/cases/ | generated bench cases and the bad inputs of the own checks |
-| flow/ | ORFS synthesis settings, SDC by mode, and the Tcl stages |
-| scripts/ | the own checks (floorplan, clocks, GDS layers, scan shift, four-state run) and the layout picture |
+| flow/ | ORFS synthesis settings, SDC by mode, the Tcl stages, and in flow/views the sessions that write the hand-off views |
+| mk/ | make rules that the Makefile includes, one file each |
+| scripts/ | the own checks (floorplan, clocks, GDS layers, scan shift, four-state run, LEF pins of the two revisions) and the layout picture |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | plan, interface, integration notes and design review |
 | runs/ | run table and records |
