@@ -69,6 +69,81 @@ structure, not removed.
    * - ``lsg_normal`` ``serve`` inverted as the load condition of ``read_bank``
      - the bus side holds the request's bank stable while the request is high, so the register holds the same value
 
+Highlight revision
+------------------
+
+The highlight revision is tested by the same testbench. Its one change, ``eco/tb.patch``, prints the ``FIGURE`` lines
+in the run ``highlight_workload`` as in ``workload``. ``make highlight-rtl`` applies it with the RTL patch to a copy of
+``tb/`` in ``build/highlight/tb``, so the base's bench is not touched. The level is configured by
+``signoff/lsg_highlight.toml`` and ``design_highlight.json``. A design file takes no entry of ``[vars]``, so the latter
+names the patched copy under ``build/highlight``, and ``make ci-highlight`` stops when ``BUILD`` is another folder.
+
+``model/make_cases.py`` also writes the highlight's cases into ``tests/cases/highlight_*``, from the model with
+``highlight=True``. The base's cases come out of it byte for byte as before. Four base runs never write the scale
+registers and are played on the highlight revision unchanged, so at reset scales its pixels must equal the base's.
+
+.. list-table:: Runs of the highlight revision
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Covers
+   * - highlight_workload
+     - the workload with scales 1800, 1024 and 400; prints ``FIGURE pixels_per_kcycle`` and ``FIGURE latency_cycles``
+   * - highlight_unity
+     - a strong specular term at reset scales, then with 1024 written (once with the unused bits set), and a key
+       image 18 samples wide, in which every key store bank holds samples in two words. The generator requires the
+       pixels to equal those of the model without the highlight
+   * - highlight_scales
+     - eleven scale sets at full and at random specular gain, on dark and random pixels, one written with the unused
+       bits set. The generator requires each channel to meet scales 0, 1, 1024 and 2047 on a term, an exact scaled
+       term, a clamp that only the scale causes, and a scaled term above 2047 whose low 11 bits stay under the clamp
+   * - highlight_commit
+     - the cases of ``commit`` with scales in every committed set. The pending write at 20 offsets around
+       ``vin_sof`` is a scale write, with every register at every offset, and the generator requires the two
+       outcomes of each offset to differ in at least 8 pixels. After ``aresetn`` a commit without a scale write
+       gives unity
+   * - highlight_registers
+     - the cases of ``registers``, in which the three scales read back their value under every byte strobe and their
+       reset value after ``aresetn``
+   * - highlight_reset_core, highlight_reset_bus, highlight_reset_both
+     - the cases of the base's reset runs with scales in every committed set, a scale read in the first cycle after
+       each reset ends, and the scales that each reset leaves in the pending set committed without a new write
+   * - frames, shadow, raster, memory
+     - the base's cases, unchanged
+
+On the base RTL every ``highlight_*`` run fails. In copies of the patched RTL with one fault each, at least one run
+failed for the scaled term cut to 11 bits (``highlight_scales`` alone), the red and blue scales swapped, a pending
+reset value of 1023, scales that the commit does not copy, and the wrong byte strobe on one scale.
+
+The reset value of the active scales cannot reach an output. ``rst_n`` returns the active SPECULAR gain to 0 with
+them, and only a commit, which copies all three pending scales, changes them again. With the active scales reset to 0
+every run still passes.
+
+``make ci-highlight`` runs ``signoff run signoff/lsg_highlight.toml --only lock,design,bench,coverage,mutants`` on
+the patched copy. It took 5 to 6.5 minutes on three cores, and it is part of ``make ci``. ``make early-highlight``
+runs ``signoff run --early`` on the highlight's synthesized netlist, where lock, sdc, constrained and exceptions pass.
+Synthesis took 2.2 minutes and the run 2, which CI's 20 minutes do not leave, so it runs outside CI.
+
+.. list-table:: Function checks of the highlight revision
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result
+   * - bench
+     - 12 of 12 runs pass, 11 s of simulation; 1000 pixels per 1,000 clocks, latency 36 cycles
+   * - coverage
+     - lines 99.8% (814 of 816), branches 99.2% (369 of 372); every line and branch of the patch is reached
+   * - mutants
+     - 28 of 30 over all modules (93.3%), 18 of 20 in control logic (90%)
+
+The four survivors are those of the base (Surviving mutants). Two more draws (``--seed 2`` and ``--seed 3``) caught 28
+of 30 over all modules and 16 and 17 of 20 in control logic, and none of their survivors lies in the highlight's
+logic. One of them, the read enable of key store frame 1, bank 3 inverted, survived because no case placed samples of
+an odd key row beyond the first word of their bank. ``highlight_unity`` catches it with its 18-sample key image. The
+base's cases are unchanged, so the base's bench still misses it.
+
 Scan shift
 ----------
 

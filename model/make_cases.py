@@ -45,6 +45,9 @@ PROBE_WIDTH = 32
 PROBE_HEIGHT = 2
 BLANKING = 40
 
+# highlight scales of the two probe settings sets, Q1.10
+PROBE_SCALES = ((1536, 512, 2047), (640, 2047, 0))
+
 
 class CaseError(Exception):
     pass
@@ -69,8 +72,8 @@ def strobe_mask(strobe):
 class Tracked(model.Model):
     """The model, refusing to read memory words that the bench has not written since they became unknown."""
 
-    def __init__(self):
-        super().__init__()
+    def __init__(self, highlight=False):
+        super().__init__(highlight=highlight)
         self.mesh_known = [[0] * 256 for _ in range(4)]
         self.table_known = [0] * 256
         self.key_known = [[[0] * 256 for _ in range(4)] for _ in range(2)]
@@ -161,6 +164,50 @@ class Tracked(model.Model):
         return known
 
 
+class Recording(Tracked):
+    """The model, keeping for every shaded channel its scale, specular term and lit part."""
+
+    def __init__(self, highlight=False):
+        super().__init__(highlight)
+        self.terms = [[], [], []]
+
+    def shade(self, channels, diffuse, specular):
+        s = self.active
+        gain = s.ambient + ((s.diffuse * diffuse) >> 10)
+        term = (s.specular * specular) >> 10
+        for channel, value in enumerate(channels):
+            self.terms[channel].append((s.highlight[channel], term, (value * gain) >> 10))
+        return super().shade(channels, diffuse, specular)
+
+    def state(self):
+        known = super().state()
+        known.pop("terms")
+        return known
+
+
+def recording(case):
+    case.models = [Recording(case.highlight)]
+    return case.models[0]
+
+
+def visible(case, least):
+    """The scales must change the specular term of at least this share of the lit channels that have one."""
+    terms = [entry for channel in case.models[0].terms for entry in channel if entry[1]]
+    changed = sum((term * scale) >> 10 != term for scale, term, _ in terms)
+    total = sum(len(channel) for channel in case.models[0].terms)
+    if len(terms) < total // 10 or changed < least * len(terms):
+        raise CaseError(f"{case.name}: the scales change {changed} of {len(terms)} specular terms in {total}")
+
+
+def shows_forks(case, least=8):
+    """In the first frame after every fork the variants must differ in at least this many pixels."""
+    for frame in case.frames:
+        if frame.newgroup and len(frame.pixels) > 1:
+            differ = sum(a != b for a, b in zip(frame.pixels[0], frame.pixels[1]))
+            if differ < least:
+                raise CaseError(f"{case.name}: frame {frame.number} has variants that differ in {differ} pixels")
+
+
 class Frame:
     def __init__(self, number, variants, rule, tag, newgroup):
         self.number = number
@@ -173,10 +220,11 @@ class Frame:
 
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, highlight=False):
         self.name = name
+        self.highlight = highlight
         self.random = random.Random(seed)
-        self.models = [Tracked()]
+        self.models = [Tracked(highlight)]
         self.words = []
         self.frames = []
         self.sofs = 0
@@ -399,7 +447,7 @@ class Case:
 # settings
 
 def registers(raster=None, mesh=None, light_plane=None, shadow_plane=None, light=None, half=None,
-              ambient=None, diffuse=None, specular=None, shadow_gain=None):
+              ambient=None, diffuse=None, specular=None, shadow_gain=None, highlight=None):
     writes = []
     if raster is not None:
         writes.append((model.RASTER, raster[0] | raster[1] << 16))
@@ -416,6 +464,8 @@ def registers(raster=None, mesh=None, light_plane=None, shadow_plane=None, light
                            (model.SHADOW_GAIN, shadow_gain)):
         if value is not None:
             writes.append((address, value))
+    if highlight is not None:
+        writes += [(model.HIGHLIGHT + 4 * k, value) for k, value in enumerate(highlight)]
     return writes
 
 
@@ -525,7 +575,8 @@ def random_picture(rng, width, height):
 
 
 def base_setup(case, width, height, columns, rows, mesh_seed=None, light=(0.3, -0.4, 0.87), perspective=0.1,
-               shadow=None, table=None, ambient=400, diffuse=900, specular=1500, shadow_gain=2048, extreme=False):
+               shadow=None, table=None, ambient=400, diffuse=900, specular=1500, shadow_gain=2048, extreme=False,
+               scales=None):
     rng = random.Random(mesh_seed if mesh_seed is not None else case.random.random())
     normals = bumpy_mesh(rng, columns, rows, extreme=extreme)
     load_mesh(case, normals)
@@ -535,19 +586,24 @@ def base_setup(case, width, height, columns, rows, mesh_seed=None, light=(0.3, -
                     light_plane=light_plane(width, height, columns, rows, perspective),
                     shadow_plane=shadow if shadow is not None else shadow_plane(width, height, offset=(3, 2)),
                     light=l, half=h, ambient=ambient, diffuse=diffuse, specular=specular, shadow_gain=shadow_gain)
+    if scales is not None:
+        settings["highlight"] = scales
     program(case, settings)
     return settings, normals
 
 
 # cases
 
-def case_workload():
-    case = Case("workload", 1)
+def case_workload(name="workload", seed=1, scales=None):
+    case = Case(name, seed, highlight=scales is not None)
+    if case.highlight:
+        recording(case)
     width, height = 1920, 3
     one = 1 << 20
     # the key image is one row high, so the shadow plane keeps v at 0 and moves u with x and perspective
     shadow = [one // 16, 0, -24 * (one // 16), 0, 0, 0, one // 8192, 0, one]
-    base_setup(case, width, height, 33, 19, mesh_seed=11, perspective=0.2, shadow=shadow, shadow_gain=3000)
+    base_setup(case, width, height, 33, 19, mesh_seed=11, perspective=0.2, shadow=shadow, shadow_gain=3000,
+               scales=scales)
     case.blank()
     for phase in range(3):
         picture_ = picture(case.random, width, height, phase)
@@ -560,6 +616,8 @@ def case_workload():
         case.frame(width, height, image)
         case.blank()
     case.read(model.STATUS)
+    if case.highlight:
+        visible(case, 0.5)
     case.save()
 
 
@@ -746,26 +804,37 @@ def case_raster():
     case.save()
 
 
-def probe_settings(variant, tag_column=0):
-    """Two settings sets for short probe frames that differ in every unit, with the raster kept."""
+def probe_settings(variant, tag_column=0, highlight=False):
+    """Two settings sets for short probe frames that differ in every unit, with the raster kept.
+
+    For the highlight revision each set also has its scales, and a half vector close to the light's, so that the
+    specular term is large enough for every scale to show.
+    """
     width, height = PROBE_WIDTH, PROBE_HEIGHT
     columns = width // 16
     if variant == 0:
         l, h = lighting((0.3, -0.4, 0.87), 0.8)
-        return dict(raster=(width, height), mesh=(2, 1), light_plane=light_plane(width, height, 3, 2, 0.1),
-                    shadow_plane=shadow_plane(width, 1, scale=(columns - 1) * 16 / (width - 1)), light=l, half=h,
-                    ambient=400, diffuse=900, specular=1500, shadow_gain=3000)
-    l, h = lighting((-0.5, 0.3, 0.8), 0.7)
-    return dict(raster=(width, height), mesh=(1, 1), light_plane=light_plane(width, height, 2, 2, -0.1, (0.25, 0.0)),
-                shadow_plane=shadow_plane(width, 1, offset=(5, 0), scale=(columns - 1) * 16 / (width - 1)),
-                light=l, half=h, ambient=650, diffuse=700, specular=1100, shadow_gain=1800)
+        settings = dict(raster=(width, height), mesh=(2, 1), light_plane=light_plane(width, height, 3, 2, 0.1),
+                        shadow_plane=shadow_plane(width, 1, scale=(columns - 1) * 16 / (width - 1)), light=l, half=h,
+                        ambient=400, diffuse=900, specular=1500, shadow_gain=3000)
+    else:
+        l, h = lighting((-0.5, 0.3, 0.8), 0.7)
+        settings = dict(raster=(width, height), mesh=(1, 1),
+                        light_plane=light_plane(width, height, 2, 2, -0.1, (0.25, 0.0)),
+                        shadow_plane=shadow_plane(width, 1, offset=(5, 0), scale=(columns - 1) * 16 / (width - 1)),
+                        light=l, half=h, ambient=650, diffuse=700, specular=1100, shadow_gain=1800)
+    if highlight:
+        settings["half"] = lighting(((0.3, -0.4, 0.87), (-0.5, 0.3, 0.8))[variant], 0.97)[1]
+        settings["specular"] = (1000, 700)[variant]
+        settings["highlight"] = PROBE_SCALES[variant]
+    return settings
 
 
 def probe_setup(case, seed):
     rng = random.Random(seed)
     load_mesh(case, bumpy_mesh(rng, 3, 2))
-    load_table(case, falloff(rng, entries=range(256)))
-    program(case, probe_settings(0))
+    load_table(case, falloff(rng, 4.0 if case.highlight else 12.0, entries=range(256)))
+    program(case, probe_settings(0, highlight=case.highlight))
     case.blank()
 
 
@@ -774,9 +843,9 @@ def probe(case, phase=0):
     case.blank()
 
 
-def case_commit():
-    case = Case("commit", 5)
-    probe_setup(case, 51)
+def case_commit(name="commit", seed=5, highlight=False):
+    case = Case(name, seed, highlight)
+    probe_setup(case, seed * 10 + 1)
     probe(case)
     probe(case, 1)
     current = 0
@@ -784,7 +853,7 @@ def case_commit():
     # the commit write at every clk offset around vin_sof
     for offset in range(20):
         other = 1 - current
-        program(case, probe_settings(other), commit=False)
+        program(case, probe_settings(other, highlight=highlight), commit=False)
         case.blank()
         case.align(0)
         case.idle(offset % 2)
@@ -805,10 +874,19 @@ def case_commit():
     changes = [(model.AMBIENT, 1900), (model.LIGHT_PLANE + 8, 1 << 19), (model.DIFFUSE, 100),
                (model.LIGHT_XY, 0x2000E000), (model.SPECULAR, 0), (model.SHADOW_GAIN, 4095),
                (model.MESH_SIZE, 0), (model.SHADOW_PLANE + 32, (1 << 20) + (1 << 18))]
-    for offset in range(20):
+    writes = [(offset,) + changes[offset % len(changes)] for offset in range(20)]
+    if highlight:
+        # every scale register at every offset
+        values = (0, 2047, 1, 1024, 700, 300)
+        writes = [(offset, model.HIGHLIGHT + 4 * ((offset + sweep) % 3), values[(offset + 2 * sweep) % len(values)])
+                  for sweep in range(3) for offset in range(20)]
+    for offset, address, value in writes:
         other = 1 - current
-        program(case, probe_settings(other), commit=True)
-        address, value = changes[offset % len(changes)]
+        settings = probe_settings(other, highlight=highlight)
+        program(case, settings, commit=True)
+        if highlight and abs(value - settings["highlight"][(address - model.HIGHLIGHT) >> 2]) < 512:
+            # a value near the pending one would not show in the probe frames
+            value = 2047 - value
         case.blank()
         case.align(0)
         case.idle(offset % 2)
@@ -827,14 +905,14 @@ def case_commit():
         case.converge()
         case.wait()
         # back to a whole set
-        program(case, probe_settings(other))
+        program(case, probe_settings(other, highlight=highlight))
         case.blank()
         probe(case, offset + 3)
         current = other
 
     # aresetn with a commit armed: the commit is dropped with the pending set
     for delay in (40, 3):
-        program(case, probe_settings(1 - current), commit=True)
+        program(case, probe_settings(1 - current, highlight=highlight), commit=True)
         case.read(model.CONTROL)
         case.idle(delay)
         case.reset(bus=True)
@@ -844,15 +922,23 @@ def case_commit():
         case.read(model.AMBIENT)
         case.blank()
         probe(case, 5)
+        if highlight:
+            # committed without a scale write, the scales return to unity
+            for k in range(3):
+                case.read(model.HIGHLIGHT + 4 * k)
+            settings = probe_settings(current, highlight=True)
+            del settings["highlight"]
+            program(case, settings)
+            case.blank()
         probe(case, 6)
-        program(case, probe_settings(current))
+        program(case, probe_settings(current, highlight=highlight))
         case.blank()
         probe(case, 7)
 
     # a COMMIT write while the copy's handshake is finishing waits, then arms
     for offset in range(12):
         other = 1 - current
-        program(case, probe_settings(other))
+        program(case, probe_settings(other, highlight=highlight))
         case.blank()
         case.align(0)
         case.idle(offset % 2)
@@ -873,13 +959,15 @@ def case_commit():
         current = other
 
     # a second commit while the first is still armed changes nothing
-    program(case, probe_settings(1 - current), commit=True)
+    program(case, probe_settings(1 - current, highlight=highlight), commit=True)
     case.commit()
     case.read(model.CONTROL)
     case.blank()
     probe(case, 8)
     case.read(model.CONTROL)
     probe(case, 9)
+    if highlight:
+        shows_forks(case)
     case.save()
 
 
@@ -964,10 +1052,12 @@ def case_memory():
     case.save()
 
 
-def traffic(case, width, height, reset_at=None, used_words=(), either=False, bus_reads=True, blank=True, stop=None):
+def traffic(case, width, height, reset_at=None, used_words=(), either=False, bus_reads=True, blank=True, stop=None,
+            earlier=()):
     """A frame with posted accesses that do not change what frames show. Returns the tagged memory writes.
 
-    reset_at is (pixel index, action): action runs before that pixel.
+    reset_at is (pixel index, action): action runs before that pixel. earlier holds the tagged writes still to be
+    settled, whose addresses are not written again, since settle() would read one back after rewriting it.
     """
     tagged = []
     unused = [(bank, word) for bank in range(4) for word in range(200, 256) if (bank, word) not in used_words]
@@ -988,7 +1078,7 @@ def traffic(case, width, height, reset_at=None, used_words=(), either=False, bus
                 elif choice == 1:
                     bank, word = case.random.choice(unused)
                     address = mesh_address(bank, word, 0)
-                    if not any(t[0] == address for t in tagged):
+                    if not any(t[0] == address for t in tagged + list(earlier)):
                         tag = case.new_tag()
                         known = case.models[0].mesh_known[bank][word] & 0xFFFFFFFF == 0xFFFFFFFF
                         old = case.models[0].mesh[bank][word] & 0xFFFFFFFF if known else None
@@ -1025,8 +1115,8 @@ def settle(case, tagged, uncertain):
             case.read(address)
 
 
-def reset_case(name, seed, core, bus):
-    case = Case(name, seed)
+def reset_case(name, seed, core, bus, highlight=False):
+    case = Case(name, seed, highlight)
     width, height = PROBE_WIDTH, PROBE_HEIGHT
     probe_setup(case, seed * 10)
     probe(case)
@@ -1044,13 +1134,13 @@ def reset_case(name, seed, core, bus):
             point = (total // 2 + 7 * trial, lambda: case.reset(core=core, bus=bus, core_length=long,
                                                                 bus_length=long))
             tagged += traffic(case, width, height, reset_at=point, used_words=used, either=True, bus_reads=not bus,
-                              blank=False, stop=point[0] + 3)
+                              blank=False, stop=point[0] + 3, earlier=tagged)
             case.idle(long - 3 + gap)
         elif trial % 2:
             point = (total // 2, lambda: case.reset(bus=True))
-            tagged += traffic(case, width, height, reset_at=point, used_words=used, bus_reads=False)
+            tagged += traffic(case, width, height, reset_at=point, used_words=used, bus_reads=False, earlier=tagged)
         else:
-            tagged += traffic(case, width, height, used_words=used, bus_reads=False, blank=False)
+            tagged += traffic(case, width, height, used_words=used, bus_reads=False, blank=False, earlier=tagged)
             case.idle(BLANKING + 4 - length - gap)
             case.reset(bus=True)
             case.idle(length + gap)
@@ -1061,7 +1151,7 @@ def reset_case(name, seed, core, bus):
         tag = case.new_tag()
         case.write(address, 0x1234 + trial, post=True, nodelay=True, tag=tag, resp=model.OKAY, either=core,
                    apply=False)
-        case.read(model.MESH_SIZE, post=True, nodelay=True)
+        case.read(model.HIGHLIGHT + 4 * (trial % 3) if highlight else model.MESH_SIZE, post=True, nodelay=True)
         probe(case, trial)
         settle(case, tagged, True)
         for m in case.models:
@@ -1075,7 +1165,10 @@ def reset_case(name, seed, core, bus):
             case.read(model.RASTER)
         case.read(model.CONTROL)
         case.read(model.STATUS)
-        program(case, probe_settings(trial % 2))
+        if highlight:
+            for k in range(3):
+                case.read(model.HIGHLIGHT + 4 * k)
+        program(case, probe_settings(trial % 2, highlight=highlight))
         case.blank()
         probe(case, trial + 1)
         probe(case, trial + 2)
@@ -1090,7 +1183,7 @@ def reset_case(name, seed, core, bus):
             case.reset(core=core, bus=bus)
             case.blank()
         settle(case, tagged, True)
-        program(case, probe_settings(trial % 2))
+        program(case, probe_settings(trial % 2, highlight=highlight))
         case.blank()
         probe(case, trial)
         probe(case, trial + 1)
@@ -1107,7 +1200,7 @@ def reset_case(name, seed, core, bus):
             case.read(model.RASTER)
             case.read(model.CONTROL)
             case.read(model.STATUS)
-            program(case, probe_settings(offset & 1))
+            program(case, probe_settings(offset & 1, highlight=highlight))
             case.blank()
             probe(case, offset + 10)
             probe(case, offset + 11)
@@ -1138,7 +1231,7 @@ def reset_case(name, seed, core, bus):
         case.read(mesh_address(0, 0, 0))
         case.write(address, 0x2222AAAA + offset)
         if bus:
-            program(case, probe_settings(offset % 2))
+            program(case, probe_settings(offset % 2, highlight=highlight))
         else:
             case.commit()
         case.blank()
@@ -1164,10 +1257,27 @@ def reset_case(name, seed, core, bus):
         case.read(model.STATUS)
         case.read(mesh_address(0, 0, 0))
         case.read(table_address(3))
-        program(case, probe_settings(0))
+        program(case, probe_settings(0, highlight=highlight))
         case.blank()
         probe(case, 4)
         probe(case, 5)
+
+    if highlight:
+        # the scales left in the pending set by the reset, committed without a new write
+        settings = probe_settings(0, highlight=True)
+        program(case, settings)
+        case.blank()
+        probe(case, 6)
+        case.align(0)
+        case.reset(core=core, bus=bus)
+        case.idle(40)
+        for k in range(3):
+            case.read(model.HIGHLIGHT + 4 * k)
+        del settings["highlight"]
+        program(case, settings)
+        case.blank()
+        probe(case, 7)
+        probe(case, 8)
     case.save()
 
 
@@ -1177,10 +1287,10 @@ def commit_transfer(case, core, bus, distance):
     A sof presented in the first two steps of rst_n is taken in before the reset acts, so it may copy.
     """
     width, height = PROBE_WIDTH, PROBE_HEIGHT
-    program(case, probe_settings(0))
+    program(case, probe_settings(0, highlight=case.highlight))
     case.blank()
     probe(case, 0)
-    program(case, probe_settings(1))
+    program(case, probe_settings(1, highlight=case.highlight))
     case.read(model.CONTROL)
     case.blank()
     case.align(0)
@@ -1231,7 +1341,7 @@ def commit_transfer(case, core, bus, distance):
     probe(case, 1)
     probe(case, 2)
     case.read(model.CONTROL)
-    program(case, probe_settings(1))
+    program(case, probe_settings(1, highlight=case.highlight))
     case.blank()
     probe(case, 3)
     probe(case, 4)
@@ -1239,8 +1349,8 @@ def commit_transfer(case, core, bus, distance):
         case.converge()
 
 
-def case_registers():
-    case = Case("registers", 10)
+def case_registers(name="registers", seed=10, highlight=False):
+    case = Case(name, seed, highlight)
     rng = case.random
     addresses = list(range(0, 0x100, 4))
 
@@ -1331,6 +1441,123 @@ def case_registers():
     case.save()
 
 
+# highlight revision
+
+def unity_frames(case):
+    """Frames with a strong specular term while the scales stay at unity, first from reset, then written."""
+    width, height = 64, 20
+    rng = random.Random(171)
+    load_mesh(case, bumpy_mesh(rng, 33, 19, extreme=True))
+    load_table(case, falloff(rng, 2.0))
+    l, h = lighting((-0.3, 0.2, 0.93), 0.97)
+    program(case, dict(raster=(width, height), mesh=(32, 18), light_plane=light_plane(width, height, 33, 19, 0.1),
+                       shadow_plane=shadow_plane(width, height, offset=(3, 2)), light=l, half=h, ambient=700,
+                       diffuse=900, specular=2047, shadow_gain=2048))
+    case.blank()
+    case.frame(width, height, picture(case.random, width, height, 0, saturate=True), gap=0.02)
+    case.blank()
+    case.frame(width, height, random_picture(case.random, width, height))
+    case.blank()
+
+    # unity written, once plainly and once with the unused bits set
+    program(case, dict(highlight=(1024, 1024, 1024), ambient=300, diffuse=1500))
+    case.blank()
+    case.frame(width, height, random_picture(case.random, width, height), line_gap=(0, 2))
+    case.blank()
+    program(case, dict(highlight=(0xFFFFFC00, 0x0001FC00, 0x80000400), specular=1200))
+    case.blank()
+    case.frame(width, height, picture(case.random, width, height, 3), gap=0.05)
+    case.blank()
+
+    # a key image 18 samples wide, so that every key store bank holds samples in two words
+    width, height = 288, 20
+    program(case, dict(raster=(width, height), light_plane=light_plane(width, height, 33, 19, 0.1),
+                       shadow_plane=[0] * 9))
+    case.blank()
+    case.frame(width, height, picture(case.random, width, height, 4))
+    case.blank()
+    program(case, dict(shadow_plane=shadow_plane(width, height, scale=17 * 16 / (width - 1), shear=0.3)))
+    case.blank()
+    for phase in range(3):
+        case.frame(width, height, picture(case.random, width, height, 5 + phase), line_gap=(0, 1))
+        case.blank()
+
+
+def case_highlight_unity():
+    case = Case("highlight_unity", 12, highlight=True)
+    recording(case)
+    unity_frames(case)
+    for k in range(3):
+        case.read(model.HIGHLIGHT + 4 * k)
+    base = Case("unity_base", 12)
+    unity_frames(base)
+    if [frame.pixels for frame in case.frames] != [frame.pixels for frame in base.frames]:
+        raise CaseError("highlight_unity: unity scales do not give the base revision's pixels")
+    terms = [term for channel in case.models[0].terms for _, term, _ in channel]
+    if sum(term > 0 for term in terms) < len(terms) // 2:
+        raise CaseError("highlight_unity: too few pixels have a specular term")
+    case.save()
+
+
+SCALE_SETS = [(0, 1024, 2047), (2047, 0, 1024), (1024, 2047, 0), (1, 2046, 1023), (1023, 1, 2046), (2046, 1023, 1),
+              (1025, 512, 1536), (0x7FFFF800 | 300, 0xFFFFF000 | 1700, 0x00000800 | 900)]
+
+
+def mixed_picture(rng, width, height):
+    """Channels dark or at random, so that the specular term alone decides some outputs."""
+    values = [[[rng.randrange(48) if rng.random() < 0.4 else rng.randrange(1024) for _ in range(4)]
+               for _ in range(width)] for _ in range(height)]
+    return lambda x, y: tuple(values[y][x])
+
+
+def case_highlight_scales():
+    case = Case("highlight_scales", 16, highlight=True)
+    recorder = recording(case)
+    width, height = 64, 12
+    rng = random.Random(161)
+    load_mesh(case, bumpy_mesh(rng, 9, 6, amplitude=1.5, extreme=True))
+    # a linear falloff gives every specular value up to 1023
+    load_table(case, falloff(rng, 1.0))
+    l, h = lighting((0.2, -0.3, 0.93), 0.99)
+    program(case, dict(raster=(width, height), mesh=(8, 5), light_plane=light_plane(width, height, 9, 6, 0.1),
+                       shadow_plane=shadow_plane(width, height, offset=(3, 2)), light=l, half=h))
+    case.blank()
+
+    # each set at full specular gain, then with random gains
+    sets = SCALE_SETS + [tuple(case.random.randrange(2048) for _ in range(3)) for _ in range(3)]
+    for scales in sets:
+        program(case, dict(highlight=scales, ambient=600, diffuse=400, specular=2047))
+        case.blank()
+        case.frame(width, height, mixed_picture(case.random, width, height), gap=0.02)
+        case.blank()
+        program(case, dict(ambient=case.random.randrange(1400), diffuse=case.random.randrange(1200),
+                           specular=case.random.randrange(2048)))
+        case.blank()
+        case.frame(width, height, mixed_picture(case.random, width, height))
+        case.blank()
+    for k in range(3):
+        case.read(model.HIGHLIGHT + 4 * k)
+
+    # every channel must see each scale that matters, the wide scaled term and the clamp that the scale causes
+    needs = {
+        "scale 0 on a term": lambda scale, term, lit: scale == 0 and term > 0,
+        "scale 1 on a term over 1023": lambda scale, term, lit: scale == 1 and term > 1023,
+        "scale 1024 on a term": lambda scale, term, lit: scale == 1024 and term > 0,
+        "scale 2047 on a term over 1023": lambda scale, term, lit: scale == 2047 and term > 1023,
+        "an exact scaled term":
+            lambda scale, term, lit: 0 < (term * scale) >> 10 != term and lit + ((term * scale) >> 10) < 1024,
+        "a clamp that only the scale causes":
+            lambda scale, term, lit: lit + term < 1024 <= lit + ((term * scale) >> 10),
+        "a scaled term over 2047 whose low 11 bits stay under the clamp":
+            lambda scale, term, lit: (term * scale) >> 10 > 2047 and lit + ((term * scale) >> 10 & 2047) < 1024,
+    }
+    for channel, entries in enumerate(recorder.terms):
+        for need, test in needs.items():
+            if not any(test(*entry) for entry in entries):
+                raise CaseError(f"highlight_scales: channel {channel} has no case of {need}")
+    case.save()
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     case_workload()
@@ -1343,6 +1570,15 @@ def main():
     reset_case("reset_bus", 8, core=False, bus=True)
     reset_case("reset_both", 9, core=True, bus=True)
     case_registers()
+
+    case_workload("highlight_workload", 11, scales=(1800, 1024, 400))
+    case_highlight_unity()
+    case_highlight_scales()
+    case_commit("highlight_commit", 15, highlight=True)
+    case_registers("highlight_registers", 20, highlight=True)
+    reset_case("highlight_reset_core", 17, core=True, bus=False, highlight=True)
+    reset_case("highlight_reset_bus", 18, core=False, bus=True, highlight=True)
+    reset_case("highlight_reset_both", 19, core=True, bus=True, highlight=True)
 
 
 if __name__ == "__main__":

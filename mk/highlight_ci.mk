@@ -1,0 +1,17 @@
+# highlight revision in CI: its bench, coverage and mutants on the patched copy
+.PHONY: ci-highlight early-highlight
+
+ci: ci-highlight
+
+# A design file takes no entry of [vars], so design_highlight.json names the patched copy under build/highlight.
+# Another build folder would leave the level reading a stale copy, or none.
+ci-highlight: highlight-rtl
+	@if [ "$$(realpath build)" != "$$(realpath $(BUILD))" ]; then \
+	    echo "ci-highlight: design_highlight.json reads build/highlight, so BUILD must be the folder at build"; exit 1; fi
+	$(SIGNOFF) run signoff/lsg_highlight.toml -j $(NUM_CORES) -D build=$(BUILD) \
+	    --out $(abspath $(BUILD))/signoff/lsg_highlight.function --only lock,design,bench,coverage,mutants
+
+# Left out of ci: synthesis and this run take about four minutes together, which CI's 20 minutes do not leave.
+early-highlight: highlight-synth
+	$(SIGNOFF) run signoff/lsg_highlight.toml -j $(NUM_CORES) -D build=$(BUILD) \
+	    --out $(abspath $(BUILD))/signoff/lsg_highlight.early --early $(abspath $(BUILD))/highlight/lsg/1_synth.v

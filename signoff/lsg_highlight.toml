@@ -1,0 +1,78 @@
+include = "signoff/lsg_highlight.limits.toml"
+name = "lsg_highlight"
+# the sources are the patched copy in build/highlight, since a design file takes no entry of [vars]
+design = "design_highlight.json"
+# the flat block holds 180,000 instances with fill, so every tool gets three times its usual time
+patience = 3
+# aclk is clk divided by two on the chip, with every aclk rising edge on a clk rising edge
+related_clocks = [["aclk", "clk"]]
+
+# the flow's build folder, which make passes on
+[vars]
+build = "build"
+
+[files]
+synth = "$build/highlight/lsg/1_synth.v"
+odb = "$build/highlight/lsg/6_final.odb"
+gds = "$build/highlight/lsg/6_final.gds"
+
+# the base's final layout, whose outline and pins the highlight revision keeps
+[frozen]
+start = "$build/lsg/6_final.odb"
+keep = [
+    "ports",      # the scale registers sit behind the register bus, so the port list is the base's
+    "pins",       # both revisions ship with one pin placement, shape for shape
+    "pin_order",  # the chip routes the video and bus pins to either revision in the same order along each edge
+    "outline",    # the chip reserves one die and core for either revision
+]
+reason = "the highlight revision replaces the base in the same place on the switcher chip, so its outline and pins are the base's"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/lsg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/lsg_shift.sdc"]
+
+# scan ports, against the tester's strobe; their limits leave the budget to the project
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 2.0]
+
+# in shift every port is timed against the tester's strobe at 50 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the scan ports stand in the RTL with their outputs tied low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "outside pins, each released through the two-stage synchronizer of its domain"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register and memory word is 32 bits wide and word aligned, so the bus decodes address bits 13:2 and ignores bits 1:0"
