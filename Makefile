@@ -1,5 +1,6 @@
 BUILD ?= build
 RTL_DIR ?= rtl
+TB_DIR ?= tb
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 STAGE_TIMER ?= /usr/bin/time -f 'elapsed %e s, peak %M kB'
@@ -19,7 +20,7 @@ LOGS := $(BLOCK)/logs
 export REPORTS := $(BLOCK)/reports
 export SDC_FILE
 
-.PHONY: all synth floorplan place place-groute cts pads groute route eco final signoff check-clocks check-clocks-bad check-final ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad check-spine check-spine-bad check-gds-bad check-stream-bad early clean FORCE
+.PHONY: all synth floorplan place place-groute cts pads groute route eco final signoff signoff-all check-clocks check-clocks-bad check-final ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad check-spine check-spine-bad check-gds-bad check-stream-bad early clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -212,6 +213,11 @@ $(BLOCK)/6_final.gds: $(STAMPS)/gds.hash
 final: $(BLOCK)/6_final.gds
 
 # checks
+# the four-state run and the scan shift read the sources from these folders, which make highlight-TARGET points at
+# the patched copy
+xcheck xcheck-bad scan-flush scan-flush-bad check-final: private export RTL_DIR := $(RTL_DIR)
+xcheck xcheck-bad scan-flush scan-flush-bad check-final: private export TB_DIR := $(TB_DIR)
+
 check-floorplan: $(BLOCK)/3_4_detail.odb
 	set -o pipefail; INPUT_ODB=$< $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
@@ -257,12 +263,18 @@ check-gds-bad:
 check-stream-bad:
 	KLAYOUT=$(KLAYOUT) tests/cases/bad_stream.sh $(BUILD)/stream_bad
 
+# sign-off level; make highlight-TARGET sets lsg_highlight. Both configurations name their files from the top build
+# folder, so the highlight's make passes that folder as SIGNOFF_BUILD.
+LEVEL ?= lsg
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
+SIGNOFF_BUILD ?= $(BUILD)
+
 early: $(BLOCK)/3_4_detail.odb
-	$(SIGNOFF) run signoff/lsg.toml -j $(NUM_CORES) -D build=$(BUILD) --out $(abspath $(BUILD))/signoff/lsg.early --early $<
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(SIGNOFF_BUILD) --out $(abspath $(SIGNOFF_BUILD))/signoff/$(LEVEL).early --early $<
 
 # the test command of CI: function checks, the flow through placement, its checks and the early sign-off
 ci-function:
-	$(SIGNOFF) run signoff/lsg.toml -j $(NUM_CORES) --out $(abspath $(BUILD))/signoff/lsg.function \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(abspath $(SIGNOFF_BUILD))/signoff/$(LEVEL).function \
 	    --only lock,design,bench,coverage,mutants
 
 # four-state run: no control output may be unknown after reset, and the check must fail without one
@@ -307,10 +319,19 @@ check-final: $(BLOCK)/6_final.gds
 # whatever an earlier one found, and the target fails if any did.
 signoff: $(BLOCK)/6_final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/lsg.toml -j $(NUM_CORES) -D build=$(BUILD) --out $(abspath $(BUILD))/signoff/lsg || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(SIGNOFF_BUILD) --out $(abspath $(SIGNOFF_BUILD))/signoff/$(LEVEL) || status=1; \
 	for check in check-final check-clocks xcheck check-floorplan check-floorplan-bad check-spine check-spine-bad \
 	    check-clocks-bad check-gds-bad check-stream-bad xcheck-bad scan-flush-bad; do $(MAKE) --no-print-directory BUILD=$(BUILD) $$check || { echo "$$check failed"; status=1; }; done; \
 	$(KLAYOUT) -zz -rd gds=$(BLOCK)/6_final.gds -r scripts/check_gds.py || status=1; \
+	exit $$status
+
+# Both revisions, the base first, then the hand-off views of each and their pin comparison. After a failed base build
+# the highlight's sign-off would start that build again, so -o takes the base's final layout as the base's run left it.
+signoff-all: check-highlight-build
+	status=0; \
+	$(MAKE) --no-print-directory signoff || { echo "signoff failed"; status=1; }; \
+	$(MAKE) --no-print-directory -o $(BLOCK)/6_final.gds highlight-signoff || { echo "highlight-signoff failed"; status=1; }; \
+	for target in views highlight-views compare-views compare-views-bad; do $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
 	exit $$status
 
 ci: ci-function xcheck xcheck-bad ci-flow check-floorplan-bad check-gds-bad check-stream-bad early

@@ -144,6 +144,13 @@ logic. One of them, the read enable of key store frame 1, bank 3 inverted, survi
 an odd key row beyond the first word of their bank. ``highlight_unity`` catches it with its 18-sample key image. The
 base's cases are unchanged, so the base's bench still misses it.
 
+``make highlight-signoff`` builds the highlight revision and runs ``signoff run signoff/lsg_highlight.toml`` on it,
+with ``-D build`` naming the top build folder, since the level's files lie under ``build/highlight/lsg`` and its
+``[frozen]`` start is ``build/lsg/6_final.odb``. It then runs every own check of ``make signoff`` on the highlight's
+build. The base is built first, because ``[frozen]`` compares the outline and pins with the base's final database.
+``make signoff-all`` runs ``make signoff``, ``make highlight-signoff``, the views of both revisions and
+``make compare-views``. Neither target has run yet.
+
 Scan shift
 ----------
 
@@ -164,8 +171,10 @@ Four-state run
 
 ``scripts/xcheck.sh`` (``make xcheck``) runs the RTL in Icarus with both resets applied, then idle inputs, and
 requires every marker, handshake and response output to be 0 or 1 after 64 cycles. Without the resets the same run
-fails (``make xcheck-bad`` requires that). It runs on the RTL. The sign-off's gate-level runs of the bench cover the
-netlists from random and all-ones start states.
+fails (``make xcheck-bad`` requires that). It runs on the RTL in ``RTL_DIR`` with the testbench in ``TB_DIR``
+(``rtl`` and ``tb``). ``make highlight-xcheck`` sets both to the patched copy under ``build/highlight``, where the run
+passes and fails without the resets as on the base. The sign-off's gate-level runs of the bench cover the netlists from
+random and all-ones start states.
 
 Clock trees
 -----------

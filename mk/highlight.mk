@@ -3,7 +3,7 @@ HIGHLIGHT := $(abspath $(BUILD))/highlight
 HIGHLIGHT_SOURCES := $(sort $(shell find rtl tb eco -type f) mk/highlight.mk)
 HIGHLIGHT_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 
-.PHONY: highlight-rtl
+.PHONY: highlight-rtl check-highlight-build
 
 $(HIGHLIGHT)/stamps/sources.hash: FORCE
 	$(call stamp,$(HIGHLIGHT_SOURCES))
@@ -29,6 +29,18 @@ $(HIGHLIGHT)/stamps/copy: $(HIGHLIGHT)/stamps/sources.hash
 
 highlight-rtl: $(HIGHLIGHT)/stamps/copy
 
-# any target of the flow on the patched copy, for example make highlight-synth or make highlight-place
+# any target of the flow on the patched copy, for example make highlight-synth, make highlight-place or make
+# highlight-signoff, with the highlight's sign-off level
 highlight-%: $(HIGHLIGHT)/stamps/copy FORCE
-	$(MAKE) BUILD=$(abspath $(BUILD))/highlight RTL_DIR=$(abspath $(BUILD))/highlight/rtl $*
+	$(MAKE) BUILD=$(abspath $(BUILD))/highlight RTL_DIR=$(abspath $(BUILD))/highlight/rtl \
+	    TB_DIR=$(abspath $(BUILD))/highlight/tb LEVEL=lsg_highlight SIGNOFF_BUILD=$(BUILD) $*
+
+# A design file takes no entry of [vars], so design_highlight.json names the patched copy under build/highlight.
+# Another build folder would leave the level reading a stale copy, or none.
+check-highlight-build:
+	@if [ "$$(realpath build)" != "$$(realpath $(BUILD))" ]; then \
+	    echo "design_highlight.json reads build/highlight, so BUILD must be the folder at build"; exit 1; fi
+
+# The highlight's sign-off holds its outline and pins to the base's final database, so the base is built first.
+highlight-signoff: check-highlight-build $(BLOCK)/6_final.gds
+highlight-early highlight-ci-function: check-highlight-build

@@ -3,11 +3,7 @@
 
 ci: ci-highlight
 
-# A design file takes no entry of [vars], so design_highlight.json names the patched copy under build/highlight.
-# Another build folder would leave the level reading a stale copy, or none.
-ci-highlight: highlight-rtl
-	@if [ "$$(realpath build)" != "$$(realpath $(BUILD))" ]; then \
-	    echo "ci-highlight: design_highlight.json reads build/highlight, so BUILD must be the folder at build"; exit 1; fi
+ci-highlight: check-highlight-build highlight-rtl
 	$(SIGNOFF) run signoff/lsg_highlight.toml -j $(NUM_CORES) -D build=$(BUILD) \
 	    --out $(abspath $(BUILD))/signoff/lsg_highlight.function --only lock,design,bench,coverage,mutants
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# shift random bits through every scan chain of a stitched database: scripts/scan_flush.sh ODB CHAIN_LOG
+# shift random bits through every scan chain of a stitched database: [TB_DIR=tb] scripts/scan_flush.sh ODB CHAIN_LOG
 # CHAIN_LOG holds the floorplan check's "scan chain N: L registers" lines, which give the lengths to expect
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -29,7 +29,7 @@ done
 # neighbour's new value. A working copy gives every flip-flop 0.1 ns from clock to Q.
 sed 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' "$cells"/sg13g2_stdcell.v > "$out/sg13g2_stdcell.v"
 
-iverilog -g2012 -DFUNCTIONAL -o "$out/scan.vvp" -s scan_flush_tb tb/scan_flush_tb.sv "$out/lsg.v" \
+iverilog -g2012 -DFUNCTIONAL -o "$out/scan.vvp" -s scan_flush_tb "${TB_DIR:-tb}"/scan_flush_tb.sv "$out/lsg.v" \
     "$sram"/RM_IHPSG13_1P_256x64_c2_bm_bist.v "$sram"/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
     "$sram"/RM_IHPSG13_1P_256x16_c2_bm_bist.v "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     "$out"/sg13g2_stdcell.v "$cells"/sg13g2_udp.v > "$out/compile.log" 2>&1 || { tail "$out/compile.log"; exit 1; }

@@ -83,12 +83,13 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command: lock, design, bench, coverage and mutants; the four-state reset check and its bad case; the flow through detailed placement; `signoff run --early` on the placed database; the floorplan and scan check, the GDS layer check and the GDS stream check, each on a bad input |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make pads`, `make groute`, `make route`, `make eco`, `make final` | flow stages; each saves a database under build/lsg. `make pads` chooses the aclk pads on the global routes of the trees, `make groute` routes globally and repairs on the global-route parasitics, `make route` routes in detail, `make eco` repairs on the extracted routed wires, routes again, and repairs once more on its own new routes with only the touched nets routed again, and `make final` streams the GDS (from the ECO stage's database, or from the routed one with `ECO=0`) |
 | `make place-groute` | a global route of the placed design, for overflow and timing with routed wire estimates ahead of the clock trees |
-| `make signoff` | every result from the committed files to GDS, then `signoff run` and the own checks with their bad cases; fails if any fails |
+| `make signoff` | every result of the base revision from the committed files to GDS, then `signoff run signoff/lsg.toml` and the own checks with their bad cases; fails if any fails. `make highlight-signoff` does the same for the highlight revision with signoff/lsg_highlight.toml, after building the base, whose final database the level's `[frozen]` table reads |
+| `make signoff-all` | both revisions: `make signoff`, then `make highlight-signoff`, then `make views`, `make highlight-views`, `make compare-views` and `make compare-views-bad`; every step runs whatever an earlier one found, and the target fails if any did. `BUILD` must name the same folder as build/, since design_highlight.json reads build/highlight |
 | `make check-final`, `make check-clocks` | utilization, band density and scan shift on the final database; clock insertion, spread and the aclk/clk match in both modes at three corners |
 | `make views` | the hand-off views of the revision in `BUILD` from its final database: GDS, LEF abstract, Liberty at slow, typical and fast, netlist, SPEF of each corner and the SDC of each mode, in build/views/lsg (`make highlight-views` for the highlight revision, in build/highlight/views/lsg); `-j4` runs the corners side by side |
 | `make compare-views`, `make compare-views-bad` | the two revisions' LEF abstracts compared pin by pin, and the comparison failing on a copy with one pin moved by one track |
-| `make xcheck`, `make scan-flush` | the four-state reset check and the scan shift simulation, each with a `-bad` target that must fail |
-| `make early` | `signoff run --early` on the placed database |
+| `make xcheck`, `make scan-flush` | the four-state reset check on the RTL in `RTL_DIR` and the scan shift simulation of a stitched database, both with their testbenches in `TB_DIR` (rtl/ and tb/, or the patched copy under `make highlight-xcheck` and `make highlight-scan-flush`), each with a `-bad` target that must fail |
+| `make early` | `signoff run --early` on the placed database, for the level in `LEVEL` (lsg; `make highlight-early` takes lsg_highlight) |
 | `python3 model/make_cases.py` | regenerates tests/cases from the model |
 
 Stages rerun when the content of their inputs changes. `build/` may be a link to a folder elsewhere.
