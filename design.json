@@ -61,6 +61,7 @@
       "+test=workload",
       "+test=frames",
       "+test=shadow",
+      "+test=keystore",
       "+test=raster",
       "+test=commit",
       "+test=memory",

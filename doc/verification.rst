@@ -24,6 +24,11 @@ waiting read, three ``aclk`` cycles for a register access). A watchdog ends a ru
    * - shadow
      - shadow mapping over the whole key image on a flat mesh (DR-5), across the right and bottom edges (DR-9), with a
        negative denominator over half the frame and a zero denominator
+   * - keystore
+     - a key image of 18 by 4 samples (raster 288 by 64), in which every key store bank of both frames holds samples
+       in words 0, 1, 7 and 8 and every sample changes from frame to frame. Of four frames, the last three read store
+       frames 1, 0 and 1 over the whole image, the last one mirrored both ways. The generator requires every bank of
+       both frames to be read in all four words
    * - raster
      - heights 24, 21, 33 and 40 (DR-8), raster changes, over-long lines and frames, ``rst_n`` in a block row (DR-7)
    * - commit
@@ -42,8 +47,8 @@ waiting read, three ``aclk`` cycles for a register access). A watchdog ends a ru
    * - registers
      - reset values, byte strobes, decode errors, reserved offsets, write and read presented together, back-pressure
 
-All ten runs pass on the RTL in about 30 s under ``signoff run --only bench``. Together they reach the 90% line and
-branch coverage bar, and the bench catches the mutants that the bars require (``make ci-function``).
+All eleven runs pass on the RTL under ``signoff run --only bench``, in 6 to 9 s of simulation. Together they reach
+the 90% line and branch coverage bar, and the bench catches the mutants that the bars require (``make ci-function``).
 
 Surviving mutants
 -----------------
@@ -68,6 +73,32 @@ structure, not removed.
      - at the last mesh row the position is clamped so the row fraction is 0; reading one more row only spends power
    * - ``lsg_normal`` ``serve`` inverted as the load condition of ``read_bank``
      - the bus side holds the request's bank stable while the request is high, so the register holds the same value
+
+The read enable of key store frame 1, bank 3 inverted (``A_REN`` of ``frame1_bank3``) is not in this draw, but
+``signoff run signoff/lsg.toml --only mutants --seed 2`` draws it. It survived there until ``keystore`` was added,
+because no other base case places samples of an odd key row beyond the first word of their bank. ``keystore`` now
+catches it. On a copy of the RTL with only that change, ``keystore`` fails at frame 1, pixel 290 (shadow 35 where 36
+is expected), and the other ten runs pass.
+
+.. list-table:: Mutants caught without and with ``keystore``
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - Without
+     - With
+   * - default, all modules
+     - 28 of 30
+     - 28 of 30
+   * - default, control logic
+     - 18 of 20
+     - 18 of 20
+   * - ``--seed 2``, all modules
+     - 28 of 30
+     - 29 of 30
+   * - ``--seed 2``, control logic
+     - 17 of 20
+     - 17 of 20
 
 Highlight revision
 ------------------
@@ -141,8 +172,8 @@ Synthesis took 2.2 minutes and the run 2, which CI's 20 minutes do not leave, so
 The four survivors are those of the base (Surviving mutants). Two more draws (``--seed 2`` and ``--seed 3``) caught 28
 of 30 over all modules and 16 and 17 of 20 in control logic, and none of their survivors lies in the highlight's
 logic. One of them, the read enable of key store frame 1, bank 3 inverted, survived because no case placed samples of
-an odd key row beyond the first word of their bank. ``highlight_unity`` catches it with its 18-sample key image. The
-base's cases are unchanged, so the base's bench still misses it.
+an odd key row beyond the first word of their bank. ``highlight_unity`` catches it with its 18-sample key image, and
+the base's run ``keystore`` now catches it as well (Surviving mutants).
 
 ``make highlight-signoff`` builds the highlight revision and runs ``signoff run signoff/lsg_highlight.toml`` on it,
 with ``-D build`` naming the top build folder, since the level's files lie under ``build/highlight/lsg`` and its

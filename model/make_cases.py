@@ -185,6 +185,21 @@ class Recording(Tracked):
         return known
 
 
+class KeyReads(Tracked):
+    """The model, keeping every key store word that the shadow unit reads inside the key image."""
+
+    def __init__(self):
+        super().__init__()
+        self.key_words = set()
+
+    def key_sample(self, frame, c, r):
+        s = self.active
+        if c < s.key_columns and r < s.key_rows:
+            index = (r >> 1) * 60 + (c >> 1)
+            self.key_words.add((frame, (r & 1) << 1 | (c & 1), index >> 3))
+        return super().key_sample(frame, c, r)
+
+
 def recording(case):
     case.models = [Recording(case.highlight)]
     return case.models[0]
@@ -1441,6 +1456,54 @@ def case_registers(name="registers", seed=10, highlight=False):
     case.save()
 
 
+def case_keystore():
+    case = Case("keystore", 21)
+    case.models = [KeyReads()]
+    # 18 by 4 samples, so that every bank of both frames holds samples in words 0, 1, 7 and 8
+    width, height = 288, 64
+    columns, rows = width // 16, height // 16
+    flat = unit([0.1, 0.2, 1.0])
+    case.write(mesh_address(0, 0, 0), (flat[0] & 0xFFFF) | (flat[1] & 0xFFFF) << 16)
+    case.write(mesh_address(0, 0, 1), flat[2])
+    load_table(case, falloff(case.random))
+
+    # the whole key image across the raster, then the same mirrored both ways
+    one = 1 << 20
+    a = int(round(one * (columns - 1) / (width - 1)))
+    e = int(round(one * (rows - 1) / (height - 1)))
+    whole = [a, 0, 0, 0, e, 0, 0, 0, one]
+    mirrored = [-a, 0, (width - 1) * a, 0, -e, (height - 1) * e, 0, 0, one]
+    program(case, dict(raster=(width, height), mesh=(0, 0), light_plane=light_plane(width, height, 1, 1),
+                       shadow_plane=whole, ambient=900, diffuse=200, specular=300, shadow_gain=1024))
+    case.blank()
+
+    # each block of 16 by 16 pixels gives its own sample, which changes from frame to frame
+    def image(phase):
+        colors = picture(case.random, width, height, phase)
+
+        def pixel(x, y):
+            sample = (37 * (x >> 4) + 101 * (y >> 4) + 59 * phase) % 256
+            return colors(x, y)[:3] + (4 * sample + ((x + y) & 3),)
+        return pixel
+
+    # store frame 1 is filled first, so the second, third and fourth frames read frames 1, 0 and 1
+    for phase in range(3):
+        case.frame(width, height, image(phase))
+        case.blank()
+        case.read(model.STATUS)
+    program(case, dict(shadow_plane=mirrored))
+    case.blank()
+    case.frame(width, height, image(3), gap=0.02, line_gap=(0, 2))
+    case.blank()
+
+    for frame in range(2):
+        for bank in range(4):
+            words = {word for f, b, word in case.models[0].key_words if (f, b) == (frame, bank)}
+            if words != {0, 1, 7, 8}:
+                raise CaseError(f"keystore: frame {frame}, bank {bank} is read in words {sorted(words)}")
+    case.save()
+
+
 # highlight revision
 
 def unity_frames(case):
@@ -1570,6 +1633,7 @@ def main():
     reset_case("reset_bus", 8, core=False, bus=True)
     reset_case("reset_both", 9, core=True, bus=True)
     case_registers()
+    case_keystore()
 
     case_workload("highlight_workload", 11, scales=(1800, 1024, 400))
     case_highlight_unity()
