@@ -83,7 +83,7 @@ floorplan: $(BLOCK)/2_3_pdn.odb
 # global placement, scan stitching, repair, detailed placement
 $(STAMPS)/global.hash: FORCE $(BLOCK)/2_3_pdn.odb
 	$(call stamp,$(STAMPS)/pdn.hash flow/place.tcl flow/pins.tcl $(FLOW_TCL),$(FLOW_SETTINGS) \
-	    PLACE_DENSITY MACRO_HALO IO_PLACER_H IO_PLACER_V)
+	    PLACE_DENSITY PLACE_ROUTABILITY MACRO_HALO IO_PLACER_H IO_PLACER_V)
 
 $(BLOCK)/3_1_global.odb: $(STAMPS)/global.hash
 	$(call openroad,flow/place.tcl,$(BLOCK)/2_3_pdn.odb,$@)

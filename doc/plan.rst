@@ -438,8 +438,9 @@ holds back 65% of Metal2 and 15% of Metal4, so it can give crossings at most 60%
 that finds its nearest gap full runs to a farther opening: in route-13 one such net ran through the west end, 1.3 mm of
 wire for 410 um between its pins. The floorplan is therefore held to at most 55% of each opening's tracks for crossing
 nets at global route (``make check-spine``, SPINE_TRACK_USE_MAX), rather than to a count of nets. The highlight's
-logic adds crossings, so both revisions are measured. The highlight revision's 8% more logic comes to about 54% in the
-same outline. This outline is final from RTL freeze.
+logic adds crossings, so both revisions are measured. The highlight revision was planned at about 54% in the same
+outline. It places 3.4% more cell area than the base (run trial-04), so it should end near 50%. This outline is final
+from RTL freeze.
 
 Every macro has a 10 um halo. Row channels narrower than 100 um and the pin corridor hold no logic. The lit video pins
 stand on both sides of the falloff table, because the channel below it also takes the pins of the table and of
@@ -463,6 +464,15 @@ normal bank 1, and with all of them there it overflowed in global route after th
    * - north, in the corridor
      - Metal4
      - ``s_axi_*``, ``clk``, ``aclk``, ``rst_n``, ``aresetn``
+
+The highlight revision is placed again from its own netlist on the base's floorplan: the floorplan, pin and grid
+scripts are the base's, so its outline, macros, pins and grid come out the same, and sign-off's frozen check compares
+them with the base's final database. A functional ECO on the base's routed database was not chosen, because the
+highlight adds about 2,700 cells (34,000 um2), most of them in the shader beside the falloff table, where the band
+below the table is the most crowded of the block. Placed in the base's way, the highlight overflowed 107 global-route
+edges there (run trial-04). With routability-driven global placement (PLACE_ROUTABILITY = 1), which spreads the cells
+where the placer's own route finds congestion, the same netlist routed globally with no overflow, the shading region
+at 41.0% and both bands at 48.5%. The highlight revision is built with that setting, and the base keeps its own.
 
 Power grid
 ----------

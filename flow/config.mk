@@ -65,6 +65,8 @@ export SCAN_CHAINS = 8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
+# routability-driven global placement: the highlight revision sets it (mk/highlight.mk)
+export PLACE_ROUTABILITY ?= 0
 export TIE_FANOUT = 8
 export TIE_BIN = 50
 

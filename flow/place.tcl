@@ -5,7 +5,10 @@ source flow/macros.tcl
 # left to global routing to judge, since the placer's own estimate kept reverting on the macro channels
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/pins.tcl
-global_placement -density $::env(PLACE_DENSITY) -timing_driven
+# PLACE_ROUTABILITY = 1 spreads the cells where the placer's own global route finds congestion: placed without it, the
+# highlight revision overflowed the band below the falloff table in global route (run trial-04)
+set routability [expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
+global_placement -density $::env(PLACE_DENSITY) -timing_driven {*}$routability
 global_connect
 
 write_db $::env(OUTPUT_ODB)

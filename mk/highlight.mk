@@ -30,10 +30,10 @@ $(HIGHLIGHT)/stamps/copy: $(HIGHLIGHT)/stamps/sources.hash
 highlight-rtl: $(HIGHLIGHT)/stamps/copy
 
 # any target of the flow on the patched copy, for example make highlight-synth, make highlight-place or make
-# highlight-signoff, with the highlight's sign-off level
+# highlight-signoff, with the highlight's sign-off level and its routability-driven placement (run trial-04)
 highlight-%: $(HIGHLIGHT)/stamps/copy FORCE
 	$(MAKE) BUILD=$(abspath $(BUILD))/highlight RTL_DIR=$(abspath $(BUILD))/highlight/rtl \
-	    TB_DIR=$(abspath $(BUILD))/highlight/tb LEVEL=lsg_highlight SIGNOFF_BUILD=$(BUILD) $*
+	    TB_DIR=$(abspath $(BUILD))/highlight/tb LEVEL=lsg_highlight SIGNOFF_BUILD=$(BUILD) PLACE_ROUTABILITY=1 $*
 
 # A design file takes no entry of [vars], so design_highlight.json names the patched copy under build/highlight.
 # Another build folder would leave the level reading a stale copy, or none.
