@@ -133,7 +133,7 @@ cts: $(BLOCK)/4_1_cts.odb
 # repair and fill
 $(STAMPS)/pads.hash: FORCE $(BLOCK)/4_1_cts.odb
 	$(call stamp,$(STAMPS)/cts.hash flow/pads.tcl flow/balance.tcl flow/global.tcl flow/extract.tcl flow/clocks.tcl $(FLOW_TCL),\
-	    $(FLOW_SETTINGS) ROUTING_LAYER_ADJUSTMENTS RC_CORNER_CAP CLOCK_PAD_CELLS CLOCK_MATCH_TOLERANCE \
+	    $(FLOW_SETTINGS) ROUTING_LAYER_ADJUSTMENTS RC_CORNER_CAP LAYER_CAPACITANCE CLOCK_PAD_CELLS CLOCK_MATCH_TOLERANCE \
 	    CLOCK_PAD_LIMIT CLOCK_BALANCE_CELLS CLOCK_BALANCE_QUANTILE CLOCK_BALANCE_MIN CLOCK_BALANCE_LIMIT)
 
 $(BLOCK)/5_0_pads.odb: $(STAMPS)/pads.hash
@@ -144,7 +144,7 @@ pads: $(BLOCK)/5_0_pads.odb
 $(STAMPS)/groute.hash: FORCE $(BLOCK)/5_0_pads.odb
 	$(call stamp,$(STAMPS)/pads.hash flow/groute.tcl flow/global.tcl flow/extract.tcl flow/clocks.tcl $(FLOW_TCL),\
 	    $(FLOW_SETTINGS) \
-	    ROUTING_LAYER_ADJUSTMENTS RC_CORNER_CAP GROUTE_SLEW_MARGIN GROUTE_CAP_MARGIN SETUP_SLACK_MARGIN \
+	    ROUTING_LAYER_ADJUSTMENTS RC_CORNER_CAP LAYER_CAPACITANCE GROUTE_SLEW_MARGIN GROUTE_CAP_MARGIN SETUP_SLACK_MARGIN \
 	    HOLD_SLACK_MARGIN CLOCK_PAD_CELLS CLOCK_MATCH_TOLERANCE ANTENNA_DIODE ANTENNA_RATIO_MARGIN ANTENNA_ITERATIONS \
 	    FILL_CELLS)
 
@@ -166,7 +166,7 @@ route: $(BLOCK)/5_2_route.odb
 # timing repair on the extracted routes, and the changed nets routed again
 $(STAMPS)/eco.hash: FORCE $(BLOCK)/5_2_route.odb
 	$(call stamp,$(STAMPS)/route.hash flow/eco.tcl flow/hold.tcl flow/netstate.tcl flow/extract.tcl flow/global.tcl \
-	    flow/clocks.tcl $(FLOW_TCL),$(FLOW_SETTINGS) RCX_RULES RC_CORNER_CAP ROUTING_LAYER_ADJUSTMENTS \
+	    flow/clocks.tcl $(FLOW_TCL),$(FLOW_SETTINGS) RCX_RULES RC_CORNER_CAP LAYER_CAPACITANCE ROUTING_LAYER_ADJUSTMENTS \
 	    SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_ECO_MARGIN ECO_DESIGN_MARGIN ANTENNA_DIODE ANTENNA_RATIO_MARGIN ANTENNA_ITERATIONS \
 	    FILL_CELLS CLOCK_PAD_CELLS \
 	    CLOCK_MATCH_TOLERANCE HEAVY_NET_LOAD HEAVY_NET_BUFFER CLOCK_SLEW_ECO CLOCK_BUFFER_LADDER CLOCK_PORT_EARLY \
@@ -187,7 +187,7 @@ FINAL_AFTER := $(if $(filter 1,$(ECO)),$(STAMPS)/eco.hash,$(STAMPS)/route.hash)
 $(STAMPS)/final.hash: FORCE $(FINAL_INPUT)
 	$(call stamp,$(FINAL_AFTER) flow/final.tcl flow/netstate.tcl flow/extract.tcl flow/clocks.tcl $(FLOW_TCL),$(FLOW_SETTINGS) \
 	    FILL_CELLS \
-	    RCX_RULES RC_CORNER_CAP ECO)
+	    RCX_RULES RC_CORNER_CAP LAYER_CAPACITANCE ECO)
 
 $(BLOCK)/6_final.odb: $(STAMPS)/final.hash
 	$(call openroad,flow/final.tcl,$(FINAL_INPUT),$@)

@@ -35,8 +35,10 @@ proc extract_corners {stem} {
     return $spefs
 }
 
-# Global-route estimates for each timing corner: the platform's layer capacitances, correlated with nominal
-# extraction on small blocks, scaled by the corner's factor as extraction is.
+# Global-route estimates for each timing corner: the platform's layer resistances and capacitances, scaled by the
+# corner's factor as extraction is. A layer named in LAYER_CAPACITANCE takes that capacitance instead. The platform
+# puts Metal5 at 0.086 fF/um, half of what extraction finds, so repair on the global routes sees long nets over the
+# macro rows at much less than their load (run route-14).
 proc corner_layer_rc {} {
     set rc [open $::env(PLATFORM_DIR)/setRC.tcl r]
     set lines [split [read $rc] \n]
@@ -45,6 +47,9 @@ proc corner_layer_rc {} {
     foreach line $lines {
         if {![regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $line - layer ohms farads]} {
             continue
+        }
+        if {[dict exists $::env(LAYER_CAPACITANCE) $layer]} {
+            set farads [expr {[dict get $::env(LAYER_CAPACITANCE) $layer] * 1e-3}]
         }
         foreach {corner factor} $::env(RC_CORNER_CAP) {
             set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $factor}] -corner $corner

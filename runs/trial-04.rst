@@ -103,3 +103,13 @@ pad stage's global route then converged with no overflow::
    * - pad stage's global route
      - 107 edges overflow
      - no overflow
+
+The global-route stage then routed the design again after the pad stage's changes, and 28 edges overflowed (12 on
+Metal3, 16 on Metal5), all between x = 2,387 and 2,451 um and y = 762 and 907 um: the west end of the band below the
+table and the north-east end of the spine, where the nets that pass the spine's east end meet those of the table and
+the lit video pins. The stage stopped there, so setup at global route, its repair and the spine's track use on the
+final global routes were not measured.
+
+Still to try, each aimed at that corner: a narrow partial blockage over the spine's north-east end and the table's
+south-west corner only (the 40% blockage above covered the whole band below the table), a smaller Metal5 adjustment in
+that region alone, and placing the shader's last stages west of the table's reach.
