@@ -146,8 +146,8 @@ export RESET_HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
 # them (maximum capacitance at slow, minimum at fast)
 export RC_CORNER_CAP = slow 1.12 fast 0.88
 # signal wire capacitance by layer in fF/um for the global-route estimates, in place of the platform's; empty keeps the
-# platform's. Route-11's extracted nets fit Metal2 0.148 Metal3 0.153 Metal4 0.164 Metal5 0.163
-# (scripts/fit_layer_capacitance.py, run route-14)
+# platform's. The fitted figures come from route-11's extracted nets (scripts/fit_layer_capacitance.py, run route-14)
+LAYER_CAPACITANCE_FITTED = Metal2 0.148 Metal3 0.153 Metal4 0.164 Metal5 0.163
 export LAYER_CAPACITANCE ?=
 export ANTENNA_RATIO_MARGIN = 20
 export ANTENNA_ITERATIONS = 5

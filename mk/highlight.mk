@@ -29,11 +29,17 @@ $(HIGHLIGHT)/stamps/copy: $(HIGHLIGHT)/stamps/sources.hash
 
 highlight-rtl: $(HIGHLIGHT)/stamps/copy
 
+# The highlight's global route converged only with routability-driven placement and Metal5 held back 5% in place of
+# 10%, and it takes the fitted layer capacitances that the base will take at its next whole run (runs trial-04 and
+# route-14).
+HIGHLIGHT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.05
+
 # any target of the flow on the patched copy, for example make highlight-synth, make highlight-place or make
-# highlight-signoff, with the highlight's sign-off level and its routability-driven placement (run trial-04)
+# highlight-signoff, with the highlight's sign-off level and settings
 highlight-%: $(HIGHLIGHT)/stamps/copy FORCE
 	$(MAKE) BUILD=$(abspath $(BUILD))/highlight RTL_DIR=$(abspath $(BUILD))/highlight/rtl \
-	    TB_DIR=$(abspath $(BUILD))/highlight/tb LEVEL=lsg_highlight SIGNOFF_BUILD=$(BUILD) PLACE_ROUTABILITY=1 $*
+	    TB_DIR=$(abspath $(BUILD))/highlight/tb LEVEL=lsg_highlight SIGNOFF_BUILD=$(BUILD) PLACE_ROUTABILITY=1 \
+	    "ROUTING_LAYER_ADJUSTMENTS=$(HIGHLIGHT_LAYER_ADJUSTMENTS)" "LAYER_CAPACITANCE=$(LAYER_CAPACITANCE_FITTED)" $*
 
 # A design file takes no entry of [vars], so design_highlight.json names the patched copy under build/highlight.
 # Another build folder would leave the level reading a stale copy, or none.

@@ -110,6 +110,33 @@ table and the north-east end of the spine, where the nets that pass the spine's 
 the lit video pins. The stage stopped there, so setup at global route, its repair and the spine's track use on the
 final global routes were not measured.
 
-Still to try, each aimed at that corner: a narrow partial blockage over the spine's north-east end and the table's
-south-west corner only (the 40% blockage above covered the whole band below the table), a smaller Metal5 adjustment in
-that region alone, and placing the shader's last stages west of the table's reach.
+The global router suggested a smaller Metal5 adjustment (GRT-0704). With routability-driven placement and Metal5
+held back 5% in place of 10% (the other layers as before), the pad stage and the global-route stage both routed with
+no overflow, and repair on the global routes reached -0.215 ns::
+
+    global route, before repair   slow setup WNS -9.600 ns, TNS -604.015 ns, hold WNS -0.179 ns
+    global route, after repair    slow setup WNS -0.215 ns, TNS   -0.395 ns, hold WNS +0.094 ns (fast +0.050 ns)
+    slew, capacitance and fanout violations: none
+    instances: 72332, of which fill 0
+
+On those global routes (``make check-spine``) 472 nets cross the spine, and gaps 1 and 2 both take 54.2% of their
+tracks, under the bar of 55% with little to spare. The west end takes 14.7% and the east end 18.7%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, global-route stage
+     - base (route-14, fitted capacitances)
+     - highlight
+   * - slow setup after repair
+     - -0.386 ns
+     - -0.215 ns
+   * - instances after repair
+     - 69,552
+     - 72,332
+   * - spine gap 1 / gap 2
+     - 52.6% / 49.5% (route-11)
+     - 54.2% / 54.2%
+
+``mk/highlight.mk`` now gives the highlight these settings: PLACE_ROUTABILITY = 1, the Metal5 adjustment of 0.05, and
+the fitted layer capacitances of route-14. The detailed route, ECO, sign-off and views of the highlight have not run.
