@@ -470,9 +470,10 @@ scripts are the base's, so its outline, macros, pins and grid come out the same,
 them with the base's final database. A functional ECO on the base's routed database was not chosen, because the
 highlight adds about 2,700 cells (34,000 um2), most of them in the shader beside the falloff table, where the band
 below the table is the most crowded of the block. Placed in the base's way, the highlight overflowed 107 global-route
-edges there (run trial-04). With routability-driven global placement (PLACE_ROUTABILITY = 1), which spreads the cells
-where the placer's own route finds congestion, the same netlist routed globally with no overflow, the shading region
-at 41.0% and both bands at 48.5%. The highlight revision is built with that setting, and the base keeps its own.
+edges there (run trial-04). Routability-driven global placement (PLACE_ROUTABILITY = 1), which spreads the cells
+where the placer's own route finds congestion, brought the shading region to 41.0% and both bands to 48.5%, and with
+Metal5 held back 5% in place of 10% both global routes of the revision converged with no overflow. The highlight
+revision is built with those settings (mk/highlight.mk), and the base keeps its own.
 
 Power grid
 ----------

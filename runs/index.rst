@@ -154,3 +154,30 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 0
      - clean (sign-off, run 1)
      - 1,077,741, 69,599
+   * - :doc:`clean-03`
+     - 3d7f80e, sign-off again at 10fa1a2
+     - make signoff from a clean checkout: every stage, whole sign-off, own checks
+     - +0.036 (sign-off)
+     - 0.000 (sign-off)
+     - +0.051 at fast, both modes (sign-off)
+     - 0
+     - DRC_FIGURE
+     - AREA_FIGURE
+   * - :doc:`trial-04`
+     - d4e3787, 6096cc3 placement
+     - highlight revision placed in the base's outline, clock trees, pad and global-route stages
+     - -0.215 after repair at global route (flow)
+     - -0.395 (flow)
+     - +0.050 at fast (flow)
+     - 0 (107 and 28 before the fixes)
+     - not run
+     - 1,030,728, 67,952 after placement
+   * - :doc:`route-14`
+     - d4e3787 with LAYER_CAPACITANCE set
+     - pads, global route and detailed route of clean-03's clock-tree database with the fitted layer capacitance
+     - -0.208 routed (flow extraction)
+     - -1.381 (flow extraction)
+     - -0.149 at fast, routed
+     - 0
+     - not run
+     - 69,552 instances after global route

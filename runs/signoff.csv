@@ -1,16 +1,16 @@
 name,figure,value
 lsg,bench_latency_cycles,36
 lsg,bench_pixels_per_kcycle,1000
-lsg,cell_area_um2,1.07774e+06
+lsg,cell_area_um2,1.07819e+06
 lsg,core_area_um2,3.32741e+06
 lsg,die_area_um2,3.41088e+06
 lsg,excepted_endpoints,4
 lsg,exceptions,6
-lsg,hold_slack_ns,0.047702
+lsg,hold_slack_ns,0.050892
 lsg,max_delays_ns,6.734
 lsg,period_ns,6.734
-lsg,power_mw,88.1922
-lsg,setup_slack_ns,0.02276
+lsg,power_mw,88.1881
+lsg,setup_slack_ns,0.036209
 lsg,synth_cells,114578
 lsg,timed_endpoints,33414
-lsg,wire_length_um,3.70655e+06
+lsg,wire_length_um,3.70438e+06
