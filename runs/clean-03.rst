@@ -153,3 +153,50 @@ timed against the tester's 50 MHz strobe):
 
 The worst slew is 0.535 ns against 0.595 on ``u_normal.bank1.macro/A_DIN[43]`` and the worst capacitance 60.5 fF
 against 64 on ``u_normal.bank1.macro/A_DOUT[11]``, both at slow.
+
+The second run's verdict, from the tool's own lines::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed, 4118 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_pixels_per_kcycle=1000 bench_latency_cycles=36 synth_cells=1.1458e+05 die_area_um2=3.4109e+06 core_area_um2=3.3274e+06 cell_area_um2=1.0782e+06 wire_length_um=3.7044e+06 power_mw=88.188 period_ns=6.734 setup_slack_ns=0.036209 hold_slack_ns=0.050892 timed_endpoints=33414 exceptions=6 excepted_endpoints=4 max_delays_ns=6.734
+    SIGNOFF PASS lsg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every other check of the list (lock, design, bench, size, structure, placement, coverage, antenna, grid, crossings,
+equiv, macros, parasitics, corners, constrained, exceptions, sdc, gatesim, power, routing, mutants, ir, rtl, goals)
+passed. Port skew is 0.427 ns against 0.5 and the clock-pin slew 114.6 ps at typical. Power on the workload is
+88.19 mW at typical (26.18 mW in the clock, 15.14 mW in the macros). ``runs/signoff.csv`` was renewed from this
+database by ``signoff run --only slack,electrical,clocks,placement,antenna,routing,parasitics,size,power --record``
+in a folder of its own.
+
+Not checked: the kit's density rules, which sign-off leaves out, and the inside of the SRAM macros.
+
+Own checks
+----------
+
+The second ``make signoff`` then ran every own check and bad case, and exited 0 after 83.5 minutes::
+
+    utilization: 48.1% (69627 cells, 1078187 of 2242308 um2), at most 52%
+    north_band density: 54.3%, at most 55%
+    south_band density: 50.3%, at most 55%
+    SCAN PASS: 8 chains of 952 952 952 953 952 952 953 827 registers
+    CLOCK func slow aclk - clk: +0.002 ns, at most 0.100
+    CLOCK func typ aclk - clk: -0.006 ns, at most 0.100
+    CLOCK func fast aclk - clk: +0.008 ns, at most 0.100
+    CLOCK CHECK PASS
+    XCHECK PASS: every control output is known after reset
+    FIGURE spine gap 1      981.8 to  1021.9 um:  101 tracks used of  192 on Metal2 and Metal4,  52.6% (rows: 101 96; bar 55%)
+    FIGURE spine gap 2     1806.4 to  1846.6 um:   95 tracks used of  192 on Metal2 and Metal4,  49.5% (rows: 95 95; bar 55%)
+    SPINE CHECK PASS
+    GDS CHECK PASS
+
+Each bad case failed as it must (``FAIL: u_normal.bank0 is MX, its row needs R0``, ``FAIL: spine gap 1: 104.7% of its
+tracks at global route, over 55%``, ``CLOCK FAIL: aclk and clk mean insertion differ``, ``XCHECK FAIL``, the scan
+flush with a chain one register too long, the GDS layer and stream checks on their bad files).
+
+The bench of this run has 10 runs. The ``keystore`` run came later (commit 9e744fd) and passes in CI.

@@ -161,8 +161,8 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 0.000 (sign-off)
      - +0.051 at fast, both modes (sign-off)
      - 0
-     - DRC_FIGURE
-     - AREA_FIGURE
+     - clean (sign-off); SIGNOFF PASS
+     - 1,078,187, 69,627
    * - :doc:`trial-04`
      - d4e3787, 6096cc3 placement
      - highlight revision placed in the base's outline, clock trees, pad and global-route stages
