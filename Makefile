@@ -20,7 +20,7 @@ LOGS := $(BLOCK)/logs
 export REPORTS := $(BLOCK)/reports
 export SDC_FILE
 
-.PHONY: all synth floorplan place place-groute cts pads groute route eco final signoff signoff-all check-clocks check-clocks-bad check-final ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad check-spine check-spine-bad check-gds-bad check-stream-bad early clean FORCE
+.PHONY: all synth floorplan place place-groute cts pads groute route eco final signoff signoff-revision release release-revision check-clocks check-clocks-bad check-final ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad check-spine check-spine-bad check-gds-bad check-stream-bad early clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -315,9 +315,9 @@ check-final: $(BLOCK)/6_final.gds
 	BUILD=$(BUILD) scripts/scan_flush.sh $(BLOCK)/6_final.odb $(LOGS)/check_floorplan_final.log || status=1; \
 	exit $$status
 
-# Every result from the committed files to GDS, the whole sign-off and the project's own checks. Each step runs
-# whatever an earlier one found, and the target fails if any did.
-signoff: $(BLOCK)/6_final.gds
+# One revision, the one in BUILD: every result from the committed files to GDS, the whole sign-off of its level and
+# the project's own checks. Each step runs whatever an earlier one found, and the target fails if any did.
+signoff-revision: $(BLOCK)/6_final.gds
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(SIGNOFF_BUILD) --out $(abspath $(SIGNOFF_BUILD))/signoff/$(LEVEL) || status=1; \
 	for check in check-final check-clocks xcheck check-floorplan check-floorplan-bad check-spine check-spine-bad \
@@ -325,13 +325,37 @@ signoff: $(BLOCK)/6_final.gds
 	$(KLAYOUT) -zz -rd gds=$(BLOCK)/6_final.gds -r scripts/check_gds.py || status=1; \
 	exit $$status
 
-# Both revisions, the base first, then the hand-off views of each and their pin comparison. After a failed base build
-# the highlight's sign-off would start that build again, so -o takes the base's final layout as the base's run left it.
-signoff-all: check-highlight-build
+# Both revisions: the base's and the highlight's layouts side by side, each make running one stage at a time with
+# NUM_CORES threads, then the sign-off and own checks of each side by side, then the hand-off views of both and their
+# pin comparison. The highlight's sign-off reads the base's final database ([frozen]), so it runs only once the base's
+# layout is built; a revision whose layout failed is not signed, and -o keeps a failed base from being built again.
+# The target fails if any step fails.
+signoff: check-highlight-build
+	status=0; base=0; highlight=0; \
+	$(MAKE) --no-print-directory final & base_job=$$!; \
+	$(MAKE) --no-print-directory highlight-final & highlight_job=$$!; \
+	wait $$base_job || { echo "the base's layout failed"; base=1; status=1; }; \
+	wait $$highlight_job || { echo "the highlight's layout failed"; highlight=1; status=1; }; \
+	if [ $$base = 0 ]; then $(MAKE) --no-print-directory -o $(BLOCK)/6_final.gds signoff-revision & base_job=$$!; fi; \
+	if [ $$base = 0 ] && [ $$highlight = 0 ]; then \
+	    $(MAKE) --no-print-directory -o $(BLOCK)/6_final.gds highlight-signoff-revision & highlight_job=$$!; fi; \
+	if [ $$base = 0 ]; then wait $$base_job || { echo "the base's sign-off failed"; status=1; }; fi; \
+	if [ $$base = 0 ] && [ $$highlight = 0 ]; then wait $$highlight_job || { echo "the highlight's sign-off failed"; status=1; }; \
+	else echo "the highlight is not signed: its layout or the base's failed"; status=1; fi; \
+	for target in views highlight-views compare-views compare-views-bad; do \
+	    $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
+	exit $$status
+
+# Release bars of both levels on the signed layouts ('nothing may be open'), side by side, each in a folder of its own
+release-revision:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(SIGNOFF_BUILD) --out $(abspath $(SIGNOFF_BUILD))/signoff/$(LEVEL).release --release
+
+release: check-highlight-build
 	status=0; \
-	$(MAKE) --no-print-directory signoff || { echo "signoff failed"; status=1; }; \
-	$(MAKE) --no-print-directory -o $(BLOCK)/6_final.gds highlight-signoff || { echo "highlight-signoff failed"; status=1; }; \
-	for target in views highlight-views compare-views compare-views-bad; do $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
+	$(MAKE) --no-print-directory release-revision & base_job=$$!; \
+	$(MAKE) --no-print-directory highlight-release-revision & highlight_job=$$!; \
+	wait $$base_job || { echo "the base's release run failed"; status=1; }; \
+	wait $$highlight_job || { echo "the highlight's release run failed"; status=1; }; \
 	exit $$status
 
 ci: ci-function xcheck xcheck-bad ci-flow check-floorplan-bad check-gds-bad check-stream-bad early

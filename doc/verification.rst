@@ -175,12 +175,15 @@ logic. One of them, the read enable of key store frame 1, bank 3 inverted, survi
 an odd key row beyond the first word of their bank. ``highlight_unity`` catches it with its 18-sample key image, and
 the base's run ``keystore`` now catches it as well (Surviving mutants).
 
-``make highlight-signoff`` builds the highlight revision and runs ``signoff run signoff/lsg_highlight.toml`` on it,
-with ``-D build`` naming the top build folder, since the level's files lie under ``build/highlight/lsg`` and its
-``[frozen]`` start is ``build/lsg/6_final.odb``. It then runs every own check of ``make signoff`` on the highlight's
-build. The base is built first, because ``[frozen]`` compares the outline and pins with the base's final database.
-``make signoff-all`` runs ``make signoff``, ``make highlight-signoff``, the views of both revisions and
-``make compare-views``. Neither target has run yet.
+``make signoff`` builds both revisions' layouts side by side (two makes, each running one stage at a time with
+``NUM_CORES`` threads), then signs each side by side: ``make signoff-revision`` runs ``signoff run signoff/lsg.toml``
+and every own check with its bad case on the base, and ``make highlight-signoff-revision`` does the same with
+``signoff/lsg_highlight.toml`` on the highlight's build, with ``-D build`` naming the top build folder, since the
+level's files lie under ``build/highlight/lsg`` and its ``[frozen]`` start is ``build/lsg/6_final.odb``. The highlight
+is signed only once the base's layout is built, because ``[frozen]`` compares the outline and pins with the base's
+final database. Then come the views of both revisions and ``make compare-views`` with its bad case. The target fails
+if any step fails. ``make release`` runs ``signoff run --release`` on both levels side by side, each into a folder of
+its own.
 
 Scan shift
 ----------

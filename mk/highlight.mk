@@ -35,7 +35,7 @@ highlight-rtl: $(HIGHLIGHT)/stamps/copy
 HIGHLIGHT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.05
 
 # any target of the flow on the patched copy, for example make highlight-synth, make highlight-place or make
-# highlight-signoff, with the highlight's sign-off level and settings
+# highlight-signoff-revision, with the highlight's sign-off level and settings
 highlight-%: $(HIGHLIGHT)/stamps/copy FORCE
 	$(MAKE) BUILD=$(abspath $(BUILD))/highlight RTL_DIR=$(abspath $(BUILD))/highlight/rtl \
 	    TB_DIR=$(abspath $(BUILD))/highlight/tb LEVEL=lsg_highlight SIGNOFF_BUILD=$(BUILD) PLACE_ROUTABILITY=1 \
@@ -48,5 +48,5 @@ check-highlight-build:
 	    echo "design_highlight.json reads build/highlight, so BUILD must be the folder at build"; exit 1; fi
 
 # The highlight's sign-off holds its outline and pins to the base's final database, so the base is built first.
-highlight-signoff: check-highlight-build $(BLOCK)/6_final.gds
+highlight-signoff-revision highlight-release-revision: check-highlight-build $(BLOCK)/6_final.gds
 highlight-early highlight-ci-function: check-highlight-build
