@@ -62,6 +62,7 @@
       "+test=frames",
       "+test=shadow",
       "+test=keystore",
+      "+test=short_lines",
       "+test=raster",
       "+test=commit",
       "+test=memory",

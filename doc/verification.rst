@@ -29,6 +29,11 @@ waiting read, three ``aclk`` cycles for a register access). A watchdog ends a ru
        in words 0, 1, 7 and 8 and every sample changes from frame to frame. Of four frames, the last three read store
        frames 1, 0 and 1 over the whole image, the last one mirrored both ways. The generator requires every bank of
        both frames to be read in all four words
+   * - short_lines
+     - a key image of 2 by 3 samples (raster 32 by 40) over four frames. In the third, the last lines of block rows 0
+       and 1 end inside a group, after 24 and 8 pixels, so three samples keep the values that the first frame stored,
+       and the fourth frame reads the whole image. The generator requires each kept sample to differ from the mean
+       of its block row's earlier lines
    * - raster
      - heights 24, 21, 33 and 40 (DR-8), raster changes, over-long lines and frames, ``rst_n`` in a block row (DR-7)
    * - commit
@@ -47,15 +52,19 @@ waiting read, three ``aclk`` cycles for a register access). A watchdog ends a ru
    * - registers
      - reset values, byte strobes, decode errors, reserved offsets, write and read presented together, back-pressure
 
-All eleven runs pass on the RTL under ``signoff run --only bench``, in 6 to 9 s of simulation. Together they reach
-the 90% line and branch coverage bar, and the bench catches the mutants that the bars require (``make ci-function``).
+All twelve runs pass on the RTL under ``signoff run --only bench``. The eleven before ``short_lines`` took 6.4 s of
+simulation, and the twelve took 10.1 and 10.7 s in two later runs on a machine loaded by a layout run, which slowed
+every run and the Verilator build by about the same factor. ``short_lines`` itself takes 0.2 s. Together the runs
+reach 99.7% of the lines (794 of 796) and 99.1% of the branches (349 of 352), against the 90% bar, and the bench
+catches the mutants that the bars require (``make ci-function``). Twelve runs are the most that the sign-off command
+takes for one bench, so a further case must join an existing run.
 
 Surviving mutants
 -----------------
 
-Four of the 50 drawn mutants survive. Each was read against the RTL, and each changes only logic whose effect no
-input can bring to an output, so no test was found for it. They are listed as weaknesses of the bench or of the RTL's
-structure, not removed.
+Four of the 50 mutants of the default draw survive. Each was read against the RTL, and each changes only logic whose
+effect no input can bring to an output, so no test was found for it. They are listed as weaknesses of the bench or of
+the RTL's structure, not removed.
 
 .. list-table::
    :header-rows: 1
@@ -74,31 +83,113 @@ structure, not removed.
    * - ``lsg_normal`` ``serve`` inverted as the load condition of ``read_bank``
      - the bus side holds the request's bank stable while the request is high, so the register holds the same value
 
-The read enable of key store frame 1, bank 3 inverted (``A_REN`` of ``frame1_bank3``) is not in this draw, but
-``signoff run signoff/lsg.toml --only mutants --seed 2`` draws it. It survived there until ``keystore`` was added,
-because no other base case places samples of an odd key row beyond the first word of their bank. ``keystore`` now
-catches it. On a copy of the RTL with only that change, ``keystore`` fails at frame 1, pixel 290 (shadow 35 where 36
-is expected), and the other ten runs pass.
+The second draw, ``signoff run signoff/lsg.toml --only mutants --seed 2``, drew five mutants that survived the bench
+before ``keystore``. Two are caught now, and three cannot be caught by any test that follows from the specification.
 
-.. list-table:: Mutants caught without and with ``keystore``
+.. list-table:: Survivors of the second draw
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 60
+
+   * - Mutant
+     - Outcome
+   * - ``lsg_sram_256x64`` ``A_REN`` of key store frame 1, bank 3 inverted
+     - caught by ``keystore``, since no other base case places samples of an odd key row beyond the first word of
+       their bank. On a copy of the RTL with only that change, ``keystore`` fails at frame 1, pixel 290 (shadow 35
+       where 36 is expected), and the other ten runs pass
+   * - ``lsg_decimate`` ``row_closes`` stuck at 1 in the condition of ``key_request``
+     - caught by ``short_lines``. The mutant writes a sample on every line of its block row, and the last line
+       writes it again, unless that line ends inside the sample's group. On a copy of the RTL with only that change,
+       ``short_lines`` fails at frame 3, pixel 1 (shadow 476 where 461 is expected), and the other eleven runs pass
+   * - ``lsg_sram_256x48`` ``A_REN`` of normal bank 1 held at 1, also during writes
+     - survives (Normal bank 1 read enable)
+   * - ``lsg_decimate`` ``next_x[3:0] == READ_PHASE`` stuck at 1 in ``read_request``
+     - survives (Column sum read phase)
+   * - ``lsg_active`` ``ready`` stuck at 1
+     - survives (Core ready after rst_n)
+
+.. list-table:: Mutants caught as the runs were added
+   :header-rows: 1
+   :widths: 34 22 22 22
 
    * - Draw
-     - Without
-     - With
+     - Before ``keystore``
+     - With ``keystore``
+     - With ``short_lines``
    * - default, all modules
+     - 28 of 30
      - 28 of 30
      - 28 of 30
    * - default, control logic
      - 18 of 20
      - 18 of 20
+     - 18 of 20
    * - ``--seed 2``, all modules
      - 28 of 30
+     - 29 of 30
      - 29 of 30
    * - ``--seed 2``, control logic
      - 17 of 20
      - 17 of 20
+     - 18 of 20
+
+On copies of the RTL with one of the three remaining mutants each, all twelve runs pass. The RTL and each of them
+were also simulated side by side, outside the bench, on random traffic within the interface's rules: short and
+over-long lines, bubbles, every kind of bus access, and both resets alone and together at their minimum lengths and
+longer. In 15 million ``clk`` cycles over five seeds no output differed for the bank 1 and read phase mutants. The
+two seeds that counted them held 19,782 writes to normal bank 1, 977,683 pixels that left bank 1 unread while it held a
+written word, and 134,877 column sum updates. The ``ready`` mutant first differed on the third ``clk`` edge after
+``rst_n`` rose, in each of 12 seeds.
+
+Normal bank 1 read enable
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``A_REN`` at 1 during a write, the kit's model writes through, so after a bus write to bank 1 the macro output
+shows the written word instead of holding the last word read. The data register beside the macros loads in every
+cycle, but a bus access is served only in a cycle without a pixel at the banks (``serve`` requires ``in_valid`` at 0).
+The written word therefore reaches only that bubble and the later pixels that do not read bank 1. A pixel leaves bank
+1 unread only at the last mesh column with an even index, where ``column_used[1]`` is 0 and every bit of ``select_u``
+takes the even bank, or at the last mesh row with an odd index, where ``row_used[0]`` is 0 and every bit of
+``select_v`` takes the odd row. The word never enters a normal. A bus read of the mesh reads the macro again and takes
+its own word two cycles later (``read_first``).
+
+Column sum read phase
+~~~~~~~~~~~~~~~~~~~~~
+
+With the compare at 1, the column sum memory is read at every pixel of a line that does not start a block row, at the
+column of the pixel being taken in, rather than at the fifth pixel of each group. ``column_sum`` is used only at a
+group end, where it holds the word read for a pixel taken in at least two cycles before the group's last one, which
+is a pixel of the same group. In both designs it is therefore the word of the group's own column, and that word is
+written only at the end of a group of that column. The previous group's write goes to the previous column, and on a
+raster one group wide the previous line's write reaches the macro one cycle before the first read that the mutant can
+make in the new line. A read that meets a group end outside the raster takes the old column's address, and the
+group's later pixels read the right word again.
+
+Core ready after rst_n
+~~~~~~~~~~~~~~~~~~~~~~
+
+``ready`` holds ``CORE_READY`` at 0 after ``rst_n`` until the bus side has dropped a memory request from before the
+reset. The bus side drops a request on the first ``aclk`` edge that sees ``CORE_READY`` at 0, and a reset of the
+minimum length in :doc:`interface` (Resets) holds it at 0 over at least four such edges. At release no request is
+left, and ``ready`` only delays ``CORE_READY`` by one ``clk`` cycle. Where the core's reset ends on a ``clk`` edge
+between two ``aclk`` edges, a mesh, table or commit access decided on the next ``aclk`` edge is answered SLVERR by the
+RTL and performed by the mutant, and a STATUS read there returns CORE_READY as 0 or 1. The interface gives no outcome
+for that edge, and the bench accepts OKAY or SLVERR for the first memory access after ``rst_n``, checking only that
+the memory agrees with the response. No test can tell the two apart until the interface states the first ``aclk``
+edge after ``rst_n`` at which CORE_READY reads 1.
+
+Weaknesses found
+~~~~~~~~~~~~~~~~
+
+Read to the letter, the interface (Registers, STATUS, and Resets) has CORE_READY at 1 as soon as the core's reset
+ends on the second ``clk`` edge after ``rst_n`` rises. That is the ``ready`` mutant's timing. The RTL reads 1 one
+``clk`` cycle later.
+
+The decimator counts x and y in 12 bits, so in a line of more than 4,096 pixels, or a frame of more than 4,096 lines,
+the pixels from 4,096 on come back into the key image. The interface (Video) says that pixels beyond the raster take
+no part in the decimated key. Two cases outside the bench, on a raster of 16 by 16 with one line of 4,112 pixels and
+with a frame of 4,112 lines, give a shadow key of 940 and 40 in the next frame where the model gives 1000. They are
+not in the bench, because its twelve runs are the sign-off command's maximum and a failing run would stop the bench
+and mutant checks.
 
 Highlight revision
 ------------------
@@ -174,6 +265,10 @@ of 30 over all modules and 16 and 17 of 20 in control logic, and none of their s
 logic. One of them, the read enable of key store frame 1, bank 3 inverted, survived because no case placed samples of
 an odd key row beyond the first word of their bank. ``highlight_unity`` catches it with its 18-sample key image, and
 the base's run ``keystore`` now catches it as well (Surviving mutants).
+
+``short_lines`` writes no scale register. On the patched copy it passes, and with ``row_closes`` stuck at 1 in the
+decimator it fails at frame 3, pixel 1 as on the base. It is not listed in ``design_highlight.json``, because that
+bench already holds twelve runs, the most that the sign-off command takes.
 
 ``make signoff`` builds both revisions' layouts side by side (two makes, each running one stage at a time with
 ``NUM_CORES`` threads), then signs each side by side: ``make signoff-revision`` runs ``signoff run signoff/lsg.toml``

@@ -1504,6 +1504,63 @@ def case_keystore():
     case.save()
 
 
+def case_short_lines():
+    case = Case("short_lines", 22)
+    # 2 by 3 samples, the last block row 8 lines high
+    width, height = 32, 40
+    columns, rows = width // 16, (height + 15) // 16
+    flat = unit([-0.1, 0.2, 1.0])
+    case.write(mesh_address(0, 0, 0), (flat[0] & 0xFFFF) | (flat[1] & 0xFFFF) << 16)
+    case.write(mesh_address(0, 0, 1), flat[2])
+    load_table(case, falloff(case.random))
+    one = 1 << 20
+    a = int(round(one * (columns - 1) / (width - 1)))
+    e = int(round(one * (rows - 1) / (height - 1)))
+    program(case, dict(raster=(width, height), mesh=(0, 0), light_plane=light_plane(width, height, 1, 1),
+                       shadow_plane=[a, 0, 0, 0, e, 0, 0, 0, one], ambient=800, diffuse=300, specular=200,
+                       shadow_gain=1024))
+    case.blank()
+
+    def image(phase):
+        colors = picture(case.random, width, height, phase)
+
+        def pixel(x, y):
+            sample = (37 * (x >> 4) + 101 * (y >> 4) + 59 * phase) % 256
+            return colors(x, y)[:3] + (4 * sample + ((x + y) & 3),)
+        return pixel
+
+    # store frame 1 is filled by the first and third frames and read by the fourth
+    for phase in range(2):
+        case.frame(width, height, image(phase))
+        case.blank()
+
+    # the last lines of block rows 0 and 1 end inside a group, so those samples are not written again
+    cut = {15: 24, 31: 8}
+    source = image(2)
+    kept = []
+    for y in range(height):
+        length = cut.get(y, width)
+        for x in range(length):
+            case.pixel(*source(x, y), sof=x == 0 and y == 0, eol=x == length - 1)
+        if y in cut:
+            state = case.models[0]
+            for column in range(length // 16, columns):
+                row = y >> 4
+                index = (row >> 1) * 60 + (column >> 1)
+                word = state.key_store[state.fill_frame][(row & 1) << 1 | (column & 1)][index >> 3]
+                partial = min(255, (state.column_sums[column] * model.ROW_SCALE[15]) >> 24)
+                kept.append((column, row, word >> (8 * (index & 7)) & 255, partial))
+    case.blank()
+    case.read(model.STATUS)
+    case.frame(width, height, image(3), gap=0.02)
+    case.blank()
+
+    # each kept sample must differ from the mean of its block row's lines before the cut
+    if len(kept) != 3 or any(sample == partial for _, _, sample, partial in kept):
+        raise CaseError(f"short_lines: kept samples {kept}")
+    case.save()
+
+
 # highlight revision
 
 def unity_frames(case):
@@ -1634,6 +1691,7 @@ def main():
     reset_case("reset_both", 9, core=True, bus=True)
     case_registers()
     case_keystore()
+    case_short_lines()
 
     case_workload("highlight_workload", 11, scales=(1800, 1024, 400))
     case_highlight_unity()
