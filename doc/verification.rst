@@ -214,8 +214,10 @@ registers and are played on the highlight revision unchanged, so at reset scales
      - the workload with scales 1800, 1024 and 400; prints ``FIGURE pixels_per_kcycle`` and ``FIGURE latency_cycles``
    * - highlight_unity
      - a strong specular term at reset scales, then with 1024 written (once with the unused bits set), and a key
-       image 18 samples wide, in which every key store bank holds samples in two words. The generator requires the
-       pixels to equal those of the model without the highlight
+       image 18 samples wide, in which every key store bank holds samples in two words. Still at unity scales, the
+       frames of ``short_lines``, a frame whose shadow positions each lie just under a step, and a frame of 2,064
+       lines (Further mutant draws). The generator requires the pixels to equal those of the model without the
+       highlight
    * - highlight_scales
      - eleven scale sets at full and at random specular gain, on dark and random pixels, one written with the unused
        bits set. The generator requires each channel to meet scales 0, 1, 1024 and 2047 on a term, an exact scaled
@@ -254,21 +256,14 @@ Synthesis took 2.2 minutes and the run 2, which CI's 20 minutes do not leave, so
    * - Check
      - Result
    * - bench
-     - 12 of 12 runs pass, 11 s of simulation; 1000 pixels per 1,000 clocks, latency 36 cycles
+     - 12 of 12 runs pass, 12.5 s of simulation; 1000 pixels per 1,000 clocks, latency 36 cycles
    * - coverage
      - lines 99.8% (814 of 816), branches 99.2% (369 of 372); every line and branch of the patch is reached
    * - mutants
      - 28 of 30 over all modules (93.3%), 18 of 20 in control logic (90%)
 
-The four survivors are those of the base (Surviving mutants). Two more draws (``--seed 2`` and ``--seed 3``) caught 28
-of 30 over all modules and 16 and 17 of 20 in control logic, and none of their survivors lies in the highlight's
-logic. One of them, the read enable of key store frame 1, bank 3 inverted, survived because no case placed samples of
-an odd key row beyond the first word of their bank. ``highlight_unity`` catches it with its 18-sample key image, and
-the base's run ``keystore`` now catches it as well (Surviving mutants).
-
-``short_lines`` writes no scale register. On the patched copy it passes, and with ``row_closes`` stuck at 1 in the
-decimator it fails at frame 3, pixel 1 as on the base. It is not listed in ``design_highlight.json``, because that
-bench already holds twelve runs, the most that the sign-off command takes.
+The four survivors of the default draw are those of the base (Surviving mutants). The survivors of two more draws
+are given under Further mutant draws. None of them lies in the highlight's logic.
 
 ``make signoff`` builds both revisions' layouts side by side (two makes, each running one stage at a time with
 ``NUM_CORES`` threads), then signs each side by side: ``make signoff-revision`` runs ``signoff run signoff/lsg.toml``
@@ -279,6 +274,128 @@ is signed only once the base's layout is built, because ``[frozen]`` compares th
 final database. Then come the views of both revisions and ``make compare-views`` with its bad case. The target fails
 if any step fails. ``make release`` runs ``signoff run --release`` on both levels side by side, each into a folder of
 its own.
+
+Further mutant draws
+~~~~~~~~~~~~~~~~~~~~
+
+The highlight's bench holds twelve runs, the most that the sign-off command takes, so the base runs ``keystore`` and
+``short_lines`` are not played on it. Base logic that only they reach is therefore tested in ``highlight_unity``,
+which plays the following frames at unity scales after its 18-sample key image. The other highlight cases and every
+base case are written byte for byte as before, as ``sha256sum`` over ``tests/cases`` confirms.
+
+* One frame that fills the 2 by 3 key image of the raster of ``short_lines`` (32 by 40) with the shadow plane at 0,
+  then the four frames of ``short_lines``, which the generator writes for both cases from one function.
+* One frame on the same raster whose shadow plane has the denominator 7 times 2^26 and a v numerator that grows
+  by 11,010,090 per line, six times (2^36 - 1) / 37449. The reciprocal of that denominator, 37449, is rounded down,
+  so on every line but the first the v product lies within 2^-28 of a position step, and only the carry out of the
+  product's low bits decides v. The generator requires that on every such line, and requires the frame to read a
+  whole key image.
+* A frame of 2,064 lines on a raster of 16 by 16. Lines 2,048 to 2,063 lie beyond the raster and carry a key whose
+  mean is 200, against 60 in the lines before them. One frame then shows sample (0, 0) in every pixel.
+
+``highlight_unity`` now holds 71,176 stimulus words and 69,088 pixels. The testbench reads at most 131,072 words of
+each case file, so a further frame of this size must go into another case.
+
+The survivors below are those of the first reports of the two draws. Each was applied alone to a copy of the patched
+RTL, and the twelve runs were played on it before and after the change. In the reruns of the draws on the landed
+bench the two key store mutants were drawn again and caught, and the inverted read request was not drawn.
+
+.. list-table:: Survivors of the further draws
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Outcome
+   * - ``lsg_sram_256x64`` ``A_REN`` of key store frame 1, bank 3 inverted (``--seed 2`` and ``--seed 3``)
+     - caught by ``highlight_unity`` before this change, whose 18-sample key image fails at frame 5, pixel 464
+       (shadow 634 where 635 is expected). The reruns of both draws catch it
+   * - ``lsg_decimate`` ``row_closes`` stuck at 1 in the condition of ``key_request`` (``--seed 2``)
+     - caught by the frames of ``short_lines``, which fail at frame 12, pixel 1 (shadow 476 where 461 is expected)
+   * - ``lsg_multiply_csa`` in the v numerator multiply of the shadow plane, bit 9 of ``majority`` of the second
+       adder of the second level stuck at 1 (``--seed 3``)
+     - caught by the carry frame, which fails at frame 13, pixel 32 (shadow 693 where 695 is expected). The mutant
+       adds 2^10 to a product whose position starts at bit 38, which shows only on a product within 2^-28 of a step
+   * - ``lsg_decimate`` ``y[11]`` stuck at 0 (``--seed 3``)
+     - caught by the frame of 2,064 lines, whose lines from 2,048 on come back as lines 0 to 15. The next frame
+       fails at its pixel 0, frame 15 (shadow 800 where 240 is expected)
+   * - ``lsg_sram_256x48`` ``A_REN`` of normal bank 1 held at 1 (``--seed 2``)
+     - survives (Normal bank 1 read enable)
+   * - ``lsg_sram_256x48`` ``A_REN`` of normal bank 2 held at 1 (``--seed 3``)
+     - survives (Normal bank 2 read enable, below)
+   * - ``lsg_decimate`` ``next_x[3:0] == READ_PHASE`` stuck at 1 in ``read_request`` (``--seed 2``)
+     - survives (Column sum read phase)
+   * - ``lsg_active`` ``ready`` stuck at 1 (``--seed 2``)
+     - survives (Core ready after rst_n)
+   * - ``lsg_decimate`` ``write_request`` stuck at 1 in the condition of ``column_enable`` (``--seed 3``)
+     - survives (Column sum enable, below)
+   * - ``lsg_decimate`` ``read_request`` inverted in the condition of ``column_enable`` (``--seed 2``)
+     - survives (Column sum enable, below)
+
+For each caught mutant ``highlight_unity`` alone failed, at the pixel given. With each of the six others all twelve
+runs pass. ``eco/rtl.patch`` changes neither ``lsg_normal``, ``lsg_decimate`` nor the SRAM wrappers, and in
+``lsg_active`` it adds only the scales to the active set, so the base's arguments for the bank 1, read phase and
+``ready`` mutants hold on the highlight revision unchanged.
+
+.. list-table:: Mutants caught on the highlight revision
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Draw
+     - All modules, before
+     - Control logic, before
+     - All modules, after
+     - Control logic, after
+   * - default
+     - 28 of 30
+     - 18 of 20
+     - 28 of 30
+     - 18 of 20
+   * - ``--seed 2``
+     - 29 of 30
+     - 17 of 20
+     - 29 of 30
+     - 18 of 20
+   * - ``--seed 3``
+     - 28 of 30
+     - 18 of 20
+     - 29 of 30
+     - 19 of 20
+
+Before and after mean the landed bench and the bench with the frames above, each run with ``signoff run
+signoff/lsg_highlight.toml -j 2 --only mutants``. The first reports of the two draws, made on an earlier bench, gave
+28 of 30 with 16 of 20 for ``--seed 2`` and 28 of 30 with 17 of 20 for ``--seed 3``. Coverage still passes, unchanged
+at 814 of 816 lines and 369 of 372 branches.
+``signoff run signoff/lsg_highlight.toml -j 2 --only lock,design,bench`` took 38 s before and 39 s and 35 s in two
+runs after, on a machine loaded by a layout run. ``highlight_unity`` itself took about 1.0 s of simulation before and
+1.5 to 1.9 s after, in three runs of each on the same build.
+
+Normal bank 2 read enable
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bank 2 holds the even columns of the odd mesh rows. A pixel leaves it unread only at the last mesh column with an odd
+index, where ``column_used[0]`` is 0 and every bit of ``select_u`` takes the odd column, or at the last mesh row with
+an even index, where ``row_used[1]`` is 0 and every bit of ``select_v`` takes the even row. As for bank 1, the word
+that a bus write shows at the macro output reaches only the write's bubble and pixels that do not use bank 2, and a
+bus read reads the macro again.
+
+Column sum enable
+~~~~~~~~~~~~~~~~~
+
+With ``write_request`` stuck at 1, ``column_enable`` is 1 in every cycle, so the column sum memory is read at
+``column_address`` in every cycle without a write. With ``read_request`` inverted it is 1 in every cycle but the one
+after a read request, so the read of a group's column comes one cycle after the RTL's. Neither mutant changes a
+write. ``column_address`` holds the group's own column from the read request at its fifth pixel to its group end, and
+no write reaches that column in between, because the previous group's write lands before the fifth pixel.
+``column_sum`` is used only at a group end outside the first line of a block row, where it therefore holds the same
+word in both designs. The reads that the RTL does not make, at a column left by a group end outside the raster or in
+the first line of a block row, are overwritten by the read of the next group's column before that group ends.
+
+The arguments for bank 2 and for the two enable mutants were also checked side by side with the patched RTL, outside
+the bench, on the random traffic used for the base mutants. In 6 million ``clk`` cycles over three seeds for each
+mutant no output differed. The traffic held about 19,800 writes to normal bank 2 and about 1,069,000 pixels that left
+bank 2 unread while it held a written word, and the column sum enable differed from the RTL's in about 5.6 million
+cycles with ``write_request`` stuck at 1 and 5.8 million with ``read_request`` inverted. The same traffic shows the
+``row_closes`` mutant at the outputs within 253,000 cycles.
 
 Scan shift
 ----------

@@ -1504,8 +1504,7 @@ def case_keystore():
     case.save()
 
 
-def case_short_lines():
-    case = Case("short_lines", 22)
+def short_line_frames(case):
     # 2 by 3 samples, the last block row 8 lines high
     width, height = 32, 40
     columns, rows = width // 16, (height + 15) // 16
@@ -1557,7 +1556,12 @@ def case_short_lines():
 
     # each kept sample must differ from the mean of its block row's lines before the cut
     if len(kept) != 3 or any(sample == partial for _, _, sample, partial in kept):
-        raise CaseError(f"short_lines: kept samples {kept}")
+        raise CaseError(f"{case.name}: kept samples {kept}")
+
+
+def case_short_lines():
+    case = Case("short_lines", 22)
+    short_line_frames(case)
     case.save()
 
 
@@ -1603,19 +1607,80 @@ def unity_frames(case):
         case.blank()
 
 
+def carry_frame(case):
+    width, height = 32, 40
+    columns = width // 16
+    # the reciprocal of 7 * 2^26 is rounded down, so a v numerator at a whole multiple of step puts its product just
+    # under a position step, where only the carry out of the product's low bits decides v
+    denominator = 7 << 26
+    reciprocal, shift = model.reciprocal(denominator)
+    modulus = 1 << (8 + shift)
+    step = (modulus - 1) // reciprocal
+    across = (columns - 1) * (modulus << 8) // (reciprocal * (width - 1))
+    program(case, dict(shadow_plane=[across, 0, 0, 0, 6 * step, 0, 0, 0, denominator], shadow_gain=1024))
+    case.blank()
+    case.frame(width, height, picture(case.random, width, height, 9))
+    case.blank()
+
+    # every line but the first must lie within 2^-28 of the step above it, on a whole key image
+    if step * reciprocal != modulus - 1:
+        raise CaseError(f"{case.name}: step {step} is not a whole multiple of the reciprocal")
+    for y in range(1, height):
+        under = -(6 * step * y * reciprocal) % modulus
+        if not 0 < under <= modulus >> 28:
+            raise CaseError(f"{case.name}: line {y} of the carry frame lies {under} under its step")
+    if not case.models[0].key_valid:
+        raise CaseError(f"{case.name}: the carry frame reads no key image")
+
+
+def tall_frame(case):
+    width, height = 16, 16
+    # lines from 2,048 on lie beyond the raster and carry another key, which must not reach the key image
+    lines = 2048 + height
+    program(case, dict(raster=(width, height), shadow_plane=[0] * 9))
+    case.blank()
+    colors = picture(case.random, width, lines, 10)
+
+    def image(x, y):
+        sample = 60 if y < 2048 else 200
+        return colors(x, y)[:3] + (4 * sample + ((x + y) & 3),)
+    case.frame(width, lines, image)
+    case.blank()
+
+    # sample (0, 0) over the whole frame
+    program(case, dict(shadow_plane=[0] * 8 + [1], shadow_gain=1024))
+    case.blank()
+    case.frame(width, height, picture(case.random, width, height, 11))
+    case.blank()
+
+
+def key_frames(case):
+    """The decimator and the shadow unit at unity scales: short lines, a carry into v and a frame of 2,064 lines."""
+    # the first frame on the raster of short_lines fills its key image without reading the old one
+    program(case, dict(raster=(32, 40), shadow_plane=[0] * 9))
+    case.blank()
+    case.frame(32, 40, picture(case.random, 32, 40, 8))
+    case.blank()
+    short_line_frames(case)
+    carry_frame(case)
+    tall_frame(case)
+
+
 def case_highlight_unity():
     case = Case("highlight_unity", 12, highlight=True)
     recording(case)
     unity_frames(case)
+    terms = [term for channel in case.models[0].terms for _, term, _ in channel]
+    if sum(term > 0 for term in terms) < len(terms) // 2:
+        raise CaseError("highlight_unity: too few pixels have a specular term")
+    key_frames(case)
     for k in range(3):
         case.read(model.HIGHLIGHT + 4 * k)
     base = Case("unity_base", 12)
     unity_frames(base)
+    key_frames(base)
     if [frame.pixels for frame in case.frames] != [frame.pixels for frame in base.frames]:
         raise CaseError("highlight_unity: unity scales do not give the base revision's pixels")
-    terms = [term for channel in case.models[0].terms for _, term, _ in channel]
-    if sum(term > 0 for term in terms) < len(terms) // 2:
-        raise CaseError("highlight_unity: too few pixels have a specular term")
     case.save()
 
 
