@@ -81,12 +81,16 @@ $(BLOCK)/2_3_pdn.odb: $(STAMPS)/pdn.hash
 floorplan: $(BLOCK)/2_3_pdn.odb
 
 # global placement, scan stitching, repair, detailed placement
+# PIN_SOURCE, a placed database of another build, replaces the pins that placement chose with that database's pins
+# (the highlight revision takes the base's). Left empty it changes neither the stage nor its hash.
 $(STAMPS)/global.hash: FORCE $(BLOCK)/2_3_pdn.odb
-	$(call stamp,$(STAMPS)/pdn.hash flow/place.tcl flow/pins.tcl $(FLOW_TCL),$(FLOW_SETTINGS) \
-	    PLACE_DENSITY PLACE_ROUTABILITY MACRO_HALO IO_PLACER_H IO_PLACER_V)
+	$(call stamp,$(STAMPS)/pdn.hash flow/place.tcl flow/pins.tcl $(FLOW_TCL) $(if $(PIN_SOURCE),flow/copy_pins.tcl $(PIN_SOURCE)),$(FLOW_SETTINGS) \
+	    PLACE_DENSITY PLACE_ROUTABILITY MACRO_HALO IO_PLACER_H IO_PLACER_V $(if $(PIN_SOURCE),PIN_SOURCE))
 
 $(BLOCK)/3_1_global.odb: $(STAMPS)/global.hash
-	$(call openroad,flow/place.tcl,$(BLOCK)/2_3_pdn.odb,$@)
+	$(if $(PIN_SOURCE),@[ -f $(PIN_SOURCE) ] || { echo "$(PIN_SOURCE) is missing: run make place first"; exit 1; })
+	$(call openroad,flow/place.tcl,$(BLOCK)/2_3_pdn.odb,$(if $(PIN_SOURCE),$(BLOCK)/3_1_global_own_pins.odb,$@))
+	$(if $(PIN_SOURCE),$(call openroad,flow/copy_pins.tcl,$(BLOCK)/3_1_global_own_pins.odb,$@))
 
 $(STAMPS)/stitch.hash: FORCE $(BLOCK)/3_1_global.odb
 	$(call stamp,$(STAMPS)/global.hash flow/scan_stitch.tcl flow/scan.tcl $(FLOW_TCL),$(FLOW_SETTINGS) SCAN_CHAINS)
@@ -171,7 +175,7 @@ $(STAMPS)/eco.hash: FORCE $(BLOCK)/5_2_route.odb
 	    FILL_CELLS CLOCK_PAD_CELLS \
 	    CLOCK_MATCH_TOLERANCE HEAVY_NET_LOAD HEAVY_NET_BUFFER CLOCK_SLEW_ECO CLOCK_BUFFER_LADDER CLOCK_PORT_EARLY \
 	    CLOCK_PORT_DELAY_CELL CLOCK_PORT_MAX HEAVY_WEAK_BUFFERS HEAVY_STRONG_BUFFERS SRAM_READ_MARGIN SRAM_TAP_REACH \
-	    RESET_HOLD_DELAY_CELL)
+	    RESET_HOLD_DELAY_CELL ECO_ROUNDS)
 
 $(BLOCK)/5_3_eco.odb: $(STAMPS)/eco.hash
 	$(call openroad,flow/eco.tcl,$(BLOCK)/5_2_route.odb,$@)
@@ -325,13 +329,14 @@ signoff-revision: $(BLOCK)/6_final.gds
 	$(KLAYOUT) -zz -rd gds=$(BLOCK)/6_final.gds -r scripts/check_gds.py || status=1; \
 	exit $$status
 
-# Both revisions: the base's and the highlight's layouts side by side, each make running one stage at a time with
-# NUM_CORES threads, then the sign-off and own checks of each side by side, then the hand-off views of both and their
+# Both revisions: the base's global placement first, whose pins the highlight takes, then the base's and the
+# highlight's layouts side by side, each make running one stage at a time with NUM_CORES threads, then the sign-off and own checks of each side by side, then the hand-off views of both and their
 # pin comparison. The highlight's sign-off reads the base's final database ([frozen]), so it runs only once the base's
 # layout is built; a revision whose layout failed is not signed, and -o keeps a failed base from being built again.
 # The target fails if any step fails.
 signoff: check-highlight-build
 	status=0; base=0; highlight=0; \
+	$(MAKE) --no-print-directory $(BLOCK)/3_1_global.odb || { echo "the base's placement failed"; status=1; }; \
 	$(MAKE) --no-print-directory final & base_job=$$!; \
 	$(MAKE) --no-print-directory highlight-final & highlight_job=$$!; \
 	wait $$base_job || { echo "the base's layout failed"; base=1; status=1; }; \

@@ -114,6 +114,8 @@ export HOLD_SLACK_MARGIN = 0.05
 export HOLD_ECO_MARGIN = 0.05
 # and the slew and capacitance margin in percent of its repair_design
 export ECO_DESIGN_MARGIN = 10
+# repairs on the routed design, the first included; each after the second also chooses the aclk pads again
+export ECO_ROUNDS ?= 2
 
 # routing; decap cells break M1.b on this kit, so the fill is plain
 export ANTENNA_DIODE = sg13g2_antennanp

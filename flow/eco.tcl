@@ -445,6 +445,17 @@ set round [route_in_detail]
 set on_routes [repair_on_routes $folder/5_3_eco_rerouted]
 set second_round [route_in_detail]
 
+# ECO_ROUNDS past two repeats the repair on the extracted routes and chooses the aclk pads again on them. In the
+# highlight revision the second detailed route took the decimator's paths into the shadow unit from +0.002 ns on the
+# estimates to -0.303 ns extracted, and the pads chosen before the ECO's own route left aclk 0.165 ns ahead of clk
+# (run clean-04).
+set further {}
+for {set repair 3} {$repair <= $::env(ECO_ROUNDS)} {incr repair} {
+    set result [repair_on_routes $folder/5_3_eco_round$repair 1]
+    set antenna_rounds [route_in_detail]
+    lappend further "repair $repair\n$result\nantenna repair rounds after its detailed route: $antenna_rounds"
+}
+
 set violations 0
 if {[file exists $::env(REPORTS)/eco_drc.rpt]} {
     set violations [llength [regexp -all -inline -line {^violation type} [exec cat $::env(REPORTS)/eco_drc.rpt]]]
@@ -456,6 +467,9 @@ puts $report "after repair, on the routed parasitics of unchanged nets\n$repaire
 puts $report "ECO: [llength $changed_insts] instances added, moved or resized, $changed_nets nets changed"
 puts $report "antenna repair rounds after the detailed route: $round"
 puts $report "\n$on_routes\nantenna repair rounds after the second detailed route: $second_round"
+foreach text $further {
+    puts $report "\n$text"
+}
 puts $report "detailed route after the ECO: $violations violations, $antennas nets that break the antenna rules"
 close $report
 puts [exec cat $::env(REPORTS)/eco.rpt]

@@ -3,7 +3,7 @@
 # fast. A second repair therefore runs on the extracted routes in the same session, and only the nets that it touches
 # are routed again. Read back from a saved database in a new session, the router's wires left 545,589 violations in
 # its first pass and did not converge, and its stubs to the off-grid SRAM pins stopped it (DRT-1010).
-proc repair_on_routes {stem} {
+proc repair_on_routes {stem {choose_pads 0}} {
     set block [ord::get_db_block]
     # every net that shares a cell's name was renamed before the first detailed route; a routed net renamed here
     # would break the detailed router's connectivity (DRT-0206)
@@ -17,6 +17,11 @@ proc repair_on_routes {stem} {
     set places [snapshot]
     set nets [connections]
     global_route -start_incremental
+
+    # a later round chooses the aclk root pads again on these routes, which the changed pads' nets alone then leave
+    if {$choose_pads} {
+        choose_aclk_pads
+    }
 
     # slew and capacitance first, then setup, then hold, each keeping the slack that the one before left. Slew and
     # capacitance keep a margin, since nets that the second detailed route passes by gain coupling: in route-13 an

@@ -34,11 +34,14 @@ highlight-rtl: $(HIGHLIGHT)/stamps/copy
 # route-14).
 HIGHLIGHT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.05
 
+# The highlight's placement takes the base's pins from the base's global placement, which make place builds.
+HIGHLIGHT_PIN_SOURCE := $(BLOCK)/3_1_global.odb
+
 # any target of the flow on the patched copy, for example make highlight-synth, make highlight-place or make
 # highlight-signoff-revision, with the highlight's sign-off level and settings
 highlight-%: $(HIGHLIGHT)/stamps/copy FORCE
-	$(MAKE) BUILD=$(abspath $(BUILD))/highlight RTL_DIR=$(abspath $(BUILD))/highlight/rtl \
-	    TB_DIR=$(abspath $(BUILD))/highlight/tb LEVEL=lsg_highlight SIGNOFF_BUILD=$(BUILD) PLACE_ROUTABILITY=1 \
+	$(MAKE) BUILD=$(abspath $(BUILD))/highlight PIN_SOURCE=$(HIGHLIGHT_PIN_SOURCE) RTL_DIR=$(abspath $(BUILD))/highlight/rtl \
+	    TB_DIR=$(abspath $(BUILD))/highlight/tb LEVEL=lsg_highlight SIGNOFF_BUILD=$(BUILD) PLACE_ROUTABILITY=1 ECO_ROUNDS=3 \
 	    "ROUTING_LAYER_ADJUSTMENTS=$(HIGHLIGHT_LAYER_ADJUSTMENTS)" "LAYER_CAPACITANCE=$(LAYER_CAPACITANCE_FITTED)" $*
 
 # A design file takes no entry of [vars], so design_highlight.json names the patched copy under build/highlight.
