@@ -4,8 +4,9 @@ Integration notes
 The block is placed twice on the switcher chip, once for each DVE channel. Each copy needs the two clocks, the two
 resets, one supply pair and the three interfaces of :doc:`interface`. Nothing else is shared between copies. The base
 and highlight revisions have one outline of 2,640 by 1,292 um, one pin placement and one power grid, so the chip takes
-either revision without a change to its floorplan or routing. Figures below are from run route-13, run 2 (the base)
-unless they name another run. The highlight revision has not been measured yet.
+either revision without a change to its floorplan or routing. Figures below are from the base's final database, which runs clean-03 and
+clean-04 built byte for byte alike, unless they name another run. The highlight revision is not signed off yet, and
+its figures are given only where its clean-04 database was measured.
 
 Pins
 ----
@@ -66,7 +67,7 @@ the clk registers at slow. In the chip's timing with the Liberty models, the edg
 the edge at the clk pin by the amount in the last column below, within 100 ps either way, at each corner. Driving both
 pins from sg13g2_buf_4 cells whose inputs see coincident edges meets this, as in sign-off.
 
-.. list-table:: Insertion from the clock pins to the registers (ns), route-13 run 2
+.. list-table:: Insertion from the clock pins to the registers of the base (ns), clean-03
    :header-rows: 1
    :widths: 10 18 18 18 18 18
 
@@ -77,22 +78,22 @@ pins from sg13g2_buf_4 cells whose inputs see coincident edges meets this, as in
      - aclk - clk, sg13g2_buf_4 drivers
      - aclk pin lead
    * - slow
-     - 2.873 (2.244, 3.212)
+     - 2.875 (2.261, 3.205)
      - 2.976 (2.954, 3.025)
-     - +0.103
-     - +0.003
-     - 0.100
+     - +0.101
+     - +0.002
+     - 0.099
    * - typical
-     - 1.825 (1.418, 2.060)
+     - 1.826 (1.428, 2.056)
      - 1.871 (1.856, 1.901)
-     - +0.046
-     - -0.005
+     - +0.045
+     - -0.006
      - 0.051
    * - fast
-     - 1.242 (0.965, 1.421)
+     - 1.243 (0.971, 1.419)
      - 1.279 (1.269, 1.298)
-     - +0.037
-     - +0.009
+     - +0.036
+     - +0.008
      - 0.028
 
 The insertion figures were read while the timing views of the run's final database were written, with sharp edges at
@@ -125,7 +126,7 @@ the block register nearest each clock's mean insertion.
 
 The chip's tree must therefore bring each block clock pin ahead of the chip registers that exchange data with the
 block by about that clock's mean insertion. The setup and hold arcs of the models at the pins include the insertion, so
-a pin clocked late shows as a hold miss at the top (``vin_valid`` needs 1.86 ns of hold after the clk edge at the pin
+a pin clocked late shows as a hold miss at the top (``vin_valid`` needs 1.84 ns of hold after the clk edge at the pin
 in the slow model).
 
 Resets
@@ -194,7 +195,7 @@ that crosses it.
    * - base
      - 88.192 mW, of which the clock network 26.18 mW and the SRAMs 15.14 mW
      - ``VSS`` 0.092% (1.10 mV), ``VDD`` 0.091% (1.09 mV)
-     - route-13 run 2, sign-off
+     - clean-03, sign-off
    * - highlight
      - not measured yet
      - not measured yet
@@ -227,7 +228,7 @@ Scan
 
 The flip-flops form eight scan chains from ``scan_in[k]`` to ``scan_out[k]``, stitched by location from west to east.
 
-.. list-table:: Scan chains of the base revision (route-13 run 2)
+.. list-table:: Scan chains of the base revision (clean-03)
    :header-rows: 1
    :widths: 20 20 60
 
@@ -247,7 +248,8 @@ every clock gate and takes both resets straight from their pins, so ``rst_n`` an
 the chains shift. In functional operation both test controls are 0. Capture, with ``scan_mode`` at 1 and ``scan_en``
 at 0, is not a signed-off mode. Sign-off holds ``scan_en`` constant in each mode, so the models give it no arc. The
 flow times it free against one 6.734 ns period and meets that, and the chip changes it at least one shift period
-(20 ns) ahead of the next clock edge. The chain lengths of the highlight revision follow once it is built.
+(20 ns) ahead of the next clock edge. In the highlight's database of run clean-04 chains 0 to 6 hold 973 or 974 registers and chain 7 holds 860, and
+they follow the same rule.
 
 Views
 -----
@@ -255,8 +257,8 @@ Views
 ``make views`` builds the views of the base revision from its final database into ``build/views/lsg``, and
 ``make highlight-views`` (or ``make BUILD=build/highlight views``) builds those of the highlight revision into
 ``build/highlight/views/lsg``. The final stage must have run first, since the views read only its files. With
-``make -j4`` the openroad sessions run side by side, which took 1 to 2 minutes on route-13 run 2's database, against
-4 to 5 minutes one after another. Views are built and never committed.
+``make -j3`` the openroad sessions run side by side, which took 8 minutes on clean-03's database on a machine busy
+with two layout runs. Views are built and never committed.
 
 .. list-table:: Views
    :header-rows: 1

@@ -465,15 +465,19 @@ normal bank 1, and with all of them there it overflowed in global route after th
      - Metal4
      - ``s_axi_*``, ``clk``, ``aclk``, ``rst_n``, ``aresetn``
 
-The highlight revision is placed again from its own netlist on the base's floorplan: the floorplan, pin and grid
-scripts are the base's, so its outline, macros, pins and grid come out the same, and sign-off's frozen check compares
-them with the base's final database. A functional ECO on the base's routed database was not chosen, because the
-highlight adds about 2,700 cells (34,000 um2), most of them in the shader beside the falloff table, where the band
-below the table is the most crowded of the block. Placed in the base's way, the highlight overflowed 107 global-route
-edges there (run trial-04). Routability-driven global placement (PLACE_ROUTABILITY = 1), which spreads the cells
-where the placer's own route finds congestion, brought the shading region to 41.0% and both bands to 48.5%, and with
-Metal5 held back 5% in place of 10% both global routes of the revision converged with no overflow. The highlight
-revision is built with those settings (mk/highlight.mk), and the base keeps its own.
+The highlight revision is placed again from its own netlist on the base's floorplan. The floorplan and grid scripts
+are the base's, so its outline, macros and grid come out the same. The pin placer, run after the first global
+placement, chooses each pin's place within its edge region from the cells' positions, so on the highlight's netlist it
+moved 94 of the 228 signal pins along their edges, by up to 147 um, and changed their order (run clean-04). The
+highlight's placement therefore takes every signal pin, shape for shape, from the base's global placement
+(``PIN_SOURCE``), after which no stage moves a pin, and sign-off's frozen check compares outline and pins with the
+base's final database. A functional ECO on the base's routed database was not chosen, because the highlight adds about
+2,700 cells (34,000 um2), most of them in the shader beside the falloff table, where the band below the table is the
+most crowded of the block. Placed in the base's way, the highlight overflowed 107 global-route edges there (run
+trial-04). Routability-driven global placement (PLACE_ROUTABILITY = 1), which spreads the cells where the placer's own
+route finds congestion, brought the shading region to 41.0% and both bands to 48.5%, and with Metal5 held back 5% in
+place of 10% both global routes of the revision converged with no overflow. The highlight revision is built with those
+settings (mk/highlight.mk), and the base keeps its own.
 
 Power grid
 ----------

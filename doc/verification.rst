@@ -265,8 +265,9 @@ Synthesis took 2.2 minutes and the run 2, which CI's 20 minutes do not leave, so
 The four survivors of the default draw are those of the base (Surviving mutants). The survivors of two more draws
 are given under Further mutant draws. None of them lies in the highlight's logic.
 
-``make signoff`` builds both revisions' layouts side by side (two makes, each running one stage at a time with
-``NUM_CORES`` threads), then signs each side by side: ``make signoff-revision`` runs ``signoff run signoff/lsg.toml``
+``make signoff`` builds the base's global placement, whose pins the highlight's placement takes, then both
+revisions' layouts side by side (two makes, each running one stage at a time with ``NUM_CORES`` threads), then signs
+each side by side: ``make signoff-revision`` runs ``signoff run signoff/lsg.toml``
 and every own check with its bad case on the base, and ``make highlight-signoff-revision`` does the same with
 ``signoff/lsg_highlight.toml`` on the highlight's build, with ``-D build`` naming the top build folder, since the
 level's files lie under ``build/highlight/lsg`` and its ``[frozen]`` start is ``build/lsg/6_final.odb``. The highlight

@@ -181,3 +181,30 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 0
      - not run
      - 69,552 instances after global route
+   * - :doc:`clean-04`, base
+     - 852c12d, sign-off at 1bd8bc0
+     - make signoff from a clean checkout: every stage of both revisions; the base byte for byte clean-03's
+     - +0.036 (sign-off)
+     - 0.000 (sign-off)
+     - +0.051 at fast, both modes (sign-off)
+     - 0
+     - clean (sign-off); SIGNOFF PASS
+     - 1,078,187, 69,627
+   * - :doc:`clean-04`, highlight
+     - 852c12d
+     - every stage to GDS; sign-off on the final database in two parts
+     - -0.303 (sign-off)
+     - -0.663 (sign-off)
+     - +0.051 at fast, both modes (sign-off)
+     - 0
+     - clean (sign-off); frozen, slack and record fail
+     - 72,655 cells after the ECO
+   * - :doc:`trial-05`
+     - 2b4eb99
+     - highlight with the base's pins copied after global placement, to global route
+     - -0.256 after repair at global route (flow)
+     - -4.792 (flow)
+     - +0.044 at fast (flow)
+     - 0
+     - not run
+     - 72,758 instances after global route

@@ -17,79 +17,78 @@ the normal, lighting and shader logic at its east end beside the falloff table, 
 
 ## Targets and results
 
-Figures come from run clean-03: `make signoff` on a clean checkout of commit 3d7f80e with an empty build folder, and
-the same target run again on that build at commit 10fa1a2, which only empties signoff/pending (runs/clean-03.rst).
-RTL of commit 80faf6d. The bench figures are from RTL.
+The base's figures come from its final database as run clean-03 built it (`make signoff` on a clean checkout of commit
+3d7f80e) and as run clean-04 built it again, byte for byte, from a clean checkout of commit 852c12d. The highlight's
+come from clean-04's final database of that revision, judged by `signoff run` on that build (runs/clean-04.rst). RTL
+of commit 80faf6d, and eco/rtl.patch for the highlight. The bench figures are from RTL.
 
-| Target | Specification | Measured (clean-03) |
-|---|---|---|
-| core clock | 148.5 MHz (6.734 ns), slow corner, OCV, 0.2 ns uncertainty | setup met: +0.036 ns at slow in func (sign-off) |
-| hold | met at every corner | met in func and shift at slow, typical and fast: +0.051 ns at fast (sign-off) |
-| register bus clock | 74.25 MHz, matched to clk within 100 ps | aclk - clk mean insertion +0.002 and +0.008 ns at slow and fast (flow extraction) |
-| clock-pin slew, port skew | 150 ps at typical; port registers near the clock mean | pass: 114.6 ps at typical; port skew 0.427 ns against 0.5 (sign-off) |
-| slew, capacitance | Liberty limits | met: worst slew slack 0.060 ns (SRAM data pin, 0.595 ns limit), worst capacitance slack 3.5 fF (SRAM output, 64 fF limit), at slow (sign-off) |
-| throughput | 1,000 pixels per 1,000 clocks | 1000 (bench, test=workload) |
-| latency | exactly 36 clocks | 36 (bench, every run) |
-| placed cells | 30,000 in the requirements' estimate; about 70,000 in the plan (doc/plan.rst, Sizing) | 69,627 placed cells, 1,078,187 um2, after routing (sign-off) |
-| utilization | 50% | 48.1% of the core outside the macros (make check-final) |
-| band density | about 50%, at most the highlight's 55% | north 54.3%, south 50.3% (make check-final) |
-| spine track use | at most 55% of each opening's Metal2 and Metal4 tracks at global route (doc/plan.rst, Floorplan) | 452 crossing nets; gap 1 52.6%, gap 2 49.5%, west end 14.0%, east end 17.4% (make check-spine) |
-| global-route overflow | none | 0 |
-| LVS, routing, antennas | clean | clean (sign-off) |
-| DRC | clean | clean, every rule of the kit's deck, density not checked (sign-off, 4,118 s) |
-| gate-level bench | passes on both netlists | passes (sign-off) |
-| IR drop | 3% per rail | passes, ideal supplies at the TopMetal1 pins (sign-off) |
-| power | on the workload | 88.19 mW at typical on the workload: 26.18 mW clock, 15.14 mW macros, 0.016 mW leakage (sign-off) |
+| Target | Specification | Base (clean-03, clean-04) | Highlight (clean-04) |
+|---|---|---|---|
+| core clock | 148.5 MHz (6.734 ns), slow corner, OCV, 0.2 ns uncertainty | met: +0.036 ns at slow in func (sign-off) | **missed: -0.303 ns** at slow in func, 4 endpoints, 0.663 ns in all (sign-off) |
+| hold | met at every corner | met: +0.051 ns at fast (sign-off) | met: +0.051 ns at fast (sign-off) |
+| register bus clock | 74.25 MHz, matched to clk within 100 ps | aclk - clk +0.002, -0.006 and +0.008 ns at slow, typical and fast (make check-clocks) | **missed: aclk - clk -0.165 ns at slow, -0.141 ns at fast** (flow extraction; make check-clocks not run) |
+| clock-pin slew, port skew | 150 ps at typical; port registers near the clock mean | pass: 114.6 ps; port skew 0.427 ns against 0.5 (sign-off) | pass: 131.5 ps; port skew 0.329 ns against 0.5 (sign-off) |
+| slew, capacitance, fanout | Liberty limits | met: worst slew slack 0.060 ns, capacitance 3.5 fF, at slow (sign-off) | met: worst slew 0.526 ns against 0.595, capacitance 49.4 fF against 64, at slow (sign-off) |
+| throughput | 1,000 pixels per 1,000 clocks | 1000 (bench, test=workload) | 1000 (bench, test=highlight_workload) |
+| latency | exactly 36 clocks | 36 (bench, every run) | 36 (bench, every run) |
+| placed cells | about 70,000 (base) and 75,000 (highlight) in the plan (doc/plan.rst, Sizing) | 69,627, 1,078,187 um2 (sign-off) | 72,641, 1,118,443 um2 (sign-off) |
+| utilization, band density | 50%; bands about 50%, at most 55% | 48.1%; north 54.3%, south 50.3% (make check-final) | 49.9% from sign-off's cell area; bands 48.5% after placement, final bands not measured (make check-final not run) |
+| spine track use | at most 55% of each opening's Metal2 and Metal4 tracks at global route | gap 1 52.6%, gap 2 49.5% (make check-spine) | gap 1 54.2%, gap 2 54.2% (trial-04, on the database that clean-04 built again byte for byte) |
+| global-route overflow | none | 0 | 0 |
+| pins and outline | the base's, in one outline of 2,640 x 1,292 um | the reference | outline and ports pass; **pins and pin order fail: 94 pins moved** (sign-off, frozen) |
+| LVS, routing, antennas | clean | clean (sign-off) | clean (sign-off) |
+| DRC | clean | clean, every rule of the kit's deck, density not checked (sign-off) | clean, 862 rules, density not checked (sign-off, 5,207 s) |
+| gate-level bench | passes on both netlists | passes (sign-off) | passes (sign-off) |
+| IR drop | 3% per rail | VSS 0.092%, VDD 0.091% (sign-off) | VSS 0.158%, VDD 0.109% (sign-off) |
+| power | on the workload | 88.19 mW at typical: 26.18 mW clock, 15.14 mW macros (sign-off) | 90.54 mW at typical: 27.69 mW clock, 15.13 mW macros (sign-off, test=highlight_workload) |
 
 The block is flat, so there is no hierarchy to time flat: block sign-off times the whole design.
 
 ## Status
 
+Release 1.0 has not been made: the highlight revision is not signed off.
+
 RTL freeze: the base's RTL is frozen at commit 80faf6d, the last commit that changed rtl/. The highlight revision is
 that RTL with eco/rtl.patch. The outline of 2,640 x 1,292 um is final.
 
-The base revision is signed off: `signoff run` gives SIGNOFF PASS on lsg (30 checks passed; frozen, rebuilt, levels
-and faults not applicable) in run clean-03, with DRC and LVS clean, setup and hold met in both modes at every corner,
-and every electrical limit met. The first `make signoff` of clean-03 on the clean checkout of commit 3d7f80e found
-every check passing but one item of electrical: its pending row for the capacitance miss, which the run had just
-closed, was still listed. That run was stopped in DRC, the row was removed (commit 10fa1a2, signoff/pending only),
-and `make signoff` ran again on the same build folder, where nothing was out of date; its verdict is the one above.
-The second `make signoff` also ran every own check and bad case, and exited 0 (83.5 minutes at 8 threads):
-utilization and band density, scan shift through all 8 chains of the final netlist (SCAN PASS), clock insertion and
-the aclk/clk match in both modes at three corners (CLOCK CHECK PASS, aclk - clk +0.002, -0.006 and +0.008 ns), the
-four-state reset check, the floorplan, spine (SPINE CHECK PASS) and GDS layer checks, and each check's bad case.
-signoff/pending holds nothing.
+The base revision is signed off. `signoff run` gave SIGNOFF PASS on lsg in run clean-03, with DRC and LVS clean,
+setup and hold met in both modes at every corner, every electrical limit met and every own check passing. Run clean-04
+built the base again from a clean checkout, with the rule that builds both revisions, and its routed and final
+databases and its GDS are byte for byte clean-03's. Signed again on that build at commit 1bd8bc0, with the twelve-run
+bench, `signoff run` gave SIGNOFF PASS on lsg: 30 checks passed, DRC clean in 5,105 s, LVS clean, setup +0.036 ns and
+hold +0.051 ns, every figure within the record, and every own check and bad case passed in the same `make
+signoff-revision`.
 
-Closed for the base: the specification (doc/plan.rst, doc/interface.rst), the bit-exact model, the RTL at
-NORMAL_BITS = 9, the self-checking testbench (11 runs, all pass; the keystore run was added at commit 9e744fd, after
-clean-03, which ran the other 10), coverage (99.7% of lines, 99.1% of branches) and mutants, all in CI, constraints
-for func and shift, and the flow from synthesis to GDS, deterministic at a fixed thread count (clean-03's routed
-database is byte for byte route-11's). The capacitance miss of route-13 is closed at its cause: the ECO's second repair
-gives a strong driver to every net within 10% of a slew or capacitance limit on the extracted routes. The planned size
-is the measured one, and the spine is held to a track-use bar at global route in place of the old count of nets.
+The highlight revision is built but not signed off (runs/clean-04.rst). Its layout routed with no overflow and no
+violation, and the fitted layer capacitances left it at -0.262 ns before the ECO (the base: -1.354 ns). Three items
+fail on its final database:
+- pins: the pin placer, which runs after the first global placement, placed 94 of the 228 signal pins from the
+  highlight's own cells, so sign-off's frozen check finds them moved along their edges (up to 147 um) and reordered.
+  The highlight's placement now copies the base's pins (commit 2b4eb99); a placement with the copy has the base's
+  final pins shape for shape;
+- setup: -0.303 ns at slow, on the decimator's paths into the shadow unit, whose wires the ECO's second detailed route
+  lengthened after its last repair had seen +0.002 ns on estimates;
+- the aclk/clk match: -0.165 ns at slow and -0.141 ns at fast, because the aclk pads are chosen before the ECO's own
+  detailed route moves the clock arrivals.
+For the last two the highlight's ECO now repeats its repair on the extracted routes and chooses the aclk pads again
+there (ECO_ROUNDS = 3; the base keeps its two rounds). Neither fix has run through a whole layout yet. A trial to
+global route with the copied pins (runs/trial-05.rst) has no overflow and -0.256 ns after repair, but spine gap 1
+takes 55.2% of its tracks against the 55% bar, since the cells stand where they were placed for the pins before the
+copy.
 
-Highlight revision (runs/trial-04.rst): eco/rtl.patch, its bench (12 runs, coverage 99.8% of lines and 99.2% of
-branches, mutants 28 of 30 and 18 of 20, in CI), the level lsg_highlight with its `[frozen]` table, and the make
-targets that build and judge it have landed. Its layout is open: placed in the base's outline it stands at 46.0%
-after placement, and its global route overflowed below the falloff table until routability-driven placement and a
-Metal5 adjustment of 0.05 (set in mk/highlight.mk) were added. With them both global routes converge, repair at
-global route reaches -0.215 ns, and the spine gaps take 54.2% of their tracks. Its detailed route, ECO, sign-off,
-views and release have not run.
-
-The commits after 10fa1a2 change flow scripts only behind settings that the base leaves at their former values
-(PLACE_ROUTABILITY = 0, LAYER_CAPACITANCE empty), so that make at the newest commit should build clean-03's database
-again; no whole run has checked that yet.
+Closed: the specification (doc/plan.rst, doc/interface.rst), the bit-exact model, the RTL, the self-checking
+testbench (12 base runs, all pass; 12 highlight runs, all pass), coverage and mutants of both revisions in CI, the
+constraints for func and shift, and the flow from synthesis to GDS, deterministic at a fixed thread count. Every
+survivor of three mutant draws has a test that catches it or a reason from the RTL (doc/verification.rst).
 
 Open:
-- the highlight revision's layout and sign-off (above), `make signoff-all`, the views of both revisions from their
-  final databases (`make views` was built on route-13 run 2's database in a scratch folder only), and release 1.0;
-- flow run time: the routed base misses setup by 1.354 ns before the ECO because the platform's Metal5 capacitance is
-  half of what extraction finds. With the fitted layer capacitances (LAYER_CAPACITANCE, run route-14) the routed
-  design stands at -0.208 ns. The setting is in the flow but empty, so that the flow still builds the signed-off base;
-  it waits for the next whole run of both revisions, which must be signed off again;
-- four mutants of the second mutant draw survive and have not been read (doc/verification.rst).
-
-Not run: `make signoff-all`, `make highlight-signoff`, and any stage of the highlight after its global route.
+- the highlight revision: a whole layout run with the pin copy and the third ECO round, its sign-off and own checks,
+  and its figures in runs/signoff.csv, which its record check needs;
+- `make signoff` of both revisions from one clean checkout, the views of both revisions from their final databases
+  (`make views` was built on the base's final database in a scratch folder only), and release 1.0 (`make release`);
+- weaknesses found by the bench work and listed in doc/verification.rst: the decimator's 12-bit counters wrap for
+  lines or frames longer than 4,096, where the interface says such pixels take no part; and the interface does not
+  state the first aclk edge after rst_n at which CORE_READY reads 1.
 
 ## Building
 
@@ -102,8 +101,9 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command: lock, design, bench, coverage and mutants of both revisions (`make ci-highlight` for the highlight's, on the patched copy); the four-state reset check and its bad case; the flow through detailed placement; `signoff run --early` on the placed database; the floorplan and scan check, the GDS layer check and the GDS stream check, each on a bad input |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make pads`, `make groute`, `make route`, `make eco`, `make final` | flow stages; each saves a database under build/lsg. `make pads` chooses the aclk pads on the global routes of the trees, `make groute` routes globally and repairs on the global-route parasitics, `make route` routes in detail, `make eco` repairs on the extracted routed wires, routes again, and repairs once more on its own new routes with only the touched nets routed again, and `make final` streams the GDS (from the ECO stage's database, or from the routed one with `ECO=0`) |
 | `make place-groute` | a global route of the placed design, for overflow and timing with routed wire estimates ahead of the clock trees |
-| `make signoff` | every result of the base revision from the committed files to GDS, then `signoff run signoff/lsg.toml` and the own checks with their bad cases; fails if any fails. `make highlight-signoff` does the same for the highlight revision with signoff/lsg_highlight.toml, after building the base, whose final database the level's `[frozen]` table reads |
-| `make signoff-all` | both revisions: `make signoff`, then `make highlight-signoff`, then `make views`, `make highlight-views`, `make compare-views` and `make compare-views-bad`; every step runs whatever an earlier one found, and the target fails if any did. `BUILD` must name the same folder as build/, since design_highlight.json reads build/highlight |
+| `make signoff` | both revisions: every result of each from the committed files to GDS, the base's global placement first (the highlight's placement takes its pins), then the base's and the highlight's layouts side by side (each make one stage at a time with `NUM_CORES` threads), then each revision's sign-off and own checks side by side, then `make views`, `make highlight-views`, `make compare-views` and `make compare-views-bad`; every step runs whatever an earlier one found, and the target fails if any did. `BUILD` must name the same folder as build/, since design_highlight.json reads build/highlight |
+| `make signoff-revision` | one revision: its layout, `signoff run` of its level and the own checks with their bad cases (`make highlight-signoff-revision` for the highlight, which needs the base's final database for its `[frozen]` table) |
+| `make release` | `signoff run --release` on both levels side by side, in build/signoff/lsg.release and build/signoff/lsg_highlight.release |
 | `make check-spine`, `make check-spine-bad` | the spine's Metal2 and Metal4 track use by crossing nets in each opening on the global-route guides, against SPINE_TRACK_USE_MAX, and the check failing with gap 1 crowded |
 | `make check-final`, `make check-clocks` | utilization, band density and scan shift on the final database; clock insertion, spread and the aclk/clk match in both modes at three corners |
 | `make views` | the hand-off views of the revision in `BUILD` from its final database: GDS, LEF abstract, Liberty at slow, typical and fast, netlist, SPEF of each corner and the SDC of each mode, in build/views/lsg (`make highlight-views` for the highlight revision, in build/highlight/views/lsg); `-j4` runs the corners side by side |
