@@ -81,16 +81,15 @@ $(BLOCK)/2_3_pdn.odb: $(STAMPS)/pdn.hash
 floorplan: $(BLOCK)/2_3_pdn.odb
 
 # global placement, scan stitching, repair, detailed placement
-# PIN_SOURCE, a placed database of another build, replaces the pins that placement chose with that database's pins
-# (the highlight revision takes the base's). Left empty it changes neither the stage nor its hash.
+# PIN_SOURCE, a placed database of another build, gives the pins in place of the pin placer, before the
+# timing-driven placement (the highlight revision takes the base's). Left empty the stage runs the pin placer.
 $(STAMPS)/global.hash: FORCE $(BLOCK)/2_3_pdn.odb
 	$(call stamp,$(STAMPS)/pdn.hash flow/place.tcl flow/pins.tcl $(FLOW_TCL) $(if $(PIN_SOURCE),flow/copy_pins.tcl $(PIN_SOURCE)),$(FLOW_SETTINGS) \
 	    PLACE_DENSITY PLACE_ROUTABILITY MACRO_HALO IO_PLACER_H IO_PLACER_V $(if $(PIN_SOURCE),PIN_SOURCE))
 
 $(BLOCK)/3_1_global.odb: $(STAMPS)/global.hash
 	$(if $(PIN_SOURCE),@[ -f $(PIN_SOURCE) ] || { echo "$(PIN_SOURCE) is missing: run make place first"; exit 1; })
-	$(call openroad,flow/place.tcl,$(BLOCK)/2_3_pdn.odb,$(if $(PIN_SOURCE),$(BLOCK)/3_1_global_own_pins.odb,$@))
-	$(if $(PIN_SOURCE),$(call openroad,flow/copy_pins.tcl,$(BLOCK)/3_1_global_own_pins.odb,$@))
+	$(call openroad,flow/place.tcl,$(BLOCK)/2_3_pdn.odb,$@)
 
 $(STAMPS)/stitch.hash: FORCE $(BLOCK)/3_1_global.odb
 	$(call stamp,$(STAMPS)/global.hash flow/scan_stitch.tcl flow/scan.tcl $(FLOW_TCL),$(FLOW_SETTINGS) SCAN_CHAINS)

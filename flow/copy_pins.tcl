@@ -1,7 +1,7 @@
 # The highlight revision ships with the base's pin placement, so every signal pin is copied, shape for shape, from
-# the base's placed database in PIN_SOURCE over the pins that this design's own placement chose. Pins do not move
-# after global placement, so that database holds the base's final pins.
-read_db $::env(INPUT_ODB)
+# the base's placed database in PIN_SOURCE. Pins do not move after global placement, so that database holds the
+# base's final pins. Sourced by place.tcl in place of pins.tcl, between the placement without pins and the
+# timing-driven placement, so that the cells are placed for the pins that the revision ships with.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
@@ -38,5 +38,3 @@ foreach base_bterm [$source_block getBTerms] {
 }
 odb::dbDatabase_destroy $source
 puts "pins copied from $::env(PIN_SOURCE): $copied ports"
-
-write_db $::env(OUTPUT_ODB)

@@ -4,7 +4,12 @@ source flow/macros.tcl
 # cells without the pins, then the pins beside the logic that they serve, then cells again; congestion is
 # left to global routing to judge, since the placer's own estimate kept reverting on the macro channels
 global_placement -skip_io -density $::env(PLACE_DENSITY)
-source flow/pins.tcl
+if {[info exists ::env(PIN_SOURCE)] && $::env(PIN_SOURCE) ne ""} {
+    # another revision's pins (copy_pins.tcl), so that the cells below are placed for the pins it ships with
+    source flow/copy_pins.tcl
+} else {
+    source flow/pins.tcl
+}
 # PLACE_ROUTABILITY = 1 spreads the cells where the placer's own global route finds congestion: placed without it, the
 # highlight revision overflowed the band below the falloff table in global route (run trial-04)
 set routability [expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
