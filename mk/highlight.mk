@@ -29,10 +29,13 @@ $(HIGHLIGHT)/stamps/copy: $(HIGHLIGHT)/stamps/sources.hash
 
 highlight-rtl: $(HIGHLIGHT)/stamps/copy
 
-# The highlight's global route converged only with routability-driven placement and Metal5 held back 5% in place of
-# 10%, and it takes the fitted layer capacitances that the base will take at its next whole run (runs trial-04 and
-# route-14).
-HIGHLIGHT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.05
+# The highlight's global route converged only with routability-driven placement and more horizontal tracks than the
+# base's: placed for the base's pins, it overflowed 15 edges with Metal3 held back 40% and Metal5 5%, all of them in
+# the channel below the falloff table, where the column of supply vias under a TopMetal1 strap at x = 2,410 um leaves
+# 17 to 18 horizontal tracks per gcell to the nets between the shader and the rest of the band. With Metal3 held back
+# 35% and Metal5 not at all it routes with none (runs trial-04, route-14 and trial-06). It takes the fitted layer
+# capacitances that the base will take at its next whole run.
+HIGHLIGHT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0
 
 # The highlight's placement takes the base's pins from the base's global placement, which make place builds.
 HIGHLIGHT_PIN_SOURCE := $(BLOCK)/3_1_global.odb
