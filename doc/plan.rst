@@ -470,14 +470,21 @@ are the base's, so its outline, macros and grid come out the same. The pin place
 placement, chooses each pin's place within its edge region from the cells' positions, so on the highlight's netlist it
 moved 94 of the 228 signal pins along their edges, by up to 147 um, and changed their order (run clean-04). The
 highlight's placement therefore takes every signal pin, shape for shape, from the base's global placement
-(``PIN_SOURCE``), after which no stage moves a pin, and sign-off's frozen check compares outline and pins with the
-base's final database. A functional ECO on the base's routed database was not chosen, because the highlight adds about
+(``PIN_SOURCE``) in place of the pin placer, between the global placement without pins and the timing-driven one, so
+that its cells are placed for the pins that it ships with; no later stage moves a pin, and sign-off's frozen check
+compares outline and pins with the base's final database. Copied after the timing-driven placement instead, the pins
+left the cells where they had been placed for the pin placer's pins, and spine gap 1 took 55.2% of its tracks against
+the 55% bar (run trial-05). A functional ECO on the base's routed database was not chosen, because the highlight adds about
 2,700 cells (34,000 um2), most of them in the shader beside the falloff table, where the band below the table is the
 most crowded of the block. Placed in the base's way, the highlight overflowed 107 global-route edges there (run
 trial-04). Routability-driven global placement (PLACE_ROUTABILITY = 1), which spreads the cells where the placer's own
 route finds congestion, brought the shading region to 41.0% and both bands to 48.5%, and with Metal5 held back 5% in
 place of 10% both global routes of the revision converged with no overflow. The highlight revision is built with those
-settings (mk/highlight.mk), and the base keeps its own.
+settings (mk/highlight.mk), and the base keeps its own. Placed for the base's pins, the highlight's first global
+route (the pad stage's) overflowed 15 edges, all in one column of the channel below the falloff table, where the
+supply vias under a TopMetal1 strap at x = 2,410 um leave 17 to 18 horizontal tracks per gcell to the nets between the
+shader and the rest of the band. The highlight therefore holds back 35% of Metal3 and none of Metal5, in place of 40%
+and 5%, and its global route then has no overflow (run trial-06).
 
 Power grid
 ----------

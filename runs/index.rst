@@ -208,3 +208,12 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 0
      - not run
      - 72,758 instances after global route
+   * - :doc:`trial-06`
+     - da60e94
+     - highlight placed for the base's pins (copied ahead of the timing-driven placement), to the pad stage
+     - -0.037 after detailed placement (flow)
+     - -0.037 (flow)
+     - not a target yet
+     - 15 at the pad stage with Metal3/Metal5 held back 40%/5%; 0 with 35%/0% (commit 84c7ff4)
+     - not run
+     - 67,931 cells after detailed placement, 46.0%
