@@ -442,6 +442,15 @@ logic adds crossings, so both revisions are measured. The highlight revision was
 outline. It places 3.4% more cell area than the base (run trial-04), so it should end near 50%. This outline is final
 from RTL freeze.
 
+The figures above were taken at each row's middle line, which lies 0.2 um above a global-route cell boundary. A guide
+is a whole cell high, and a net that changes layer in a cell has a guide of each layer there, so the middle line
+counted such a net once on each layer, and a net whose jog lies in that cell once in each column. At the pad stage the
+highlight's guides across gap 1 equalled its 92 crossing nets, but after the repair at global route 115 guides stood
+for 99 nets, and gap 1 read 59.9% (run clean-05). The check therefore measures on the cell boundary nearest each
+middle line, where only a guide that runs across the boundary counts: there the base's global route of clean-04 takes
+50.0% of gap 1 and 49.5% of gap 2, the highlight's of clean-04 50.5% and 50.0%, and the highlight's of clean-05 53.1%
+and 50.5%. The bar is unchanged.
+
 Every macro has a 10 um halo. Row channels narrower than 100 um and the pin corridor hold no logic. The lit video pins
 stand on both sides of the falloff table, because the channel below it also takes the pins of the table and of
 normal bank 1, and with all of them there it overflowed in global route after the clock trees (run cts-04).

@@ -74,8 +74,9 @@ export TIE_BIN = 50
 export ROUTING_LAYER_ADJUSTMENT = 0.3
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.1
 # most of the Metal2 and Metal4 tracks in an opening of the spine rows that the global routes of crossing nets may take,
-# at either row's middle line (scripts/check_spine.tcl). The plan sizes the openings for at most half; route-11's
-# global routes take 52.6% in gap 1 and 49.5% in gap 2 and route clean. The bar stands within the 60% of the two
+# at the global-route cell boundary nearest either row's middle line (scripts/check_spine.tcl). The plan sizes the
+# openings for at most half; route-11's global routes took 52.6% in gap 1 and 49.5% in gap 2 at the middle lines and
+# route clean (clean-04's: 50.0% and 49.5% on the cell boundaries). The bar stands within the 60% of the two
 # layers that the global route's adjustments leave (35% of Metal2, 85% of Metal4), beyond which crossings overflow or
 # run to a farther opening.
 export SPINE_TRACK_USE_MAX = 55

@@ -20,8 +20,29 @@ proc fail {message} {
 lassign [extent [concat [row_macros spine_upper] [row_macros spine_lower]]] - spine_y0 - spine_y1
 lassign [extent [row_macros spine_lower]] - lower_y0 - lower_y1
 lassign [extent [row_macros spine_upper]] - upper_y0 - upper_y1
-set lower_line [dbu [expr {($lower_y0 + $lower_y1) / 2}]]
-set upper_line [dbu [expr {($upper_y0 + $upper_y1) / 2}]]
+# Each line lies on the global-route cell boundary nearest the row's middle. A guide is a whole cell high, and where a
+# net changes layer it has a guide of each layer in that cell, so a line inside a cell counted a net that changes
+# layer there on both layers, and one whose jog lies in that cell in both columns: at the pad stage the highlight's
+# guides across gap 1 equalled its 92 crossing nets, but after the repair at global route 115 guides stood for 99
+# nets (run clean-05). On a cell boundary only a guide that runs across it counts.
+proc cell_boundary {y} {
+    set grid [[ord::get_db_block] getGCellGrid]
+    if {$grid eq "NULL"} {
+        error "$::env(INPUT_ODB) holds no global-route cell grid"
+    }
+    set nearest ""
+    foreach boundary [$grid getGridY] {
+        if {$nearest eq "" || abs($boundary - $y) < abs($nearest - $y)} {
+            set nearest $boundary
+        }
+    }
+    if {$nearest eq ""} {
+        error "$::env(INPUT_ODB): the global-route cell grid has no rows"
+    }
+    return $nearest
+}
+set lower_line [cell_boundary [dbu [expr {($lower_y0 + $lower_y1) / 2}]]]
+set upper_line [cell_boundary [dbu [expr {($upper_y0 + $upper_y1) / 2}]]]
 
 # the openings between the die's edges and the spine macros, from west to east
 set die [$block getDieArea]
@@ -50,7 +71,7 @@ proc tracks {layer x0 x1} {
     return $count
 }
 
-# Track use at two lines across the spine, the middle line of each spine row: there a guide on Metal2 or Metal4 that
+# Track use at two lines across the spine, one in each spine row: there a guide on Metal2 or Metal4 that
 # spans the line takes a track of the opening that it overlaps most (a guide is a whole global-route cell wide, so one
 # at a gap's edge reaches over the macro beside it), and one that overlaps no opening runs over a macro. An opening's
 # figure is its more crowded line. Only the crossing nets count: the spine ends hold standard cells, whose local
