@@ -217,3 +217,12 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 15 at the pad stage with Metal3/Metal5 held back 40%/5%; 0 with 35%/0% (commit 84c7ff4)
      - not run
      - 67,931 cells after detailed placement, 46.0%
+   * - :doc:`clean-05`
+     - da60e94, 84c7ff4, 987e5b7
+     - both revisions to GDS from a clean checkout; the base signed off, the highlight judged in part
+     - base +0.036 (sign-off); highlight -0.132 (sign-off, slack only)
+     - highlight -0.195 (sign-off)
+     - base +0.051 at fast (sign-off); highlight +0.052 at fast (flow)
+     - 0
+     - base clean (sign-off); highlight not run
+     - base byte for byte clean-04's; highlight pins frozen as the base's (sign-off), aclk - clk +0.127 ns at slow (flow)

@@ -18,29 +18,31 @@ the normal, lighting and shader logic at its east end beside the falloff table, 
 ## Targets and results
 
 The base's figures come from its final database as run clean-03 built it (`make signoff` on a clean checkout of commit
-3d7f80e) and as run clean-04 built it again, byte for byte, from a clean checkout of commit 852c12d. The highlight's
-come from clean-04's final database of that revision, judged by `signoff run` on that build (runs/clean-04.rst). RTL
-of commit 80faf6d, and eco/rtl.patch for the highlight. The bench figures are from RTL.
+3d7f80e), which runs clean-04 and clean-05 built again byte for byte from clean checkouts of commits 852c12d and
+da60e94; clean-05 signed it again at commit 987e5b7 (runs/clean-05.rst). The highlight's come from clean-05's final
+database of that revision, judged by part of `signoff run` and by the own checks; where a check was not run on it, the
+cell names clean-04's highlight database, an earlier layout of the same netlist with the pin placer's pins. RTL of
+commit 80faf6d, and eco/rtl.patch for the highlight. The bench figures are from RTL.
 
-| Target | Specification | Base (clean-03, clean-04) | Highlight (clean-04) |
+| Target | Specification | Base (clean-03 to clean-05) | Highlight (clean-05) |
 |---|---|---|---|
-| core clock | 148.5 MHz (6.734 ns), slow corner, OCV, 0.2 ns uncertainty | met: +0.036 ns at slow in func (sign-off) | **missed: -0.303 ns** at slow in func, 4 endpoints, 0.663 ns in all (sign-off) |
-| hold | met at every corner | met: +0.051 ns at fast (sign-off) | met: +0.051 ns at fast (sign-off) |
-| register bus clock | 74.25 MHz, matched to clk within 100 ps | aclk - clk +0.002, -0.006 and +0.008 ns at slow, typical and fast (make check-clocks) | **missed: aclk - clk -0.165 ns at slow, -0.141 ns at fast** (flow extraction; make check-clocks not run) |
-| clock-pin slew, port skew | 150 ps at typical; port registers near the clock mean | pass: 114.6 ps; port skew 0.427 ns against 0.5 (sign-off) | pass: 131.5 ps; port skew 0.329 ns against 0.5 (sign-off) |
-| slew, capacitance, fanout | Liberty limits | met: worst slew slack 0.060 ns, capacitance 3.5 fF, at slow (sign-off) | met: worst slew 0.526 ns against 0.595, capacitance 49.4 fF against 64, at slow (sign-off) |
+| core clock | 148.5 MHz (6.734 ns), slow corner, OCV, 0.2 ns uncertainty | met: +0.036 ns at slow in func (sign-off) | **missed: -0.132 ns** at slow in func, 3 endpoints, 0.195 ns in all (sign-off, slack) |
+| hold | met at every corner | met: +0.051 ns at fast (sign-off) | met: +0.050 ns (sign-off, slack) |
+| register bus clock | 74.25 MHz, matched to clk within 100 ps | aclk - clk +0.002, -0.006 and +0.008 ns at slow, typical and fast (make check-clocks) | **missed: aclk - clk +0.127 ns at slow**, +0.046 ns at typical, +0.023 ns at fast (make check-clocks) |
+| clock-pin slew, port skew | 150 ps at typical; port registers near the clock mean | pass: 114.6 ps; port skew 0.427 ns against 0.5 (sign-off) | pass: 127.1 ps; port skew 0.193 ns against 0.5 (sign-off, clocks) |
+| slew, capacitance, fanout | Liberty limits | met: worst slew slack 0.060 ns, capacitance 3.5 fF, at slow (sign-off) | not run on clean-05 (clean-04: met) |
 | throughput | 1,000 pixels per 1,000 clocks | 1000 (bench, test=workload) | 1000 (bench, test=highlight_workload) |
 | latency | exactly 36 clocks | 36 (bench, every run) | 36 (bench, every run) |
-| placed cells | about 70,000 (base) and 75,000 (highlight) in the plan (doc/plan.rst, Sizing) | 69,627, 1,078,187 um2 (sign-off) | 72,641, 1,118,443 um2 (sign-off) |
-| utilization, band density | 50%; bands about 50%, at most 55% | 48.1%; north 54.3%, south 50.3% (make check-final) | 49.9% from sign-off's cell area; bands 48.5% after placement, final bands not measured (make check-final not run) |
-| spine track use | at most 55% of each opening's Metal2 and Metal4 tracks at global route | gap 1 52.6%, gap 2 49.5% (make check-spine) | gap 1 54.2%, gap 2 54.2% (trial-04, on the database that clean-04 built again byte for byte) |
+| placed cells | about 70,000 (base) and 75,000 (highlight) in the plan (doc/plan.rst, Sizing) | 69,627, 1,078,187 um2 (sign-off) | 72,537, 1,116,663 um2 (make check-final) |
+| utilization, band density | 50%; bands about 50%, at most 55% | 48.1%; north 54.3%, south 50.3% (make check-final) | 49.8%; north 54.4%, south 51.1% (make check-final) |
+| spine track use | at most 55% of each opening's Metal2 and Metal4 tracks at global route | gap 1 50.0%, gap 2 49.5% (make check-spine, clean-05) | gap 1 53.1%, gap 2 50.5% (make check-spine) |
 | global-route overflow | none | 0 | 0 |
-| pins and outline | the base's, in one outline of 2,640 x 1,292 um | the reference | outline and ports pass; **pins and pin order fail: 94 pins moved** (sign-off, frozen) |
-| LVS, routing, antennas | clean | clean (sign-off) | clean (sign-off) |
-| DRC | clean | clean, every rule of the kit's deck, density not checked (sign-off) | clean, 862 rules, density not checked (sign-off, 5,207 s) |
-| gate-level bench | passes on both netlists | passes (sign-off) | passes (sign-off) |
-| IR drop | 3% per rail | VSS 0.092%, VDD 0.091% (sign-off) | VSS 0.158%, VDD 0.109% (sign-off) |
-| power | on the workload | 88.19 mW at typical: 26.18 mW clock, 15.14 mW macros (sign-off) | 90.54 mW at typical: 27.69 mW clock, 15.13 mW macros (sign-off, test=highlight_workload) |
+| pins and outline | the base's, in one outline of 2,640 x 1,292 um | the reference | pass: pins, pin order, outline and ports as the base's (sign-off, frozen) |
+| LVS, routing, antennas | clean | clean (sign-off) | not run on clean-05 (clean-04: clean); 0 antenna nets and 0 route violations (flow) |
+| DRC | clean | clean, every rule of the kit's deck, density not checked (sign-off) | not run on clean-05 (clean-04: clean, 862 rules) |
+| gate-level bench | passes on both netlists | passes (sign-off) | not run on clean-05 (clean-04: passes) |
+| IR drop | 3% per rail | VSS 0.092%, VDD 0.091% (sign-off) | not run on clean-05 (clean-04: VSS 0.158%, VDD 0.109%) |
+| power | on the workload | 88.19 mW at typical: 26.18 mW clock, 15.14 mW macros (sign-off) | not run on clean-05 (clean-04: 90.54 mW at typical, test=highlight_workload) |
 
 The block is flat, so there is no hierarchy to time flat: block sign-off times the whole design.
 
@@ -52,29 +54,30 @@ RTL freeze: the base's RTL is frozen at commit 80faf6d, the last commit that cha
 that RTL with eco/rtl.patch. The outline of 2,640 x 1,292 um is final.
 
 The base revision is signed off. `signoff run` gave SIGNOFF PASS on lsg in run clean-03, with DRC and LVS clean,
-setup and hold met in both modes at every corner, every electrical limit met and every own check passing. Run clean-04
-built the base again from a clean checkout, with the rule that builds both revisions, and its routed and final
-databases and its GDS are byte for byte clean-03's. Signed again on that build at commit 1bd8bc0, with the twelve-run
-bench, `signoff run` gave SIGNOFF PASS on lsg: 30 checks passed, DRC clean in 5,105 s, LVS clean, setup +0.036 ns and
-hold +0.051 ns, every figure within the record, and every own check and bad case passed in the same `make
-signoff-revision`.
+setup and hold met in both modes at every corner, every electrical limit met and every own check passing. Runs clean-04
+and clean-05 built the base again from clean checkouts, and their routed, ECO and final databases and GDS are byte for
+byte clean-03's, so the flow changes made for the highlight leave the base as it was. Signed again on clean-05's build
+at commit 987e5b7, `signoff run` gave SIGNOFF PASS on lsg: 30 checks passed, DRC clean in 4,149 s, LVS clean, setup
++0.036 ns and hold +0.051 ns, every figure within the record, and every own check and bad case passed in the same
+`make signoff-revision`.
 
-The highlight revision is built but not signed off (runs/clean-04.rst). Its layout routed with no overflow and no
-violation, and the fitted layer capacitances left it at -0.262 ns before the ECO (the base: -1.354 ns). Three items
-fail on its final database:
-- pins: the pin placer, which runs after the first global placement, placed 94 of the 228 signal pins from the
-  highlight's own cells, so sign-off's frozen check finds them moved along their edges (up to 147 um) and reordered.
-  The highlight's placement now copies the base's pins (commit 2b4eb99); a placement with the copy has the base's
-  final pins shape for shape;
-- setup: -0.303 ns at slow, on the decimator's paths into the shadow unit, whose wires the ECO's second detailed route
-  lengthened after its last repair had seen +0.002 ns on estimates;
-- the aclk/clk match: -0.165 ns at slow and -0.141 ns at fast, because the aclk pads are chosen before the ECO's own
-  detailed route moves the clock arrivals.
-For the last two the highlight's ECO now repeats its repair on the extracted routes and chooses the aclk pads again
-there (ECO_ROUNDS = 3; the base keeps its two rounds). Neither fix has run through a whole layout yet. A trial to
-global route with the copied pins (runs/trial-05.rst) has no overflow and -0.256 ns after repair, but spine gap 1
-takes 55.2% of its tracks against the 55% bar, since the cells stand where they were placed for the pins before the
-copy.
+The highlight revision is built but not signed off (runs/clean-05.rst). Its placement now takes the base's pins ahead
+of the timing-driven placement, and sign-off's frozen check passes: pins, pin order, outline and ports are the base's.
+Its global route needed more horizontal tracks in the channel below the falloff table (Metal3 and Metal5 held back
+35% and 0%, run trial-06), then routed with no overflow, and the detailed route and the three ECO rounds left no
+violation. Utilization, band density, scan shift and the spine check pass. Two targets are missed on its final
+database:
+- setup: -0.132 ns at slow in func, on 3 endpoints of the shadow unit's step counter (`u_shadow.wait_lane` to
+  `u_shadow.step[7]`), a path that loses 0.60 ns to clock skew; each ECO round repaired it to zero slack on
+  estimates and each of its detailed routes took back 0.45, 0.08 and 0.13 ns, since the repair keeps no setup margin;
+- the aclk/clk match: +0.127 ns at slow, +0.046 ns at typical, +0.023 ns at fast (make highlight-check-clocks),
+  where the pad choice on the routes changes one pad at a time and found no change that lowered it. A trial on the
+  final database, cells changed in place, brings it to +0.006 ns at slow and -0.032 ns at fast with two pads changed
+  together to `sg13g2_dlygate4sd2_1`, a cell that CLOCK_PAD_CELLS does not hold.
+The next run keeps a setup margin in the highlight's repairs and lets the pad choice change pads together with the
+finer delay cell; neither change has been made or run. DRC, LVS, power, IR drop, the gate-level bench and the
+electrical checks were not run on this database (clean-04's highlight database passed them), and its figures are not
+in runs/signoff.csv.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the bit-exact model, the RTL, the self-checking
 testbench (12 base runs, all pass; 12 highlight runs, all pass), coverage and mutants of both revisions in CI, the
@@ -82,8 +85,8 @@ constraints for func and shift, and the flow from synthesis to GDS, deterministi
 survivor of three mutant draws has a test that catches it or a reason from the RTL (doc/verification.rst).
 
 Open:
-- the highlight revision: a whole layout run with the pin copy and the third ECO round, its sign-off and own checks,
-  and its figures in runs/signoff.csv, which its record check needs;
+- the highlight revision: setup at slow (-0.132 ns) and the aclk/clk match at slow (+0.127 ns), then its whole
+  sign-off, its own checks and its figures in runs/signoff.csv, which its record check needs;
 - `make signoff` of both revisions from one clean checkout, the views of both revisions from their final databases
   (`make views` was built on the base's final database in a scratch folder only), and release 1.0 (`make release`);
 - weaknesses found by the bench work and listed in doc/verification.rst: the decimator's 12-bit counters wrap for
