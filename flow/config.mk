@@ -93,6 +93,9 @@ export CLOCK_PAD_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8 
 export CLOCK_PAD_LIMIT = 24
 export CLOCK_MATCH_TOLERANCE = 0.03
 export CLOCK_MATCH_LIMIT = 0.1
+# the cells that the ECO's later rounds try on two pads together, and how many of the pairs predicted best they time
+export CLOCK_PAD_PAIR_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_PAD_PAIR_TRIES = 8
 # clk balance on the global routes: delay cells with their delay at slow in ns, longest first (measured ahead of the
 # clk root buffer on the global routes of a clean build), ahead of tree buffers whose registers arrive over
 # CLOCK_BALANCE_MIN ns before the CLOCK_BALANCE_QUANTILE quantile of all arrivals at slow; at most
@@ -111,6 +114,8 @@ export GROUTE_CAP_MARGIN = 20
 # repair after the tree, in ns
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
+# the setup slack that each repair on the routed design keeps for the detailed route after it
+export ECO_SETUP_MARGIN = 0.0
 # the ECO's second hold repair, on its own extracted routes, after which no clock net is routed again
 export HOLD_ECO_MARGIN = 0.05
 # and the slew and capacitance margin in percent of its repair_design

@@ -6,6 +6,7 @@ source flow/extract.tcl
 source flow/global.tcl
 source flow/netstate.tcl
 source flow/hold.tcl
+source flow/pad_pairs.tcl
 
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -390,8 +391,11 @@ buffer_heavy_drivers
 retime_sram_clocks
 buffer_heavy_drivers
 
+# Each repair on the routed design keeps ECO_SETUP_MARGIN of setup slack for the detailed route that follows it: in
+# the highlight's run clean-05 every round repaired its worst paths to zero slack on the estimates of its new nets,
+# and each route then took back 0.45, 0.08 and 0.13 ns.
 repair_design
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set repaired_timing [timing_report]
 puts "after repair, on the routed parasitics of unchanged nets\n$repaired_timing"
 detailed_placement

@@ -19,8 +19,10 @@ proc repair_on_routes {stem {choose_pads 0}} {
     global_route -start_incremental
 
     # a later round chooses the aclk root pads again on these routes, which the changed pads' nets alone then leave
+    # one pad at a time, then two together where every single change overshoots (pad_pairs.tcl)
     if {$choose_pads} {
         choose_aclk_pads
+        choose_aclk_pad_pairs
     }
 
     # slew and capacitance first, then setup, then hold, each keeping the slack that the one before left. Slew and
@@ -29,7 +31,7 @@ proc repair_on_routes {stem {choose_pads 0}} {
     repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
     strengthen_new_buffers $places
     strengthen_overloaded_drivers $::env(ECO_DESIGN_MARGIN)
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
     repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -verbose
     set repaired [timing_report]
 

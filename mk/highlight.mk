@@ -37,6 +37,11 @@ highlight-rtl: $(HIGHLIGHT)/stamps/copy
 # capacitances that the base will take at its next whole run.
 HIGHLIGHT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0
 
+# Each of the highlight's three ECO rounds repaired the shadow unit's step counter to zero slack on estimates, and each
+# detailed route after it took back 0.45, 0.08 and 0.13 ns, leaving -0.132 ns at sign-off (run clean-05); its repairs
+# on the routed design keep 0.15 ns.
+HIGHLIGHT_ECO_SETUP_MARGIN := 0.15
+
 # The highlight's placement takes the base's pins from the base's global placement, which make place builds.
 HIGHLIGHT_PIN_SOURCE := $(BLOCK)/3_1_global.odb
 
@@ -45,6 +50,7 @@ HIGHLIGHT_PIN_SOURCE := $(BLOCK)/3_1_global.odb
 highlight-%: $(HIGHLIGHT)/stamps/copy FORCE
 	$(MAKE) BUILD=$(abspath $(BUILD))/highlight PIN_SOURCE=$(HIGHLIGHT_PIN_SOURCE) RTL_DIR=$(abspath $(BUILD))/highlight/rtl \
 	    TB_DIR=$(abspath $(BUILD))/highlight/tb LEVEL=lsg_highlight SIGNOFF_BUILD=$(BUILD) PLACE_ROUTABILITY=1 ECO_ROUNDS=3 \
+	    ECO_SETUP_MARGIN=$(HIGHLIGHT_ECO_SETUP_MARGIN) \
 	    "ROUTING_LAYER_ADJUSTMENTS=$(HIGHLIGHT_LAYER_ADJUSTMENTS)" "LAYER_CAPACITANCE=$(LAYER_CAPACITANCE_FITTED)" $*
 
 # A design file takes no entry of [vars], so design_highlight.json names the patched copy under build/highlight.
