@@ -538,6 +538,11 @@ with the rest locked, and routes again only the nets whose pins or cells changed
 its register was resized, and the nets that keep their wires keep their guides. Read back in a new session, the router's own wires left it 545,589
 violations in its first pass and did not converge, so this second repair cannot be a stage of its own.
 
+Each repair on the routed design keeps ECO_SETUP_MARGIN of setup slack for the detailed route that follows it. The
+base needs none (+0.036 ns at sign-off with none). In the highlight's run clean-05, each of three rounds repaired the
+shadow unit's step counter to zero slack on the estimates of the nets that it changed, and each detailed route after
+it took back 0.45, 0.08 and 0.13 ns, which left -0.132 ns at sign-off; the highlight's repairs keep 0.15 ns.
+
 The port budgets count from the register nearest each clock's mean arrival, which the SDC chooses when it is read, so
 every extraction is followed by reading the SDC again. Chosen before the wires were extracted, the reference of
 route-12's first run was not sign-off's, and its repair added a hold buffer that left an input 0.34 ns short of setup.
@@ -562,6 +567,17 @@ than the aclk tree, so the aclk tree is padded at its root to clk's mean inserti
 The pads are chosen three times: by the tree stage on placement estimates, again on the global routes of the trees, in
 a stage of its own ahead of global-route repair (clk's mean grew 0.5 ns past aclk's between the two in route-08), and
 once more in the ECO stage on the extracted wires.
+
+The pads stand in one chain between the aclk port and its tree, so one pad's cell shifts aclk's mean at a corner by
+nearly the same amount whatever the others are. A choice of one pad at a time keeps no change where each overshoots:
+on the highlight's final database in run clean-05, aclk - clk stood at +0.127 ns at slow, its one delay gate changed to
+sg13g2_dlygate4sd2_1 took it to -0.183 ns, and no other single change lowered the worse of the two corners. The ECO's
+later rounds, on routes that stay in place but for the nets that they touch, therefore also try pads two at a time
+(flow/pad_pairs.tcl): each single change to a cell of CLOCK_PAD_PAIR_CELLS is timed, each pair on two pads is
+predicted as the sum of its two shifts, and the eight pairs predicted best are timed. On that database the best pair
+was predicted at 0.035 ns and timed at +0.006 ns at slow and -0.032 ns at fast, the delay gate and one sg13g2_buf_8
+both changed to sg13g2_dlygate4sd2_1, in 246 s of a session with two threads. The first round's choice comes before
+every net is routed again, which moved the base's offset from 0.142 to under 0.01 ns, so it keeps one pad at a time.
 
 The tree builder balances the clk tree on straight wires, but the trunks that cross a macro row run round it or
 through a spine gap once routed: on the global routes of a clean build the clk registers spread over 1.17 ns at slow,
