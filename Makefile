@@ -168,11 +168,11 @@ route: $(BLOCK)/5_2_route.odb
 
 # timing repair on the extracted routes, and the changed nets routed again
 $(STAMPS)/eco.hash: FORCE $(BLOCK)/5_2_route.odb
-	$(call stamp,$(STAMPS)/route.hash flow/eco.tcl flow/hold.tcl flow/pad_pairs.tcl flow/netstate.tcl flow/extract.tcl \
-	    flow/global.tcl flow/clocks.tcl $(FLOW_TCL),$(FLOW_SETTINGS) RCX_RULES RC_CORNER_CAP LAYER_CAPACITANCE \
+	$(call stamp,$(STAMPS)/route.hash flow/eco.tcl flow/hold.tcl flow/pad_pairs.tcl flow/late_clocks.tcl flow/netstate.tcl \
+	    flow/extract.tcl flow/global.tcl flow/clocks.tcl $(FLOW_TCL),$(FLOW_SETTINGS) RCX_RULES RC_CORNER_CAP LAYER_CAPACITANCE \
 	    ROUTING_LAYER_ADJUSTMENTS ECO_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_ECO_MARGIN ECO_DESIGN_MARGIN ANTENNA_DIODE \
 	    ANTENNA_RATIO_MARGIN ANTENNA_ITERATIONS \
-	    FILL_CELLS CLOCK_PAD_CELLS CLOCK_PAD_PAIR_CELLS CLOCK_PAD_PAIR_TRIES \
+	    FILL_CELLS CLOCK_PAD_CELLS CLOCK_PAD_PAIR_CELLS CLOCK_PAD_PAIR_TRIES LEAF_SKEW_CELLS LEAF_SKEW_GAIN \
 	    CLOCK_MATCH_TOLERANCE HEAVY_NET_LOAD HEAVY_NET_BUFFER CLOCK_SLEW_ECO CLOCK_BUFFER_LADDER CLOCK_PORT_EARLY \
 	    CLOCK_PORT_DELAY_CELL CLOCK_PORT_MAX HEAVY_WEAK_BUFFERS HEAVY_STRONG_BUFFERS SRAM_READ_MARGIN SRAM_TAP_REACH \
 	    RESET_HOLD_DELAY_CELL ECO_ROUNDS)

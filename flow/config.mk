@@ -96,6 +96,10 @@ export CLOCK_MATCH_LIMIT = 0.1
 # the cells that the ECO's later rounds try on two pads together, and how many of the pairs predicted best they time
 export CLOCK_PAD_PAIR_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_PAD_PAIR_TRIES = 8
+# the delay cells that the ECO's later rounds try ahead of a leaf buffer for useful skew, and the setup slack in ns
+# that a cell must gain to be kept
+export LEAF_SKEW_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+export LEAF_SKEW_GAIN = 0.02
 # clk balance on the global routes: delay cells with their delay at slow in ns, longest first (measured ahead of the
 # clk root buffer on the global routes of a clean build), ahead of tree buffers whose registers arrive over
 # CLOCK_BALANCE_MIN ns before the CLOCK_BALANCE_QUANTILE quantile of all arrivals at slow; at most

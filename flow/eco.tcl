@@ -7,6 +7,7 @@ source flow/global.tcl
 source flow/netstate.tcl
 source flow/hold.tcl
 source flow/pad_pairs.tcl
+source flow/late_clocks.tcl
 
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -449,7 +450,8 @@ set round [route_in_detail]
 set on_routes [repair_on_routes $folder/5_3_eco_rerouted]
 set second_round [route_in_detail]
 
-# ECO_ROUNDS past two repeats the repair on the extracted routes and chooses the aclk pads again on them. In the
+# ECO_ROUNDS past two repeats the repair on the extracted routes, and ahead of it chooses the aclk pads again, mends
+# the clock sinks over the slew limit and delays failing capture leaves on them (repair_on_routes). In the
 # highlight revision the second detailed route took the decimator's paths into the shadow unit from +0.002 ns on the
 # estimates to -0.303 ns extracted, and the pads chosen before the ECO's own route left aclk 0.165 ns ahead of clk
 # (run clean-04).

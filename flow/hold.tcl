@@ -3,7 +3,7 @@
 # fast. A second repair therefore runs on the extracted routes in the same session, and only the nets that it touches
 # are routed again. Read back from a saved database in a new session, the router's wires left 545,589 violations in
 # its first pass and did not converge, and its stubs to the off-grid SRAM pins stopped it (DRT-1010).
-proc repair_on_routes {stem {choose_pads 0}} {
+proc repair_on_routes {stem {late 0}} {
     set block [ord::get_db_block]
     # every net that shares a cell's name was renamed before the first detailed route; a routed net renamed here
     # would break the detailed router's connectivity (DRT-0206)
@@ -19,10 +19,22 @@ proc repair_on_routes {stem {choose_pads 0}} {
     global_route -start_incremental
 
     # a later round chooses the aclk root pads again on these routes, which the changed pads' nets alone then leave
-    # one pad at a time, then two together where every single change overshoots (pad_pairs.tcl)
-    if {$choose_pads} {
+    # A later round chooses the pads one at a time, then two together where every single change overshoots
+    # (pad_pairs.tcl). It then mends clock sinks over the slew limit, since the first round's route of every net moved
+    # the clock wires after their mending: in route-15 it left u_decimate.key_slot[6] at 158 ps of clock slew at
+    # typical against sign-off's 150. Last, it delays capture leaves for useful skew (late_clocks.tcl). The clock nets
+    # that these change are routed again with the rest.
+    set mended [dict create]
+    if {$late} {
         choose_aclk_pads
         choose_aclk_pad_pairs
+        strengthen_clock_nets
+        delay_capture_leaves
+        dict for {name pins} [connections] {
+            if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
+                dict set mended $name 1
+            }
+        }
     }
 
     # slew and capacitance first, then setup, then hold, each keeping the slack that the one before left. Slew and
@@ -58,7 +70,7 @@ proc repair_on_routes {stem {choose_pads 0}} {
     dict for {name pins} [connections] {
         if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
             dict set touched $name 1
-            if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+            if {[[$block findNet $name] getSigType] eq "CLOCK" && ![dict exists $mended $name]} {
                 error "the repair on the routes changed the pins of the clock net $name"
             }
         }
