@@ -4,9 +4,10 @@ Integration notes
 The block is placed twice on the switcher chip, once for each DVE channel. Each copy needs the two clocks, the two
 resets, one supply pair and the three interfaces of :doc:`interface`. Nothing else is shared between copies. The base
 and highlight revisions have one outline of 2,640 by 1,292 um, one pin placement and one power grid, so the chip takes
-either revision without a change to its floorplan or routing. Figures below are from the base's final database, which runs clean-03 and
-clean-04 built byte for byte alike, unless they name another run. The highlight revision is not signed off yet, and
-its figures are given only where its clean-04 database was measured.
+either revision without a change to its floorplan or routing. The base's figures below are from its final database,
+which runs clean-03, clean-04, clean-05 and route-15 built byte for byte alike. The highlight's are from its final
+database of run route-15, on which sign-off passed every check but setup on two endpoints and the slew at one clock
+pin; the highlight revision is not signed off yet, so its figures may still change.
 
 Pins
 ----
@@ -60,12 +61,13 @@ pin from an sg13g2_buf_4 whose inputs see the two edges together, and adds 100 p
 the paths between the clocks for the skew of the chip. A larger skew can break hold on those paths in silicon even
 though block sign-off passes.
 
-The chip must hold that skew as the block's registers see it. The clk pin loads its driver with 0.158 pF and the aclk
-pin with 0.085 pF (slow corner), and the aclk tree is padded at its root to match the mean insertion of clk with
-sg13g2_buf_4 drivers. From sharp edges that reach both pins together, the aclk registers are clocked 0.103 ns after
-the clk registers at slow. In the chip's timing with the Liberty models, the edge at the aclk pin must therefore lead
-the edge at the clk pin by the amount in the last column below, within 100 ps either way, at each corner. Driving both
-pins from sg13g2_buf_4 cells whose inputs see coincident edges meets this, as in sign-off.
+The chip must hold that skew as the block's registers see it. In the base the clk pin loads its driver with 0.158 pF
+and the aclk pin with 0.085 pF (slow corner), and the aclk tree is padded at its root to match the mean insertion of
+clk with sg13g2_buf_4 drivers. From sharp edges that reach both pins together, the base's aclk registers are clocked
+0.101 ns after its clk registers at slow, and the highlight's 0.135 ns. In the chip's timing with the Liberty models,
+the edge at the aclk pin must therefore lead the edge at the clk pin by the amount in the last column below, within
+100 ps either way, at each corner. Driving both pins from sg13g2_buf_4 cells whose inputs see coincident edges meets
+this, as in sign-off.
 
 .. list-table:: Insertion from the clock pins to the registers of the base (ns), clean-03
    :header-rows: 1
@@ -96,8 +98,38 @@ pins from sg13g2_buf_4 cells whose inputs see coincident edges meets this, as in
      - +0.008
      - 0.028
 
-The insertion figures were read while the timing views of the run's final database were written, with sharp edges at
-the pins. They count the registers, and leave out the SRAM clock pins and the clock gates. The sg13g2_buf_4 column is
+.. list-table:: Insertion from the clock pins to the registers of the highlight (ns), route-15
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - Corner
+     - ``clk`` mean (earliest, latest)
+     - ``aclk`` mean (earliest, latest)
+     - aclk - clk, sharp edges at the pins
+     - aclk - clk, sg13g2_buf_4 drivers
+     - aclk pin lead
+   * - slow
+     - 3.219 (2.678, 3.462)
+     - 3.354 (3.204, 3.410)
+     - +0.135
+     - +0.029
+     - 0.106
+   * - typical
+     - 2.082 (1.743, 2.230)
+     - 2.115 (2.022, 2.150)
+     - +0.033
+     - -0.015
+     - 0.048
+   * - fast
+     - 1.442 (1.216, 1.605)
+     - 1.443 (1.381, 1.467)
+     - +0.001
+     - -0.023
+     - 0.024
+
+The two revisions' trees differ, so the chip takes the pin lead of the revision that it places; the leads differ by
+7 ps at most. The insertion figures were read while the timing views of the run's final database were written, with
+sharp edges at the pins. They count the registers, and leave out the SRAM clock pins and the clock gates. The sg13g2_buf_4 column is
 the clock check on the same database with the SDC of each mode.
 
 The Liberty models give each clock pin its earliest and latest insertion as min_clock_tree_path and
@@ -197,12 +229,13 @@ that crosses it.
      - ``VSS`` 0.092% (1.10 mV), ``VDD`` 0.091% (1.09 mV)
      - clean-03, sign-off
    * - highlight
-     - not measured yet
-     - not measured yet
-     - 
+     - 90.330 mW, of which the clock network 27.57 mW and the SRAMs 15.13 mW
+     - ``VSS`` 0.11% (1.35 mV), ``VDD`` 0.09% (1.14 mV)
+     - route-15, sign-off
 
-Power is taken at the typical corner in func over the testbench's workload run, with ``clk`` at 148.5 MHz and
-``aclk`` at 74.25 MHz. Its activity comes from a simulation without cell delays, so glitch power is left out. The IR
+Power is taken at the typical corner in func over the testbench's workload run (``test=workload`` for the base,
+``test=highlight_workload`` for the highlight, the same workload with scales 1800, 1024 and 400), with ``clk`` at
+148.5 MHz and ``aclk`` at 74.25 MHz. Its activity comes from a simulation without cell delays, so glitch power is left out. The IR
 drop is the static drop at that power.
 
 TopMetal2 and keep-outs
@@ -248,8 +281,8 @@ every clock gate and takes both resets straight from their pins, so ``rst_n`` an
 the chains shift. In functional operation both test controls are 0. Capture, with ``scan_mode`` at 1 and ``scan_en``
 at 0, is not a signed-off mode. Sign-off holds ``scan_en`` constant in each mode, so the models give it no arc. The
 flow times it free against one 6.734 ns period and meets that, and the chip changes it at least one shift period
-(20 ns) ahead of the next clock edge. In the highlight's database of run clean-04 chains 0 to 6 hold 973 or 974 registers and chain 7 holds 860, and
-they follow the same rule.
+(20 ns) ahead of the next clock edge. In the highlight's database of run route-15 chains 0 to 6 hold 973 or 974
+registers and chain 7 holds 860, and they follow the same rule.
 
 Views
 -----

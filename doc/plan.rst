@@ -541,7 +541,16 @@ violations in its first pass and did not converge, so this second repair cannot 
 Each repair on the routed design keeps ECO_SETUP_MARGIN of setup slack for the detailed route that follows it. The
 base needs none (+0.036 ns at sign-off with none). In the highlight's run clean-05, each of three rounds repaired the
 shadow unit's step counter to zero slack on the estimates of the nets that it changed, and each detailed route after
-it took back 0.45, 0.08 and 0.13 ns, which left -0.132 ns at sign-off; the highlight's repairs keep 0.15 ns.
+it took back 0.45, 0.08 and 0.13 ns, which left -0.132 ns at sign-off; the highlight's repairs keep 0.15 ns. In
+route-15 that margin held nothing on the paths that the repair touched: each route took back 0.67, 0.30 and 0.24 ns,
+and the step counter ended at -0.124 ns. A net that the repair changes loses its extracted parasitics, and the
+resizer, with no estimate to fall back on (EST-0027), times it with no wire; estimates from placement beside the
+extracted parasitics stop the repair (EST-0104). So the later rounds, ahead of their repair and on the extracted
+routes alone, give a failing capture leaf useful skew: a delay cell ahead of its leaf buffer, chosen by timing the
+leaf's registers in and out, which no estimate flatters (flow/late_clocks.tcl). On route-15's database an
+sg13g2_dlygate4sd2_1 ahead of the step counter's leaf took it from -0.124 to +0.033 ns. The same rounds mend the
+clock sinks over the slew limit again, since the first round's route of every net moves the clock wires after their
+mending: route-15 left one register at 158 ps of clock slew at typical, over sign-off's 150.
 
 The port budgets count from the register nearest each clock's mean arrival, which the SDC chooses when it is read, so
 every extraction is followed by reading the SDC again. Chosen before the wires were extracted, the reference of

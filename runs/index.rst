@@ -226,3 +226,12 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 0
      - base clean (sign-off); highlight not run
      - base byte for byte clean-04's; highlight pins frozen as the base's (sign-off), aclk - clk +0.127 ns at slow (flow)
+   * - :doc:`route-15`
+     - e5b3788
+     - both revisions' ECO stage again on clean-05's build (setup margin, aclk pads in pairs); the highlight signed in full
+     - base +0.036, byte for byte clean-05's; highlight -0.124 (sign-off)
+     - highlight -0.157 (sign-off)
+     - highlight +0.051 at fast (sign-off)
+     - 0
+     - highlight clean (sign-off, 862 rules)
+     - highlight 72,624 cells, 1,118,305; aclk - clk +0.029 ns at slow (make check-clocks); clock-pin slew 158.3 ps at typical (sign-off)

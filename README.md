@@ -18,31 +18,31 @@ the normal, lighting and shader logic at its east end beside the falloff table, 
 ## Targets and results
 
 The base's figures come from its final database as run clean-03 built it (`make signoff` on a clean checkout of commit
-3d7f80e), which runs clean-04 and clean-05 built again byte for byte from clean checkouts of commits 852c12d and
-da60e94; clean-05 signed it again at commit 987e5b7 (runs/clean-05.rst). The highlight's come from clean-05's final
-database of that revision, judged by part of `signoff run` and by the own checks; where a check was not run on it, the
-cell names clean-04's highlight database, an earlier layout of the same netlist with the pin placer's pins. RTL of
-commit 80faf6d, and eco/rtl.patch for the highlight. The bench figures are from RTL.
+3d7f80e), which runs clean-04, clean-05 and route-15 built again byte for byte (clean checkouts of 852c12d and da60e94,
+then the ECO stage again at e5b3788); clean-05 signed it again at commit 987e5b7 (runs/clean-05.rst). The highlight's
+come from its final database of run route-15 (the ECO stage at commit e5b3788 on clean-05's build), judged by a whole
+`signoff run` and by the own checks (runs/route-15.rst). RTL of commit 80faf6d, and eco/rtl.patch for the highlight.
+The bench figures are from RTL.
 
-| Target | Specification | Base (clean-03 to clean-05) | Highlight (clean-05) |
+| Target | Specification | Base (clean-03 to route-15) | Highlight (route-15) |
 |---|---|---|---|
-| core clock | 148.5 MHz (6.734 ns), slow corner, OCV, 0.2 ns uncertainty | met: +0.036 ns at slow in func (sign-off) | **missed: -0.132 ns** at slow in func, 3 endpoints, 0.195 ns in all (sign-off, slack) |
-| hold | met at every corner | met: +0.051 ns at fast (sign-off) | met: +0.050 ns (sign-off, slack) |
-| register bus clock | 74.25 MHz, matched to clk within 100 ps | aclk - clk +0.002, -0.006 and +0.008 ns at slow, typical and fast (make check-clocks) | **missed: aclk - clk +0.127 ns at slow**, +0.046 ns at typical, +0.023 ns at fast (make check-clocks) |
-| clock-pin slew, port skew | 150 ps at typical; port registers near the clock mean | pass: 114.6 ps; port skew 0.427 ns against 0.5 (sign-off) | pass: 127.1 ps; port skew 0.193 ns against 0.5 (sign-off, clocks) |
-| slew, capacitance, fanout | Liberty limits | met: worst slew slack 0.060 ns, capacitance 3.5 fF, at slow (sign-off) | not run on clean-05 (clean-04: met) |
+| core clock | 148.5 MHz (6.734 ns), slow corner, OCV, 0.2 ns uncertainty | met: +0.036 ns at slow in func (sign-off) | **missed: -0.124 ns** at slow in func, 2 endpoints, 0.157 ns in all (sign-off) |
+| hold | met at every corner | met: +0.051 ns at fast (sign-off) | met: +0.051 ns at fast (sign-off) |
+| register bus clock | 74.25 MHz, matched to clk within 100 ps | aclk - clk +0.002, -0.006 and +0.008 ns at slow, typical and fast (make check-clocks) | aclk - clk +0.029, -0.015 and -0.023 ns at slow, typical and fast (make check-clocks) |
+| clock-pin slew, port skew | 150 ps at typical; port registers near the clock mean | pass: 114.6 ps; port skew 0.427 ns against 0.5 (sign-off) | **missed: 158.3 ps** at one register, `u_decimate.key_slot[6]`; port skew 0.200 ns against 0.5 (sign-off) |
+| slew, capacitance, fanout | Liberty limits | met: worst slew slack 0.060 ns, capacitance 3.5 fF, at slow (sign-off) | met: worst slew slack 0.070 ns, capacitance 8.1 fF, fanout 8 of 8, at slow (sign-off) |
 | throughput | 1,000 pixels per 1,000 clocks | 1000 (bench, test=workload) | 1000 (bench, test=highlight_workload) |
 | latency | exactly 36 clocks | 36 (bench, every run) | 36 (bench, every run) |
-| placed cells | about 70,000 (base) and 75,000 (highlight) in the plan (doc/plan.rst, Sizing) | 69,627, 1,078,187 um2 (sign-off) | 72,537, 1,116,663 um2 (make check-final) |
-| utilization, band density | 50%; bands about 50%, at most 55% | 48.1%; north 54.3%, south 50.3% (make check-final) | 49.8%; north 54.4%, south 51.1% (make check-final) |
+| placed cells | about 70,000 (base) and 75,000 (highlight) in the plan (doc/plan.rst, Sizing) | 69,627, 1,078,187 um2 (sign-off) | 72,624, 1,118,305 um2 (sign-off) |
+| utilization, band density | 50%; bands about 50%, at most 55% | 48.1%; north 54.3%, south 50.3% (make check-final) | 49.9%; north 54.6%, south 51.1% (make check-final) |
 | spine track use | at most 55% of each opening's Metal2 and Metal4 tracks at global route | gap 1 50.0%, gap 2 49.5% (make check-spine, clean-05) | gap 1 53.1%, gap 2 50.5% (make check-spine) |
 | global-route overflow | none | 0 | 0 |
-| pins and outline | the base's, in one outline of 2,640 x 1,292 um | the reference | pass: pins, pin order, outline and ports as the base's (sign-off, frozen) |
-| LVS, routing, antennas | clean | clean (sign-off) | not run on clean-05 (clean-04: clean); 0 antenna nets and 0 route violations (flow) |
-| DRC | clean | clean, every rule of the kit's deck, density not checked (sign-off) | not run on clean-05 (clean-04: clean, 862 rules) |
-| gate-level bench | passes on both netlists | passes (sign-off) | not run on clean-05 (clean-04: passes) |
-| IR drop | 3% per rail | VSS 0.092%, VDD 0.091% (sign-off) | not run on clean-05 (clean-04: VSS 0.158%, VDD 0.109%) |
-| power | on the workload | 88.19 mW at typical: 26.18 mW clock, 15.14 mW macros (sign-off) | not run on clean-05 (clean-04: 90.54 mW at typical, test=highlight_workload) |
+| pins and outline | the base's, in one outline of 2,640 x 1,292 um | the reference | pass: pins, pin order, outline and ports as the base's (sign-off, frozen); LEF pins alike (make compare-views) |
+| LVS, routing, antennas | clean | clean (sign-off) | clean (sign-off) |
+| DRC | clean | clean, every rule of the kit's deck, density not checked (sign-off) | clean, 862 rules, density not checked (sign-off) |
+| gate-level bench | passes on both netlists | passes (sign-off) | passes (sign-off) |
+| IR drop | 3% per rail | VSS 0.092%, VDD 0.091% (sign-off) | VSS 0.11%, VDD 0.09% (sign-off) |
+| power | on the workload | 88.19 mW at typical: 26.18 mW clock, 15.14 mW macros (sign-off) | 90.33 mW at typical: 27.57 mW clock, 15.13 mW macros, test=highlight_workload (sign-off) |
 
 The block is flat, so there is no hierarchy to time flat: block sign-off times the whole design.
 
@@ -55,40 +55,39 @@ that RTL with eco/rtl.patch. The outline of 2,640 x 1,292 um is final.
 
 The base revision is signed off. `signoff run` gave SIGNOFF PASS on lsg in run clean-03, with DRC and LVS clean,
 setup and hold met in both modes at every corner, every electrical limit met and every own check passing. Runs clean-04
-and clean-05 built the base again from clean checkouts, and their routed, ECO and final databases and GDS are byte for
-byte clean-03's, so the flow changes made for the highlight leave the base as it was. Signed again on clean-05's build
-at commit 987e5b7, `signoff run` gave SIGNOFF PASS on lsg: 30 checks passed, DRC clean in 4,149 s, LVS clean, setup
-+0.036 ns and hold +0.051 ns, every figure within the record, and every own check and bad case passed in the same
-`make signoff-revision`.
+and clean-05 built the base again from clean checkouts, and route-15 ran its ECO stage again with the changed scripts;
+their ECO and final databases and GDS are byte for byte clean-03's, so the flow changes made for the highlight leave
+the base as it was. Signed again on clean-05's build at commit 987e5b7, `signoff run` gave SIGNOFF PASS on lsg: 30
+checks passed, DRC clean in 4,149 s, LVS clean, setup +0.036 ns and hold +0.051 ns, every figure within the record,
+and every own check and bad case passed in the same `make signoff-revision`.
 
-The highlight revision is built but not signed off (runs/clean-05.rst). Its placement now takes the base's pins ahead
-of the timing-driven placement, and sign-off's frozen check passes: pins, pin order, outline and ports are the base's.
-Its global route needed more horizontal tracks in the channel below the falloff table (Metal3 and Metal5 held back
-35% and 0%, run trial-06), then routed with no overflow, and the detailed route and the three ECO rounds left no
-violation. Utilization, band density, scan shift and the spine check pass. Two targets are missed on its final
-database:
-- setup: -0.132 ns at slow in func, on 3 endpoints of the shadow unit's step counter (`u_shadow.wait_lane` to
-  `u_shadow.step[7]`), a path that loses 0.60 ns to clock skew; each ECO round repaired it to zero slack on
-  estimates and each of its detailed routes took back 0.45, 0.08 and 0.13 ns, since the repair keeps no setup margin;
-- the aclk/clk match: +0.127 ns at slow, +0.046 ns at typical, +0.023 ns at fast (make highlight-check-clocks),
-  where the pad choice on the routes changes one pad at a time and found no change that lowered it. A trial on the
-  final database, cells changed in place, brings it to +0.006 ns at slow and -0.032 ns at fast with two pads changed
-  together to `sg13g2_dlygate4sd2_1`, a cell that CLOCK_PAD_CELLS does not hold.
-The next run keeps a setup margin in the highlight's repairs and lets the pad choice change pads together with the
-finer delay cell; neither change has been made or run. DRC, LVS, power, IR drop, the gate-level bench and the
-electrical checks were not run on this database (clean-04's highlight database passed them), and its figures are not
-in runs/signoff.csv.
+The highlight revision is not signed off. On its final database of run route-15 (runs/route-15.rst) a whole
+`signoff run` passed 29 checks, DRC and LVS clean, the frozen pins and outline, power, IR drop, the gate-level bench
+and every electrical limit among them, and failed two:
+- setup: -0.124 ns at slow in func on `u_shadow.step[7]` and `step[8]`, fed from `u_shadow.wait_lane` across 0.60 ns
+  of clock skew. The ECO's repairs now keep a 0.15 ns setup margin, but the nets that a repair changes lose their
+  extracted parasitics and are timed with no wire (EST-0027), so each route took back 0.67, 0.30 and 0.24 ns;
+- clock-pin slew: 158.3 ps at typical against 150 at `u_decimate.key_slot[6]`, a register on a tree net that the
+  first ECO round mended and then routed again with every other net.
+The aclk/clk match that clean-05 missed is met: the ECO's later rounds now try the pads in pairs, and make
+check-clocks gives +0.029, -0.015 and -0.023 ns at slow, typical and fast. Utilization, band density, scan shift and
+the spine check pass, the views of both revisions were built from their final databases, and `make compare-views`
+finds the two LEF abstracts' pins alike. The highlight's sign-off figures are in runs/signoff.csv.
+
+Commit 898a984 puts both causes into the ECO's later rounds, ahead of their repair and on the extracted routes: a
+failing capture leaf takes a delay cell ahead of its buffer for useful skew, chosen by timing the leaf's registers
+(on route-15's database, timed alone, an sg13g2_dlygate4sd2_1 takes the step counter to +0.033 ns), and clock sinks
+over the slew limit are mended again. Run route-16 builds the highlight's ECO with it; its result is not in yet.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the bit-exact model, the RTL, the self-checking
 testbench (12 base runs, all pass; 12 highlight runs, all pass), coverage and mutants of both revisions in CI, the
-constraints for func and shift, and the flow from synthesis to GDS, deterministic at a fixed thread count. Every
-survivor of three mutant draws has a test that catches it or a reason from the RTL (doc/verification.rst).
+constraints for func and shift, the flow from synthesis to GDS, deterministic at a fixed thread count, and the views
+of both revisions with their pin comparison. Every survivor of three mutant draws has a test that catches it or a
+reason from the RTL (doc/verification.rst).
 
 Open:
-- the highlight revision: setup at slow (-0.132 ns) and the aclk/clk match at slow (+0.127 ns), then its whole
-  sign-off, its own checks and its figures in runs/signoff.csv, which its record check needs;
-- `make signoff` of both revisions from one clean checkout, the views of both revisions from their final databases
-  (`make views` was built on the base's final database in a scratch folder only), and release 1.0 (`make release`);
+- the highlight revision: setup at slow and one clock pin's slew at typical (route-15; route-16 runs the fixes of commit 898a984);
+- `make signoff` of both revisions from one clean checkout on the release commit, and release 1.0 (`make release`);
 - weaknesses found by the bench work and listed in doc/verification.rst: the decimator's 12-bit counters wrap for
   lines or frames longer than 4,096, where the interface says such pixels take no part; and the interface does not
   state the first aclk edge after rst_n at which CORE_READY reads 1.
