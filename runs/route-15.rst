@@ -110,7 +110,10 @@ the global route and the detailed placement)::
     FIGURE spine gap 2     1806.4 to  1846.6 um:   97 tracks used of  192 on Metal2 and Metal4,  50.5% (rows: 97 97; bar 55%)
     SPINE CHECK PASS
 
-and ``check-clocks-bad`` failed as it must; the shift mode gives the same clock figures. The aclk/clk match that
+and ``check-clocks-bad`` failed as it must; the shift mode gives the same clock figures. A second make of the same
+kind ran the rest of the recipe's list and exited 0: ``xcheck`` (``XCHECK PASS: every control output is known after
+reset``), ``check-floorplan`` (passed), and the bad cases ``check-floorplan-bad``, ``check-spine-bad`` (105.2%),
+``check-gds-bad``, ``check-stream-bad``, ``xcheck-bad`` and ``scan-flush-bad``, each failing its bad input. The aclk/clk match that
 clean-05 missed by 0.027 ns is met at every corner with the pads chosen in pairs. The final stage's GDS check passed.
 
 Views

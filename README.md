@@ -70,8 +70,8 @@ and every electrical limit among them, and failed two:
 - clock-pin slew: 158.3 ps at typical against 150 at `u_decimate.key_slot[6]`, a register on a tree net that the
   first ECO round mended and then routed again with every other net.
 The aclk/clk match that clean-05 missed is met: the ECO's later rounds now try the pads in pairs, and make
-check-clocks gives +0.029, -0.015 and -0.023 ns at slow, typical and fast. Utilization, band density, scan shift and
-the spine check pass, the views of both revisions were built from their final databases, and `make compare-views`
+check-clocks gives +0.029, -0.015 and -0.023 ns at slow, typical and fast. Utilization, band density, scan shift,
+the four-state reset check, the spine check and every bad case pass, the views of both revisions were built from their final databases, and `make compare-views`
 finds the two LEF abstracts' pins alike. The highlight's sign-off figures are in runs/signoff.csv.
 
 Commit 898a984 puts both causes into the ECO's later rounds, ahead of their repair and on the extracted routes: a
