@@ -550,7 +550,9 @@ routes alone, give a failing capture leaf useful skew: a delay cell ahead of its
 leaf's registers in and out, which no estimate flatters (flow/late_clocks.tcl). On route-15's database an
 sg13g2_dlygate4sd2_1 ahead of the step counter's leaf took it from -0.124 to +0.033 ns. The same rounds mend the
 clock sinks over the slew limit again, since the first round's route of every net moves the clock wires after their
-mending: route-15 left one register at 158 ps of clock slew at typical, over sign-off's 150.
+mending: route-15 left one register at 158 ps of clock slew at typical, over sign-off's 150. In route-16 the two met setup at
++0.151 ns and the clock slew at 126.6 ps at sign-off, and the last round's own route then took 0.08 ns of hold from
+four SRAM address pins of the key store, which missed by 0.031 ns at fast; that is open.
 
 The port budgets count from the register nearest each clock's mean arrival, which the SDC chooses when it is read, so
 every extraction is followed by reading the SDC again. Chosen before the wires were extracted, the reference of

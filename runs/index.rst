@@ -235,3 +235,12 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 0
      - highlight clean (sign-off, 862 rules)
      - highlight 72,624 cells, 1,118,305; aclk - clk +0.029 ns at slow (make check-clocks); clock-pin slew 158.3 ps at typical (sign-off)
+   * - :doc:`route-16`
+     - 898a984
+     - the highlight's ECO stage again with useful skew at failing capture leaves and the clock slew mended in its last round; sign-off in part
+     - highlight +0.151 (sign-off)
+     - 0 (sign-off)
+     - highlight -0.031 at fast, 4 SRAM address pins (sign-off)
+     - 0
+     - not run
+     - highlight 72,627 cells, 1,118,351; clock-pin slew 126.6 ps; aclk - clk +0.055 ns at slow (make check-clocks)

@@ -70,14 +70,20 @@ and every electrical limit among them, and failed two:
 - clock-pin slew: 158.3 ps at typical against 150 at `u_decimate.key_slot[6]`, a register on a tree net that the
   first ECO round mended and then routed again with every other net.
 The aclk/clk match that clean-05 missed is met: the ECO's later rounds now try the pads in pairs, and make
-check-clocks gives +0.029, -0.015 and -0.023 ns at slow, typical and fast. Utilization, band density, scan shift,
-the four-state reset check, the spine check and every bad case pass, the views of both revisions were built from their final databases, and `make compare-views`
-finds the two LEF abstracts' pins alike. The highlight's sign-off figures are in runs/signoff.csv.
+check-clocks gives +0.029, -0.015 and -0.023 ns at slow, typical and fast. Utilization, band density, scan shift, the
+four-state reset check, the spine check and every bad case pass, the views of both revisions were built from their
+final databases, and `make compare-views` finds the two LEF abstracts' pins alike. The highlight's sign-off figures
+are in runs/signoff.csv.
 
-Commit 898a984 puts both causes into the ECO's later rounds, ahead of their repair and on the extracted routes: a
-failing capture leaf takes a delay cell ahead of its buffer for useful skew, chosen by timing the leaf's registers
-(on route-15's database, timed alone, an sg13g2_dlygate4sd2_1 takes the step counter to +0.033 ns), and clock sinks
-over the slew limit are mended again. Run route-16 builds the highlight's ECO with it; its result is not in yet.
+Commit 898a984 puts both causes into the ECO's last round, ahead of its repair and on the extracted routes: a
+failing capture leaf takes a delay cell ahead of its buffer for useful skew, chosen by timing the leaf's registers,
+and clock sinks over the slew limit are mended again. Run route-16 (runs/route-16.rst) built the highlight's ECO with
+it, and sign-off's slack, clocks, electrical, frozen, placement, antenna and routing checks were run on its final
+database: setup is met at +0.151 ns, the clock-pin slew is 126.6 ps, aclk - clk is +0.055, +0.001 and -0.013 ns (make
+check-clocks), and hold at fast misses by 0.031 ns on four SRAM address pins of the key store
+(`u_shadow.read_address` to `u_keystore.frame1_bank2`), which the last round's repair had left at +0.050 ns before
+its own route. DRC, LVS, power and the rest of sign-off were not run on route-16's database, and its cause of the
+hold miss has not been read yet. The targets table keeps route-15's whole sign-off.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the bit-exact model, the RTL, the self-checking
 testbench (12 base runs, all pass; 12 highlight runs, all pass), coverage and mutants of both revisions in CI, the
@@ -86,7 +92,8 @@ of both revisions with their pin comparison. Every survivor of three mutant draw
 reason from the RTL (doc/verification.rst).
 
 Open:
-- the highlight revision: setup at slow and one clock pin's slew at typical (route-15; route-16 runs the fixes of commit 898a984);
+- the highlight revision: setup at slow and one clock pin's slew at typical in route-15's whole sign-off; in route-16,
+  with both closed, hold at fast on four SRAM address pins (-0.031 ns), and its whole sign-off;
 - `make signoff` of both revisions from one clean checkout on the release commit, and release 1.0 (`make release`);
 - weaknesses found by the bench work and listed in doc/verification.rst: the decimator's 12-bit counters wrap for
   lines or frames longer than 4,096, where the interface says such pixels take no part; and the interface does not
