@@ -58,12 +58,16 @@ Setup is met, +0.151 ns at slow in func (the step counter, against -0.124 ns in 
 126.6 ps at typical against 150 (158.3 ps in route-15): both causes found in route-15 are closed at sign-off. Port
 skew is 0.201 ns (clk) and 0.056 ns (aclk). A new miss takes their place: hold at fast, -0.031 ns on four SRAM
 address pins of ``u_keystore.frame1_bank2``, fed from ``u_shadow.read_address``. Round 3's hold repair had left
-+0.050 ns at fast on the estimates, so the round's own route took 0.08 ns of hold from these paths. That route
-carried, besides the repair's nets, the five upstream clock nets whose loads changed and the new leaf and split nets;
-which of them moved the SRAM's clock or its address nets has not been read yet. The next step is to read those paths
-(the SRAM clock pin's arrival before and after, and the address nets' wires), and if the route moves the SRAM clocks,
-to time the leaf change with the SRAM clock pins that share its upstream net, or to give the SRAM address pins of
-the key store a hold margin in the last round's repair.
++0.050 ns at fast on the estimates, so the round's own route took 0.08 ns of hold from these paths. The path at fast,
+one corner in a session of its own on the final database: ``u_shadow.read_address[19]`` is clocked through
+``clkbuf_7_50_0_clk_regs`` (``sg13g2_buf_16``) and ``clkbuf_leaf_104_clk_regs`` at 1.366 ns, and the SRAM through
+``clkbuf_7_49_0_clk_regs`` and its own clock buffer ``sram_clock26902`` at 1.653 ns, with 0.314 ns of library hold
+time; the data takes 0.503 ns, through the hold buffer ``hold27036`` (``sg13g2_dlygate4sd3_1``). The launch leaf hangs
+on ``clknet_7_50_0_clk_regs``, the very net on which the round's slew mending gave ``u_decimate.key_slot[6]`` a
+buffer of its own, so that net's load and wire changed in the round; the hold repair timed the new split net with no
+wire (EST-0027). The arrival on that net before the round has not been read. The next steps: time the slew mending's
+split as the leaf skew is timed, with the hold of the registers and SRAMs that share the net, and give the SRAM
+address pins a hold margin in the last round's repair.
 
 Own checks on the final database, with make told to take the stages as built::
 

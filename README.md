@@ -82,8 +82,8 @@ it, and sign-off's slack, clocks, electrical, frozen, placement, antenna and rou
 database: setup is met at +0.151 ns, the clock-pin slew is 126.6 ps, aclk - clk is +0.055, +0.001 and -0.013 ns (make
 check-clocks), and hold at fast misses by 0.031 ns on four SRAM address pins of the key store
 (`u_shadow.read_address` to `u_keystore.frame1_bank2`), which the last round's repair had left at +0.050 ns before
-its own route. DRC, LVS, power and the rest of sign-off were not run on route-16's database, and its cause of the
-hold miss has not been read yet. The targets table keeps route-15's whole sign-off.
+its own route; the launch register's leaf hangs on the tree net where the slew mending added a buffer in that round.
+DRC, LVS, power and the rest of sign-off were not run on route-16's database. The targets table keeps route-15's whole sign-off.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the bit-exact model, the RTL, the self-checking
 testbench (12 base runs, all pass; 12 highlight runs, all pass), coverage and mutants of both revisions in CI, the
