@@ -124,7 +124,7 @@ export ECO_SETUP_MARGIN = 0.0
 export HOLD_ECO_MARGIN = 0.05
 # and the slew and capacitance margin in percent of its repair_design
 export ECO_DESIGN_MARGIN = 10
-# repairs on the routed design, the first included; each after the second also chooses the aclk pads again
+# repairs on the routed design, the first included; the third also chooses the aclk pads again and mends the clocks
 export ECO_ROUNDS ?= 2
 
 # routing; decap cells break M1.b on this kit, so the fill is plain

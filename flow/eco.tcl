@@ -455,9 +455,15 @@ set second_round [route_in_detail]
 # highlight revision the second detailed route took the decimator's paths into the shadow unit from +0.002 ns on the
 # estimates to -0.303 ns extracted, and the pads chosen before the ECO's own route left aclk 0.165 ns ahead of clk
 # (run clean-04).
+#
+# Only the third round changes the clocks; a fourth and later rounds repair on the routes alone. A clock net that a
+# round changes is timed on its old wires until its own route: in route-16 the last round's slew mending split a sink
+# off a tree net, whose new route brought the launch leaf of the shadow unit's read address 0.106 ns earlier at fast,
+# and hold at four key store address pins went from +0.081 ns on the old wires to -0.031 ns at sign-off. A round
+# after it times every clock net on its extracted route.
 set further {}
 for {set repair 3} {$repair <= $::env(ECO_ROUNDS)} {incr repair} {
-    set result [repair_on_routes $folder/5_3_eco_round$repair 1]
+    set result [repair_on_routes $folder/5_3_eco_round$repair [expr {$repair == 3}]]
     set antenna_rounds [route_in_detail]
     lappend further "repair $repair\n$result\nantenna repair rounds after its detailed route: $antenna_rounds"
 }

@@ -42,6 +42,10 @@ HIGHLIGHT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0
 # on the routed design keep 0.15 ns.
 HIGHLIGHT_ECO_SETUP_MARGIN := 0.15
 
+# The third round mends the clocks, and the fourth repairs on their routes: with three, the last round's clock
+# mending was timed on the old wires and its route took hold at fast to -0.031 ns (route-16).
+HIGHLIGHT_ECO_ROUNDS := 4
+
 # The highlight's placement takes the base's pins from the base's global placement, which make place builds.
 HIGHLIGHT_PIN_SOURCE := $(BLOCK)/3_1_global.odb
 
@@ -49,7 +53,7 @@ HIGHLIGHT_PIN_SOURCE := $(BLOCK)/3_1_global.odb
 # highlight-signoff-revision, with the highlight's sign-off level and settings
 highlight-%: $(HIGHLIGHT)/stamps/copy FORCE
 	$(MAKE) BUILD=$(abspath $(BUILD))/highlight PIN_SOURCE=$(HIGHLIGHT_PIN_SOURCE) RTL_DIR=$(abspath $(BUILD))/highlight/rtl \
-	    TB_DIR=$(abspath $(BUILD))/highlight/tb LEVEL=lsg_highlight SIGNOFF_BUILD=$(BUILD) PLACE_ROUTABILITY=1 ECO_ROUNDS=3 \
+	    TB_DIR=$(abspath $(BUILD))/highlight/tb LEVEL=lsg_highlight SIGNOFF_BUILD=$(BUILD) PLACE_ROUTABILITY=1 ECO_ROUNDS=$(HIGHLIGHT_ECO_ROUNDS) \
 	    ECO_SETUP_MARGIN=$(HIGHLIGHT_ECO_SETUP_MARGIN) \
 	    "ROUTING_LAYER_ADJUSTMENTS=$(HIGHLIGHT_LAYER_ADJUSTMENTS)" "LAYER_CAPACITANCE=$(LAYER_CAPACITANCE_FITTED)" $*
 
