@@ -552,7 +552,15 @@ sg13g2_dlygate4sd2_1 ahead of the step counter's leaf took it from -0.124 to +0.
 clock sinks over the slew limit again, since the first round's route of every net moves the clock wires after their
 mending: route-15 left one register at 158 ps of clock slew at typical, over sign-off's 150. In route-16 the two met setup at
 +0.151 ns and the clock slew at 126.6 ps at sign-off, and the last round's own route then took 0.08 ns of hold from
-four SRAM address pins of the key store, which missed by 0.031 ns at fast; that is open.
+four SRAM address pins of the key store, which missed by 0.031 ns at fast. The cause was the round's own clock
+mending: it split a sink off the tree net clknet_7_50_0_clk_regs, and the repair then timed that net on its old
+wires, 0.264 pF at fast; routed again without the sink, the net came to 0.228 pF, the launch leaf of
+u_shadow.read_address[19] took its clock 0.106 ns earlier, and hold at frame1_bank2's A_ADDR[3] went from +0.081 ns on
+the old wires to -0.031 ns. A placement estimate of the net cannot stand in for those wires: on route-16's database,
+with the round's extracted parasitics read, est::estimate_parasitic_net on that net left the leaf's delay as it was.
+So only the third round mends the clocks, and the highlight takes a fourth round (ECO_ROUNDS 4) that repairs on the
+routes alone, with every clock net timed on its own extracted route; in route-16 the second round, which changes no
+clock net, moved the worst hold at fast by 0.004 ns through its route.
 
 The port budgets count from the register nearest each clock's mean arrival, which the SDC chooses when it is read, so
 every extraction is followed by reading the SDC again. Chosen before the wires were extracted, the reference of
