@@ -244,3 +244,12 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 0
      - not run
      - highlight 72,627 cells, 1,118,351; clock-pin slew 126.6 ps; aclk - clk +0.055 ns at slow (make check-clocks)
+   * - :doc:`clean-06`
+     - 7da4c4f
+     - both revisions from a clean checkout (``make signoff``), the highlight's ECO with a fourth round on the clock nets' own routes; sign-off stopped during DRC
+     - base +0.036, highlight +0.151 (sign-off)
+     - 0 (sign-off)
+     - base +0.051, highlight +0.054 at fast (sign-off)
+     - 0
+     - not ended
+     - base byte for byte clean-05's; both LVS clean, every check but DRC passed on both

@@ -21,15 +21,16 @@ The base's figures come from its final database as run clean-03 built it (`make 
 3d7f80e), which runs clean-04, clean-05 and route-15 built again byte for byte (clean checkouts of 852c12d and da60e94,
 then the ECO stage again at e5b3788); clean-05 signed it again at commit 987e5b7 (runs/clean-05.rst). The highlight's
 come from its final database of run route-15 (the ECO stage at commit e5b3788 on clean-05's build), judged by a whole
-`signoff run` and by the own checks (runs/route-15.rst). RTL of commit 80faf6d, and eco/rtl.patch for the highlight.
+`signoff run` and by the own checks (runs/route-15.rst), except setup, hold and clock-pin slew, which come from
+run clean-06 (commit 7da4c4f), whose sign-off stopped during DRC (runs/clean-06.rst). RTL of commit 80faf6d, and eco/rtl.patch for the highlight.
 The bench figures are from RTL.
 
-| Target | Specification | Base (clean-03 to route-15) | Highlight (route-15) |
+| Target | Specification | Base (clean-03 to route-15) | Highlight (route-15, or clean-06 where named) |
 |---|---|---|---|
-| core clock | 148.5 MHz (6.734 ns), slow corner, OCV, 0.2 ns uncertainty | met: +0.036 ns at slow in func (sign-off) | **missed: -0.124 ns** at slow in func, 2 endpoints, 0.157 ns in all (sign-off) |
-| hold | met at every corner | met: +0.051 ns at fast (sign-off) | met: +0.051 ns at fast (sign-off) |
+| core clock | 148.5 MHz (6.734 ns), slow corner, OCV, 0.2 ns uncertainty | met: +0.036 ns at slow in func (sign-off) | met: +0.151 ns at slow in func (clean-06 sign-off); -0.124 ns in route-15 |
+| hold | met at every corner | met: +0.051 ns at fast (sign-off) | met: +0.054 ns at fast (clean-06 sign-off) |
 | register bus clock | 74.25 MHz, matched to clk within 100 ps | aclk - clk +0.002, -0.006 and +0.008 ns at slow, typical and fast (make check-clocks) | aclk - clk +0.029, -0.015 and -0.023 ns at slow, typical and fast (make check-clocks) |
-| clock-pin slew, port skew | 150 ps at typical; port registers near the clock mean | pass: 114.6 ps; port skew 0.427 ns against 0.5 (sign-off) | **missed: 158.3 ps** at one register, `u_decimate.key_slot[6]`; port skew 0.200 ns against 0.5 (sign-off) |
+| clock-pin slew, port skew | 150 ps at typical; port registers near the clock mean | pass: 114.6 ps; port skew 0.427 ns against 0.5 (sign-off) | pass (clean-06 sign-off, clocks check); 126.6 ps in route-16, 158.3 ps in route-15 |
 | slew, capacitance, fanout | Liberty limits | met: worst slew slack 0.060 ns, capacitance 3.5 fF, at slow (sign-off) | met: worst slew slack 0.070 ns, capacitance 8.1 fF, fanout 8 of 8, at slow (sign-off) |
 | throughput | 1,000 pixels per 1,000 clocks | 1000 (bench, test=workload) | 1000 (bench, test=highlight_workload) |
 | latency | exactly 36 clocks | 36 (bench, every run) | 36 (bench, every run) |
@@ -75,15 +76,21 @@ four-state reset check, the spine check and every bad case pass, the views of bo
 final databases, and `make compare-views` finds the two LEF abstracts' pins alike. The highlight's sign-off figures
 are in runs/signoff.csv.
 
-Commit 898a984 puts both causes into the ECO's last round, ahead of its repair and on the extracted routes: a
+Commit 898a984 puts both causes into the ECO's third round, ahead of its repair and on the extracted routes: a
 failing capture leaf takes a delay cell ahead of its buffer for useful skew, chosen by timing the leaf's registers,
-and clock sinks over the slew limit are mended again. Run route-16 (runs/route-16.rst) built the highlight's ECO with
-it, and sign-off's slack, clocks, electrical, frozen, placement, antenna and routing checks were run on its final
-database: setup is met at +0.151 ns, the clock-pin slew is 126.6 ps, aclk - clk is +0.055, +0.001 and -0.013 ns (make
-check-clocks), and hold at fast misses by 0.031 ns on four SRAM address pins of the key store
-(`u_shadow.read_address` to `u_keystore.frame1_bank2`), which the last round's repair had left at +0.050 ns before
-its own route; the launch register's leaf hangs on the tree net where the slew mending added a buffer in that round.
-DRC, LVS, power and the rest of sign-off were not run on route-16's database. The targets table keeps route-15's whole sign-off.
+and clock sinks over the slew limit are mended again. In run route-16 (runs/route-16.rst) that met setup at +0.151 ns
+and the clock-pin slew at 126.6 ps, and missed hold at fast by 0.031 ns on four SRAM address pins of the key store:
+the round's slew mending changed a tree net that its repair then timed on the old wires, and the net's new route
+brought a launch leaf 0.106 ns earlier. Commit 7da4c4f therefore mends the clocks in the third round only and gives
+the highlight a fourth round that repairs on the clock nets' own routes.
+
+Run clean-06 (runs/clean-06.rst) ran `make signoff` at commit 7da4c4f from a clean checkout. The base came out byte
+for byte clean-05's, GDS included. The highlight's fourth round took hold at fast from -0.031 to +0.054 ns with 10
+cells and no clock net changed; setup stays at +0.151 ns. Sign-off of both levels was stopped by the end of the
+session while DRC was running: every other check of both levels had passed (slack, clocks, electrical, LVS, power, IR
+drop, the gate-level bench, routing, antenna and frozen among them). DRC of both, the verdicts, the own checks after
+sign-off, the views and `make release` are to be run again; the layouts are built in that checkout's build folder. The
+targets table keeps route-15's whole sign-off for the figures that clean-06 did not give.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the bit-exact model, the RTL, the self-checking
 testbench (12 base runs, all pass; 12 highlight runs, all pass), coverage and mutants of both revisions in CI, the
@@ -92,8 +99,8 @@ of both revisions with their pin comparison. Every survivor of three mutant draw
 reason from the RTL (doc/verification.rst).
 
 Open:
-- the highlight revision: setup at slow and one clock pin's slew at typical in route-15's whole sign-off; in route-16,
-  with both closed, hold at fast on four SRAM address pins (-0.031 ns), and its whole sign-off;
+- the highlight revision's whole sign-off: in clean-06 setup (+0.151 ns), hold (+0.054 ns), clocks, LVS and every
+  other check passed, and DRC did not end;
 - `make signoff` of both revisions from one clean checkout on the release commit, and release 1.0 (`make release`);
 - weaknesses found by the bench work and listed in doc/verification.rst: the decimator's 12-bit counters wrap for
   lines or frames longer than 4,096, where the interface says such pixels take no part; and the interface does not
