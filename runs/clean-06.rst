@@ -69,6 +69,47 @@ about 14:50. Every other check of both levels had finished and passed, read from
      - +0.054
 
 The highlight's hold at fast, -0.031 ns in route-16, is +0.054 ns; its setup stays at +0.151 ns. LVS is clean on
-both. Not run to the end: DRC of both, the verdicts, the own checks of both revisions after sign-off, the views and
-their comparison, and ``make release``. The highlight is therefore not signed off by this run. The layouts are built
-and saved in the build folder, so ``make signoff`` in the same checkout takes up at sign-off.
+both.
+
+Sign-off again
+--------------
+
+The session's end stopped that sign-off during DRC. In the next session ``make signoff NUM_CORES=8`` was run again in
+the same checkout at 15:26 UTC. Its content stamps found every stage's inputs unchanged, so it rebuilt nothing and
+went straight to ``signoff run`` of both levels. The verdicts, from the run's console::
+
+    PASS  drc          3 of 3 items passed, 3977 s
+    SIGNOFF PASS lsg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 4019 s
+    FAIL  record       16 of 17 items passed, 0 s
+            fail setup_slack_ns: 0.15154, recorded as -0.12405 (within 0.135)
+    SIGNOFF FAIL lsg_highlight (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Every check of the highlight passed, DRC (862 rules) among them, except ``record``: runs/signoff.csv still held
+route-15's setup slack of -0.124 ns, and the new +0.152 ns lies outside the 2% band around it. The highlight's
+figures were then recorded from this build (``signoff run signoff/lsg_highlight.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record``, all eight checks passed) and committed, so
+that the next ``make signoff`` compares against this run's figures. The highlight is not signed off by this run; its
+release run follows on a clean checkout of the commit that holds the recorded figures.
+
+.. list-table:: the highlight's recorded figures, route-15 and clean-06
+   :header-rows: 1
+
+   * - Figure
+     - route-15
+     - clean-06
+   * - setup_slack_ns
+     - -0.124054
+     - 0.151537
+   * - hold_slack_ns
+     - 0.051042
+     - 0.053906
+   * - power_mw
+     - 90.3304
+     - 90.3523
+   * - cell_area_um2
+     - 1.11831e+06
+     - 1.11851e+06
+   * - wire_length_um
+     - 3.81491e+06
+     - 3.81456e+06
