@@ -5,9 +5,9 @@ The block is placed twice on the switcher chip, once for each DVE channel. Each 
 resets, one supply pair and the three interfaces of :doc:`interface`. Nothing else is shared between copies. The base
 and highlight revisions have one outline of 2,640 by 1,292 um, one pin placement and one power grid, so the chip takes
 either revision without a change to its floorplan or routing. The base's figures below are from its final database,
-which runs clean-03, clean-04, clean-05 and route-15 built byte for byte alike. The highlight's are from its final
-database of run route-15, on which sign-off passed every check but setup on two endpoints and the slew at one clock
-pin; the highlight revision is not signed off yet, so its figures may still change.
+which runs clean-03 to clean-06 built byte for byte alike. The highlight's are from its final database of run
+clean-06 (``make signoff`` on a clean checkout of commit 7da4c4f), which the release run signed off
+(runs/release-1.0.rst).
 
 Pins
 ----
@@ -64,7 +64,7 @@ though block sign-off passes.
 The chip must hold that skew as the block's registers see it. In the base the clk pin loads its driver with 0.158 pF
 and the aclk pin with 0.085 pF (slow corner), and the aclk tree is padded at its root to match the mean insertion of
 clk with sg13g2_buf_4 drivers. From sharp edges that reach both pins together, the base's aclk registers are clocked
-0.101 ns after its clk registers at slow, and the highlight's 0.135 ns. In the chip's timing with the Liberty models,
+0.101 ns after its clk registers at slow, and the highlight's 0.146 ns. In the chip's timing with the Liberty models,
 the edge at the aclk pin must therefore lead the edge at the clk pin by the amount in the last column below, within
 100 ps either way, at each corner. Driving both pins from sg13g2_buf_4 cells whose inputs see coincident edges meets
 this, as in sign-off.
@@ -98,7 +98,7 @@ this, as in sign-off.
      - +0.008
      - 0.028
 
-.. list-table:: Insertion from the clock pins to the registers of the highlight (ns), route-15
+.. list-table:: Insertion from the clock pins to the registers of the highlight (ns), clean-06
    :header-rows: 1
    :widths: 10 18 18 18 18 18
 
@@ -109,26 +109,26 @@ this, as in sign-off.
      - aclk - clk, sg13g2_buf_4 drivers
      - aclk pin lead
    * - slow
-     - 3.219 (2.678, 3.462)
-     - 3.354 (3.204, 3.410)
-     - +0.135
-     - +0.029
-     - 0.106
+     - 3.220 (2.663, 3.505)
+     - 3.366 (3.216, 3.422)
+     - +0.146
+     - +0.055
+     - 0.091
    * - typical
-     - 2.082 (1.743, 2.230)
-     - 2.115 (2.022, 2.150)
-     - +0.033
-     - -0.015
-     - 0.048
-   * - fast
-     - 1.442 (1.216, 1.605)
-     - 1.443 (1.381, 1.467)
+     - 2.083 (1.723, 2.268)
+     - 2.124 (2.030, 2.159)
+     - +0.041
      - +0.001
-     - -0.023
-     - 0.024
+     - 0.040
+   * - fast
+     - 1.442 (1.196, 1.606)
+     - 1.450 (1.388, 1.473)
+     - +0.008
+     - -0.013
+     - 0.021
 
 The two revisions' trees differ, so the chip takes the pin lead of the revision that it places; the leads differ by
-7 ps at most. The insertion figures were read while the timing views of the run's final database were written, with
+11 ps at most. The insertion figures were read while the timing views of the run's final database were written, with
 sharp edges at the pins. They count the registers, and leave out the SRAM clock pins and the clock gates. The sg13g2_buf_4 column is
 the clock check on the same database with the SDC of each mode.
 
@@ -229,9 +229,9 @@ that crosses it.
      - ``VSS`` 0.092% (1.10 mV), ``VDD`` 0.091% (1.09 mV)
      - clean-03, sign-off
    * - highlight
-     - 90.330 mW, of which the clock network 27.57 mW and the SRAMs 15.13 mW
-     - ``VSS`` 0.11% (1.35 mV), ``VDD`` 0.09% (1.14 mV)
-     - route-15, sign-off
+     - 90.352 mW, of which the clock network 27.59 mW and the SRAMs 15.13 mW
+     - ``VSS`` 0.112% (1.35 mV), ``VDD`` 0.091% (1.09 mV)
+     - clean-06, sign-off
 
 Power is taken at the typical corner in func over the testbench's workload run (``test=workload`` for the base,
 ``test=highlight_workload`` for the highlight, the same workload with scales 1800, 1024 and 400), with ``clk`` at
@@ -255,6 +255,9 @@ outline, so the chip's cells may abut it and the block needs no halo.
 The abstract carries no antenna figures, so a chip net joined to a block pin can break the antenna rule in the GDS
 while the chip's antenna check passes. The chip places an sg13g2_antennanp beside each of its gates that a block output
 drives, and on each net that enters a block input, next to the pin.
+
+The block's GDS holds no metal fill, and its sign-off ran the kit's DRC deck without the density rules. The chip's
+fill and density check therefore cover the block's area on every layer as they cover the rest of the chip.
 
 Scan
 ----
@@ -281,7 +284,7 @@ every clock gate and takes both resets straight from their pins, so ``rst_n`` an
 the chains shift. In functional operation both test controls are 0. Capture, with ``scan_mode`` at 1 and ``scan_en``
 at 0, is not a signed-off mode. Sign-off holds ``scan_en`` constant in each mode, so the models give it no arc. The
 flow times it free against one 6.734 ns period and meets that, and the chip changes it at least one shift period
-(20 ns) ahead of the next clock edge. In the highlight's database of run route-15 chains 0 to 6 hold 973 or 974
+(20 ns) ahead of the next clock edge. In the highlight's database of run clean-06 chains 0 to 6 hold 973 or 974
 registers and chain 7 holds 860, and they follow the same rule.
 
 Views

@@ -253,3 +253,12 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 0
      - not ended
      - base byte for byte clean-05's; both LVS clean, every check but DRC passed on both
+   * - :doc:`release-1.0`
+     - b334af5
+     - sign-off and release of both revisions (``make signoff`` on a clean checkout, on clean-06's layouts), then ``make release``
+     - base +0.036, highlight +0.152 (sign-off)
+     - 0 (sign-off)
+     - base +0.051, highlight +0.054 at fast (sign-off)
+     - 0
+     - clean, both
+     - base 1,078,187, 69,627; highlight 1,118,514, 72,637

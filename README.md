@@ -17,94 +17,76 @@ the normal, lighting and shader logic at its east end beside the falloff table, 
 
 ## Targets and results
 
-The base's figures come from its final database as run clean-03 built it (`make signoff` on a clean checkout of commit
-3d7f80e), which runs clean-04, clean-05 and route-15 built again byte for byte (clean checkouts of 852c12d and da60e94,
-then the ECO stage again at e5b3788); clean-05 signed it again at commit 987e5b7 (runs/clean-05.rst). The highlight's
-come from its final database of run route-15 (the ECO stage at commit e5b3788 on clean-05's build), judged by a whole
-`signoff run` and by the own checks (runs/route-15.rst), except setup, hold and clock-pin slew, which come from
-run clean-06 (commit 7da4c4f), whose sign-off stopped during DRC (runs/clean-06.rst). RTL of commit 80faf6d, and eco/rtl.patch for the highlight.
-The bench figures are from RTL.
+Release 1.0 is commit b334af5. Every figure below comes from run release-1.0 (runs/release-1.0.rst): `make signoff`
+on a clean checkout of b334af5, on the layouts of both revisions that run clean-06 built from a clean checkout of
+commit 7da4c4f with an empty build folder (no input of any stage changed between the two commits, so make rebuilt
+none), then `make release`. The base's final database and GDS are byte for byte those of runs clean-03 to clean-06. RTL of
+commit 80faf6d, and eco/rtl.patch for the highlight. The bench figures are from RTL.
 
-| Target | Specification | Base (clean-03 to route-15) | Highlight (route-15, or clean-06 where named) |
+| Target | Specification | Base, release-1.0 at b334af5 | Highlight, release-1.0 at b334af5 |
 |---|---|---|---|
-| core clock | 148.5 MHz (6.734 ns), slow corner, OCV, 0.2 ns uncertainty | met: +0.036 ns at slow in func (sign-off) | met: +0.151 ns at slow in func (clean-06 sign-off); -0.124 ns in route-15 |
-| hold | met at every corner | met: +0.051 ns at fast (sign-off) | met: +0.054 ns at fast (clean-06 sign-off) |
-| register bus clock | 74.25 MHz, matched to clk within 100 ps | aclk - clk +0.002, -0.006 and +0.008 ns at slow, typical and fast (make check-clocks) | aclk - clk +0.029, -0.015 and -0.023 ns at slow, typical and fast (make check-clocks) |
-| clock-pin slew, port skew | 150 ps at typical; port registers near the clock mean | pass: 114.6 ps; port skew 0.427 ns against 0.5 (sign-off) | pass (clean-06 sign-off, clocks check); 126.6 ps in route-16, 158.3 ps in route-15 |
+| core clock | 148.5 MHz (6.734 ns), slow corner, OCV, 0.2 ns uncertainty | met: +0.036 ns at slow in func (sign-off) | met: +0.152 ns at slow in func (sign-off) |
+| hold | met at every corner | met: +0.051 ns at fast (sign-off) | met: +0.054 ns at fast (sign-off) |
+| register bus clock | 74.25 MHz, matched to clk within 100 ps | aclk - clk +0.002, -0.006 and +0.008 ns at slow, typical and fast (make check-clocks) | aclk - clk +0.055, +0.001 and -0.013 ns at slow, typical and fast (make check-clocks) |
+| clock-pin slew, port skew | 150 ps at typical; port registers within 0.5 ns (func) and 0.6 ns (shift) of the clock mean | pass: 114.6 ps; port skew 0.427 ns in func and shift (sign-off) | pass: 126.6 ps; port skew 0.201 ns in func, 0.559 ns in shift (sign-off) |
 | slew, capacitance, fanout | Liberty limits | met: worst slew slack 0.060 ns, capacitance 3.5 fF, at slow (sign-off) | met: worst slew slack 0.070 ns, capacitance 8.1 fF, fanout 8 of 8, at slow (sign-off) |
 | throughput | 1,000 pixels per 1,000 clocks | 1000 (bench, test=workload) | 1000 (bench, test=highlight_workload) |
 | latency | exactly 36 clocks | 36 (bench, every run) | 36 (bench, every run) |
-| placed cells | about 70,000 (base) and 75,000 (highlight) in the plan (doc/plan.rst, Sizing) | 69,627, 1,078,187 um2 (sign-off) | 72,624, 1,118,305 um2 (sign-off) |
+| placed cells | about 70,000 (base) and 75,000 (highlight) in the plan (doc/plan.rst, Sizing) | 69,627, 1,078,187 um2 (sign-off) | 72,637, 1,118,514 um2 (sign-off) |
 | utilization, band density | 50%; bands about 50%, at most 55% | 48.1%; north 54.3%, south 50.3% (make check-final) | 49.9%; north 54.6%, south 51.1% (make check-final) |
-| spine track use | at most 55% of each opening's Metal2 and Metal4 tracks at global route | gap 1 50.0%, gap 2 49.5% (make check-spine, clean-05) | gap 1 53.1%, gap 2 50.5% (make check-spine) |
-| global-route overflow | none | 0 | 0 |
+| spine track use | at most 55% of each opening's Metal2 and Metal4 tracks at global route | gap 1 50.0%, gap 2 49.5% (make check-spine) | gap 1 53.1%, gap 2 50.5% (make check-spine) |
+| global-route overflow | none | 0 (global-route log of the layout) | 0 (global-route log of the layout) |
 | pins and outline | the base's, in one outline of 2,640 x 1,292 um | the reference | pass: pins, pin order, outline and ports as the base's (sign-off, frozen); LEF pins alike (make compare-views) |
 | LVS, routing, antennas | clean | clean (sign-off) | clean (sign-off) |
-| DRC | clean | clean, every rule of the kit's deck, density not checked (sign-off) | clean, 862 rules, density not checked (sign-off) |
+| DRC | clean | clean, 862 rules of the kit's deck, density not checked (sign-off) | clean, 862 rules, density not checked (sign-off) |
 | gate-level bench | passes on both netlists | passes (sign-off) | passes (sign-off) |
-| IR drop | 3% per rail | VSS 0.092%, VDD 0.091% (sign-off) | VSS 0.11%, VDD 0.09% (sign-off) |
-| power | on the workload | 88.19 mW at typical: 26.18 mW clock, 15.14 mW macros (sign-off) | 90.33 mW at typical: 27.57 mW clock, 15.13 mW macros, test=highlight_workload (sign-off) |
+| IR drop | 3% per rail | VSS 0.092%, VDD 0.091% (sign-off) | VSS 0.112%, VDD 0.091% (sign-off) |
+| power | on the workload | 88.19 mW at typical: 26.18 mW clock, 15.14 mW macros (sign-off) | 90.35 mW at typical: 27.59 mW clock, 15.13 mW macros, test=highlight_workload (sign-off) |
+| release bars | `signoff run --release`, nothing open | SIGNOFF PASS (make release; its DRC ran 590 rules, since signoff leaves the kit's extra rules out of a release above 10,000 cells) | SIGNOFF PASS (make release; DRC as for the base) |
 
 The block is flat, so there is no hierarchy to time flat: block sign-off times the whole design.
 
 ## Status
 
-Release 1.0 has not been made: the highlight revision is not signed off.
+Release 1.0 is commit b334af5. Both revisions, base (level lsg) and highlight (level lsg_highlight), gave SIGNOFF
+PASS in one `make signoff` on a clean checkout of that commit, and `signoff run --release` then gave SIGNOFF PASS on
+both (`make release`, run release-1.0, runs/release-1.0.rst). The views for chip integration are built by `make
+views` and `make highlight-views` from the final databases, and doc/integration.rst gives what the chip needs.
 
 RTL freeze: the base's RTL is frozen at commit 80faf6d, the last commit that changed rtl/. The highlight revision is
 that RTL with eco/rtl.patch. The outline of 2,640 x 1,292 um is final.
 
-The base revision is signed off. `signoff run` gave SIGNOFF PASS on lsg in run clean-03, with DRC and LVS clean,
-setup and hold met in both modes at every corner, every electrical limit met and every own check passing. Runs clean-04
-and clean-05 built the base again from clean checkouts, and route-15 ran its ECO stage again with the changed scripts;
-their ECO and final databases and GDS are byte for byte clean-03's, so the flow changes made for the highlight leave
-the base as it was. Signed again on clean-05's build at commit 987e5b7, `signoff run` gave SIGNOFF PASS on lsg: 30
-checks passed, DRC clean in 4,149 s, LVS clean, setup +0.036 ns and hold +0.051 ns, every figure within the record,
-and every own check and bad case passed in the same `make signoff-revision`.
+Both revisions are signed off. In run release-1.0 (runs/release-1.0.rst), `make signoff` on a clean checkout of
+commit b334af5 gave SIGNOFF PASS on lsg (30 checks passed) and on lsg_highlight (31 passed, the frozen pins, pin
+order, outline and ports among them), with DRC and LVS clean, setup and hold met in both modes at every corner and
+every electrical limit met; every own check of both revisions and every bad case passed in the same make, the views
+of both were built and `make compare-views` found their LEF pins alike. The layouts that it signed were built by run
+clean-06 from a clean checkout of commit 7da4c4f with an empty build folder; no input of any stage changed between
+7da4c4f and b334af5, so make rebuilt none. The base's database and GDS are byte for byte those of runs clean-03 to
+clean-06.
 
-The highlight revision is not signed off. On its final database of run route-15 (runs/route-15.rst) a whole
-`signoff run` passed 29 checks, DRC and LVS clean, the frozen pins and outline, power, IR drop, the gate-level bench
-and every electrical limit among them, and failed two:
-- setup: -0.124 ns at slow in func on `u_shadow.step[7]` and `step[8]`, fed from `u_shadow.wait_lane` across 0.60 ns
-  of clock skew. The ECO's repairs now keep a 0.15 ns setup margin, but the nets that a repair changes lose their
-  extracted parasitics and are timed with no wire (EST-0027), so each route took back 0.67, 0.30 and 0.24 ns;
-- clock-pin slew: 158.3 ps at typical against 150 at `u_decimate.key_slot[6]`, a register on a tree net that the
-  first ECO round mended and then routed again with every other net.
-The aclk/clk match that clean-05 missed is met: the ECO's later rounds now try the pads in pairs, and make
-check-clocks gives +0.029, -0.015 and -0.023 ns at slow, typical and fast. Utilization, band density, scan shift, the
-four-state reset check, the spine check and every bad case pass, the views of both revisions were built from their
-final databases, and `make compare-views` finds the two LEF abstracts' pins alike. The highlight's sign-off figures
-are in runs/signoff.csv.
-
-Commit 898a984 puts both causes into the ECO's third round, ahead of its repair and on the extracted routes: a
-failing capture leaf takes a delay cell ahead of its buffer for useful skew, chosen by timing the leaf's registers,
-and clock sinks over the slew limit are mended again. In run route-16 (runs/route-16.rst) that met setup at +0.151 ns
-and the clock-pin slew at 126.6 ps, and missed hold at fast by 0.031 ns on four SRAM address pins of the key store:
-the round's slew mending changed a tree net that its repair then timed on the old wires, and the net's new route
-brought a launch leaf 0.106 ns earlier. Commit 7da4c4f therefore mends the clocks in the third round only and gives
-the highlight a fourth round that repairs on the clock nets' own routes.
-
-Run clean-06 (runs/clean-06.rst) ran `make signoff` at commit 7da4c4f from a clean checkout. The base came out byte
-for byte clean-05's, GDS included. The highlight's fourth round took hold at fast from -0.031 to +0.054 ns with 10
-cells and no clock net changed; setup stays at +0.151 ns. Sign-off of both levels was stopped by the end of the
-session while DRC was running: every other check of both levels had passed (slack, clocks, electrical, LVS, power, IR
-drop, the gate-level bench, routing, antenna and frozen among them). DRC of both, the verdicts, the own checks after
-sign-off, the views and `make release` are to be run again; the layouts are built in that checkout's build folder. The
-targets table keeps route-15's whole sign-off for the figures that clean-06 did not give.
+How the highlight was closed: route-15's sign-off missed setup by 0.124 ns on `u_shadow.step[7]` and `step[8]` and
+the clock-pin slew at one register (158.3 ps). Commit 898a984 put both causes into the ECO's third round on the
+extracted routes (useful skew at the failing capture leaf, and clock sinks over the slew limit mended again), which
+met both in route-16 and missed hold at fast by 0.031 ns: that round's clock split was timed on its old wires. Commit
+7da4c4f lets only the third round mend the clocks and gives the highlight a fourth round that repairs on the clock
+nets' own routes; clean-06 then met hold at +0.054 ns with setup at +0.152 ns (doc/plan.rst, runs/route-16.rst,
+runs/clean-06.rst).
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the bit-exact model, the RTL, the self-checking
 testbench (12 base runs, all pass; 12 highlight runs, all pass), coverage and mutants of both revisions in CI, the
-constraints for func and shift, the flow from synthesis to GDS, deterministic at a fixed thread count, and the views
-of both revisions with their pin comparison. Every survivor of three mutant draws has a test that catches it or a
-reason from the RTL (doc/verification.rst).
+constraints for func and shift, the flow from synthesis to GDS, deterministic at a fixed thread count, the sign-off of
+both revisions, the views of both revisions with their pin comparison and the integration notes (doc/integration.rst).
+Every survivor of three mutant draws has a test that catches it or a reason from the RTL (doc/verification.rst).
 
 Open:
-- the highlight revision's whole sign-off: in clean-06 setup (+0.151 ns), hold (+0.054 ns), clocks, LVS and every
-  other check passed, and DRC did not end;
-- `make signoff` of both revisions from one clean checkout on the release commit, and release 1.0 (`make release`);
+- the IR-drop share of 0.5% for the block in doc/integration.rst is the project's proposal within the 3% per rail,
+  not a figure of the specification; chip integration has to accept it;
 - weaknesses found by the bench work and listed in doc/verification.rst: the decimator's 12-bit counters wrap for
   lines or frames longer than 4,096, where the interface says such pixels take no part; and the interface does not
-  state the first aclk edge after rst_n at which CORE_READY reads 1.
+  state the first aclk edge after rst_n at which CORE_READY reads 1;
+- DRC ran the kit's deck without its density rules (sign-off's note: density was not checked), and the block has no
+  metal fill: density is left to the chip's fill and check over the block (doc/integration.rst).
 
 ## Building
 
