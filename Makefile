@@ -20,7 +20,7 @@ LOGS := $(BLOCK)/logs
 export REPORTS := $(BLOCK)/reports
 export SDC_FILE
 
-.PHONY: all synth floorplan place place-groute cts pads groute route eco final signoff signoff-revision release release-revision check-clocks check-clocks-bad check-final ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad check-spine check-spine-bad check-gds-bad check-stream-bad early clean FORCE
+.PHONY: all synth floorplan place place-groute cts pads groute route eco final signoff signoff-revision release release-revision check-clocks check-clocks-bad check-final ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad check-spine check-spine-bad check-gds-bad check-stream-bad check-power-window check-power-window-bad early clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -310,6 +310,22 @@ check-clocks-bad: $(BLOCK)/6_final.gds
 	    $(LOGS)/check_clocks_bad.log > /dev/null; then echo "check_clocks passed a tree without its aclk pads"; exit 1; fi
 	grep -q '^CLOCK FAIL: aclk and clk mean insertion differ' $(LOGS)/check_clocks_bad.log
 
+# the power window against the sustained video of the workload run on the RTL; the bad case moves the window's start
+# by one and a half clk periods and reads the dump of the last check-power-window
+WORKLOAD_TEST = $(if $(filter lsg_highlight,$(LEVEL)),highlight_workload,workload)
+POWER_WINDOW := $(abspath $(BUILD))/power_window
+
+check-power-window:
+	RTL_DIR=$(RTL_DIR) TB_DIR=$(TB_DIR) scripts/power_window.sh $(SIGNOFF_CONFIG) $(WORKLOAD_TEST) $(POWER_WINDOW)
+
+check-power-window-bad:
+	python3 -c 'import sys, re; text = open(sys.argv[1]).read(); \
+	    print(re.sub(r"^from_ns = (\S+)", lambda m: f"from_ns = {float(m.group(1)) + 1.5 * 6.734:.3f}", text, count=1, flags=re.M))' \
+	    $(SIGNOFF_CONFIG) > $(POWER_WINDOW)/bad_window.toml
+	if python3 scripts/power_window.py $(POWER_WINDOW)/bad_window.toml $(POWER_WINDOW)/window.vcd 6.734 \
+	    > $(POWER_WINDOW)/bad_window.log; then echo "power_window passed a window that starts late"; exit 1; fi
+	grep -q '^WINDOW FAIL: .*not the workload' $(POWER_WINDOW)/bad_window.log
+
 # floorplan figures, scan chains and their shift on the final database
 # The scan flush runs whatever the floorplan figures found, since it needs only the chain lengths from their log.
 check-final: $(BLOCK)/6_final.gds
@@ -325,7 +341,7 @@ signoff-revision: $(BLOCK)/6_final.gds
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(SIGNOFF_BUILD) --out $(abspath $(SIGNOFF_BUILD))/signoff/$(LEVEL) || status=1; \
 	for check in check-final check-clocks xcheck check-floorplan check-floorplan-bad check-spine check-spine-bad \
-	    check-clocks-bad check-gds-bad check-stream-bad xcheck-bad scan-flush-bad; do $(MAKE) --no-print-directory BUILD=$(BUILD) $$check || { echo "$$check failed"; status=1; }; done; \
+	    check-clocks-bad check-gds-bad check-stream-bad xcheck-bad scan-flush-bad check-power-window check-power-window-bad; do $(MAKE) --no-print-directory BUILD=$(BUILD) $$check || { echo "$$check failed"; status=1; }; done; \
 	$(KLAYOUT) -zz -rd gds=$(BLOCK)/6_final.gds -r scripts/check_gds.py || status=1; \
 	exit $$status
 
@@ -363,7 +379,7 @@ release: check-highlight-build
 	wait $$highlight_job || { echo "the highlight's release run failed"; status=1; }; \
 	exit $$status
 
-ci: ci-function xcheck xcheck-bad ci-flow check-floorplan-bad check-gds-bad check-stream-bad early
+ci: ci-function xcheck xcheck-bad check-power-window check-power-window-bad ci-flow check-floorplan-bad check-gds-bad check-stream-bad early
 
 clean:
 	rm -rf $(BLOCK) $(ORFS_WORK)

@@ -495,6 +495,53 @@ supply vias under a TopMetal1 strap at x = 2,410 um leave 17 to 18 horizontal tr
 shader and the rest of the band. The highlight therefore holds back 35% of Metal3 and none of Metal5, in place of 40%
 and 5%, and its global route then has no overflow (run trial-06).
 
+Power
+-----
+
+Power is judged at typical over the sustained video of each level's workload run, from the first pixel in to the last
+pixel out (``[power]`` in the level configuration). About 1,540 blocking register-bus accesses load the mesh, the
+table and the settings before the first pixel, so a whole-run figure would average in a long idle stretch. The edges
+move by about 20 us for one aclk cycle more per bus access, so ``make check-power-window`` finds them again in a dump
+of ``vin_valid`` and ``vout_valid`` from the workload run on the RTL and fails when the committed window is more than
+one clk period off.
+
+Release 1.0's final databases set the baseline in that window (run power-01). The target of release 1.1 is at least
+25% less in each revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, mW
+     - Base, release 1.0
+     - Highlight, release 1.0
+   * - total
+     - 126.63
+     - 129.14
+   * - clock network
+     - 26.97
+     - 28.39
+   * - sequential
+     - 43.81
+     - 44.68
+   * - combinational
+     - 11.69
+     - 11.84
+   * - SRAM macros
+     - 44.16
+     - 44.23
+   * - leakage
+     - 0.017
+     - 0.017
+   * - target of release 1.1
+     - 94.97
+     - 96.85
+
+Of the SRAMs' 44.2 mW, the normal banks take 22.2, the key store 19.7, the falloff table 2.1 and the column sums 0.25.
+Nearly all of it is pixel reads that return the word of the previous read, because at 1080p with a full mesh the
+mesh cell changes about once in 58 pixels and the key store sample about once in 16. The clock network's 27 mW is
+mostly the leaf and branch buffers of the clk tree (about 22 mW) and the registers' clock pins are part of the
+sequential group, so clock power is recovered at the sinks, by gating registers that load only on an enable.
+
 Power grid
 ----------
 

@@ -1,7 +1,7 @@
 # highlight revision in CI: its bench, coverage and mutants on the patched copy
 .PHONY: ci-highlight early-highlight
 
-ci: ci-highlight
+ci: ci-highlight highlight-check-power-window highlight-check-power-window-bad
 
 ci-highlight: check-highlight-build highlight-rtl
 	$(SIGNOFF) run signoff/lsg_highlight.toml -j $(NUM_CORES) -D build=$(BUILD) \

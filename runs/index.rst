@@ -262,3 +262,12 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 0
      - clean, both
      - base 1,078,187, 69,627; highlight 1,118,514, 72,637
+   * - :doc:`power-01`
+     - b334af5
+     - power of release 1.0's final databases in the window of sustained video (``signoff run --only power``), the baseline of release 1.1: base 126.63 mW, highlight 129.14 mW
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as release-1.0

@@ -14,6 +14,18 @@ synth = "$build/lsg/1_synth.v"
 odb = "$build/lsg/6_final.odb"
 gds = "$build/lsg/6_final.gds"
 
+# sustained video of the workload run: the first pixel in at clk cycle 35814 to the last pixel out at cycle 53209.5
+# (make check-power-window finds both edges on the RTL and fails if either moves by more than one clk period)
+[power]
+from_ns = 241171.476
+to_ns = 358312.773
+
+# release 1.1: at least 25% below release 1.0's 126.63 mW at typical in the same window (run power-01, release 1.0's
+# final databases measured with this window)
+[[goal]]
+figure = "power_mw"
+max = 94.97
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

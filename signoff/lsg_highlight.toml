@@ -27,6 +27,18 @@ keep = [
 ]
 reason = "the highlight revision replaces the base in the same place on the switcher chip, so its outline and pins are the base's"
 
+# sustained video of the workload run: the first pixel in at clk cycle 35910 to the last pixel out at cycle 53305.5
+# (make check-power-window finds both edges on the RTL and fails if either moves by more than one clk period)
+[power]
+from_ns = 241817.94
+to_ns = 358959.237
+
+# release 1.1: at least 25% below release 1.0's 129.14 mW at typical in the same window (run power-01, release 1.0's
+# final databases measured with this window)
+[[goal]]
+figure = "power_mw"
+max = 96.85
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

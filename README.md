@@ -96,13 +96,14 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of both revisions (`make ci-highlight` for the highlight's, on the patched copy); the four-state reset check and its bad case; the flow through detailed placement; `signoff run --early` on the placed database; the floorplan and scan check, the GDS layer check and the GDS stream check, each on a bad input |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both revisions (`make ci-highlight` for the highlight's, on the patched copy); the four-state reset check and its bad case; the power window check of both levels and its bad case; the flow through detailed placement; `signoff run --early` on the placed database; the floorplan and scan check, the GDS layer check and the GDS stream check, each on a bad input |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make pads`, `make groute`, `make route`, `make eco`, `make final` | flow stages; each saves a database under build/lsg. `make pads` chooses the aclk pads on the global routes of the trees, `make groute` routes globally and repairs on the global-route parasitics, `make route` routes in detail, `make eco` repairs on the extracted routed wires, routes again, and repairs once more on its own new routes with only the touched nets routed again, and `make final` streams the GDS (from the ECO stage's database, or from the routed one with `ECO=0`) |
 | `make place-groute` | a global route of the placed design, for overflow and timing with routed wire estimates ahead of the clock trees |
 | `make signoff` | both revisions: every result of each from the committed files to GDS, the base's global placement first (the highlight's placement takes its pins), then the base's and the highlight's layouts side by side (each make one stage at a time with `NUM_CORES` threads), then each revision's sign-off and own checks side by side, then `make views`, `make highlight-views`, `make compare-views` and `make compare-views-bad`; every step runs whatever an earlier one found, and the target fails if any did. `BUILD` must name the same folder as build/, since design_highlight.json reads build/highlight |
 | `make signoff-revision` | one revision: its layout, `signoff run` of its level and the own checks with their bad cases (`make highlight-signoff-revision` for the highlight, which needs the base's final database for its `[frozen]` table) |
 | `make release` | `signoff run --release` on both levels side by side, in build/signoff/lsg.release and build/signoff/lsg_highlight.release |
 | `make check-spine`, `make check-spine-bad` | the spine's Metal2 and Metal4 track use by crossing nets in each opening on the global-route guides, against SPINE_TRACK_USE_MAX, and the check failing with gap 1 crowded |
+| `make check-power-window`, `make check-power-window-bad` | the power window of the level in `LEVEL` (`[power]` from_ns and to_ns) against the first pixel in and the last pixel out of its workload run on the RTL, within one clk period, and the check failing on a window that starts one and a half periods late (`make highlight-check-power-window` for the highlight) |
 | `make check-final`, `make check-clocks` | utilization, band density and scan shift on the final database; clock insertion, spread and the aclk/clk match in both modes at three corners |
 | `make views` | the hand-off views of the revision in `BUILD` from its final database: GDS, LEF abstract, Liberty at slow, typical and fast, netlist, SPEF of each corner and the SDC of each mode, in build/views/lsg (`make highlight-views` for the highlight revision, in build/highlight/views/lsg); `-j4` runs the corners side by side |
 | `make compare-views`, `make compare-views-bad` | the two revisions' LEF abstracts compared pin by pin, and the comparison failing on a copy with one pin moved by one track |
