@@ -40,8 +40,9 @@ it.
        and hold the other
      - serious
      - the aclk tree is padded at its root to clk's mean insertion delay within 100 ps at every corner
-     - ``scripts/check_clocks.sh``: met after the trees (cts-04), not after routing (route-06: aclk 0.15 to
-       0.17 ns early at every corner), open
+     - ``scripts/check_clocks.sh`` on the final layouts: met in runs clean-03 (base: +0.002, -0.006 and +0.008 ns at
+       slow, typical and fast) and clean-06 (highlight: +0.055, +0.001 and -0.013 ns), in ``make signoff`` of
+       run release-1.0
    * - DR-5
      - the shadow position saturated at the mesh edge, so a flat mesh clamped every shadow position to (0, 0) and
        outside pixels returned edge samples

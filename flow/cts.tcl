@@ -106,7 +106,7 @@ proc aclk_offsets {} {
         est::estimate_parasitic_net [get_nets $net]
     }
     set offsets {}
-    dict for {corner figures} [clock_insertion aclk] {
+    dict for {corner figures} [crossing_insertion aclk] {
         dict set offsets $corner [expr {[lindex $figures 0] - [dict get $clk_means $corner]}]
     }
     return $offsets
@@ -155,11 +155,11 @@ proc search_chain {cells offsets delays room chain} {
 }
 
 # The aclk tree is much shallower than clk's, so a chain of pad cells goes in at its root until the mean insertion
-# delays match at both corners (DR-4). Delay cells slow down more from the fast to the slow corner than the clk tree
+# delays at the crossing registers match at both corners (DR-4). Delay cells slow down more from the fast to the slow corner than the clk tree
 # does, and strong buffers about as much, so the chain mixes them. The delay of each cell is measured in the first
 # place, the chain is chosen from those delays, and then each place tries every cell again.
 set pads {}
-set clk_means [dict map {corner figures} [clock_insertion clk] {lindex $figures 0}]
+set clk_means [dict map {corner figures} [crossing_insertion clk] {lindex $figures 0}]
 set offsets [aclk_offsets]
 puts "before padding: aclk - clk [dict map {corner offset} $offsets {format %+.3f $offset}]"
 set root [[[lindex [[[$block findBTerm aclk] getNet] getITerms] 0] getInst] getLocation]
@@ -213,7 +213,7 @@ if {[worst_offset $offsets] > $::env(CLOCK_MATCH_TOLERANCE)} {
 }
 detailed_placement
 estimate_parasitics -placement
-set clk_means [dict map {corner figures} [clock_insertion clk] {lindex $figures 0}]
+set clk_means [dict map {corner figures} [crossing_insertion clk] {lindex $figures 0}]
 set offsets [aclk_offsets]
 puts "after padding: aclk - clk [dict map {corner offset} $offsets {format %+.3f $offset}]"
 if {[worst_offset $offsets] > $::env(CLOCK_MATCH_LIMIT)} {

@@ -9,8 +9,8 @@
 
 # aclk's mean insertion less clk's, in ns: {corner offset}
 proc signed_aclk_offsets {} {
-    set clk [clock_insertion clk]
-    return [dict map {corner figures} [clock_insertion aclk] {
+    set clk [crossing_insertion clk]
+    return [dict map {corner figures} [crossing_insertion aclk] {
         expr {[lindex $figures 0] - [lindex [dict get $clk $corner] 0]}
     }]
 }

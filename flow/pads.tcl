@@ -22,7 +22,7 @@ detailed_placement
 # The balance moves clk's mean later, so pads go in at the aclk root while aclk's mean is more than the tolerance
 # ahead of clk's at slow, and then each pad's cell is chosen again at both corners.
 proc aclk_lead {} {
-    return [expr {[clock_mean clk slow] - [clock_mean aclk slow]}]
+    return [expr {[crossing_mean clk slow] - [crossing_mean aclk slow]}]
 }
 set block [ord::get_db_block]
 set pad_count [llength [lsearch -all [lmap inst [$block getInsts] {string match aclk_pad_* [$inst getName]}] 1]]

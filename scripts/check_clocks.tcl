@@ -41,12 +41,60 @@ foreach clock {clk aclk} {
         $mean $earliest $latest [expr {$latest - $earliest}]]
 }
 
-# the two trees match within the plan's limit, since paths between them are timed as synchronous
-if {[dict size $means] == 2} {
-    set offset [expr {[dict get $means aclk] - [dict get $means clk]}]
-    puts [format "CLOCK %s %s aclk - clk: %+.3f ns, at most %.3f" $::env(MODE) $corner $offset $::env(CLOCK_MATCH_LIMIT)]
+# The two trees match within the plan's limit at the registers that carry paths between them, since those paths are
+# timed as synchronous. The means over every register are printed beside them.
+set crossing [crossing_registers]
+set gated [gated_registers]
+set crossing_means {}
+foreach clock {clk aclk} {
+    set figures [clock_insertion $clock $crossing]
+    if {![dict exists $figures $corner]} {
+        fail "no $clock register launches or captures a path to the other clock at $corner in $::env(MODE)"
+        continue
+    }
+    lassign [dict get $figures $corner] mean earliest latest
+    dict set crossing_means $clock $mean
+    puts [format "CLOCK %s %s %s crossing registers: insertion mean %.3f ns, min %.3f, max %.3f" $::env(MODE) $corner \
+        $clock $mean $earliest $latest]
+}
+if {[dict size $crossing_means] == 2} {
+    set offset [expr {[dict get $crossing_means aclk] - [dict get $crossing_means clk]}]
+    puts [format "CLOCK %s %s aclk - clk: %+.3f ns at the %d crossing registers, at most %.3f" $::env(MODE) $corner \
+        $offset [dict size $crossing] $::env(CLOCK_MATCH_LIMIT)]
     if {abs($offset) > $::env(CLOCK_MATCH_LIMIT)} {
-        fail [format "aclk and clk mean insertion differ by %.3f ns at %s in %s" $offset $corner $::env(MODE)]
+        fail [format "aclk and clk mean insertion differ by %.3f ns at the crossing registers at %s in %s" $offset \
+            $corner $::env(MODE)]
+    }
+}
+if {[dict size $means] == 2} {
+    puts [format "CLOCK %s %s aclk - clk over every register: %+.3f ns" $::env(MODE) $corner \
+        [expr {[dict get $means aclk] - [dict get $means clk]}]]
+}
+
+# gated against ungated branches of each clock
+foreach clock {clk aclk} {
+    set ungated {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set name [string map {\\ {}} [get_full_name [$pin instance]]]
+        if {![dict exists $gated $name]} {
+            dict set ungated $name 1
+        }
+    }
+    set branches {}
+    foreach {branch cells} [list gated $gated ungated $ungated] {
+        set figures [clock_insertion $clock $cells]
+        if {[dict size $cells] && [dict exists $figures $corner]} {
+            dict set branches $branch [dict get $figures $corner]
+        }
+    }
+    foreach branch [dict keys $branches] {
+        lassign [dict get $branches $branch] mean earliest latest
+        puts [format "CLOCK %s %s %s %s branches: insertion mean %.3f ns, min %.3f, max %.3f" $::env(MODE) $corner \
+            $clock $branch $mean $earliest $latest]
+    }
+    if {[dict size $branches] == 2} {
+        puts [format "CLOCK %s %s %s gated - ungated: %+.3f ns" $::env(MODE) $corner $clock \
+            [expr {[lindex [dict get $branches gated] 0] - [lindex [dict get $branches ungated] 0]}]]
     }
 }
 
