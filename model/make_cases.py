@@ -1064,7 +1064,264 @@ def case_memory():
     case.wait()
     case.frame(width, height, picture(case.random, width, height, 11))
     case.blank()
+    skip_frames(case)
     case.save()
+
+
+# read skipping: a pixel read may be left out only after a pixel read of the same address in the same macro, so
+# every other enable of that macro, rst_n and a frame start must show in the pixels after them
+
+# pixels between a posted access and the bubble that serves it
+SKIP_LEAD = 48
+
+
+def mesh_position(m, x, y):
+    s = m.active
+    u, v, _ = model.plane_position(s.light_plane, x, y, s.mesh_last_column, s.mesh_last_row)
+    return u, v
+
+
+def mesh_cell(m, x, y):
+    u, v = mesh_position(m, x, y)
+    return u >> 8, v >> 8
+
+
+def cell_corner(cell, bank):
+    i0, j0 = cell
+    return i0 + ((bank & 1) ^ (i0 & 1)), j0 + ((bank >> 1) ^ (j0 & 1))
+
+
+def lit(m, x, y, rgb):
+    return m.shade(rgb, *m.light_terms(m.normal(*mesh_position(m, x, y))))
+
+
+def table_index(m, x, y):
+    normal = m.normal(*mesh_position(m, x, y))
+    return model.clamp(sum(n * h for n, h in zip(normal, m.active.half)) >> (m.normal_bits + 5), 0, 255)
+
+
+def stale_shows(case, x, y, rgb, stale):
+    """Pixel (x, y) lit from the memories that a skipped read would leave, stale(copy of the model), must differ."""
+    other = copy.deepcopy(case.models[0])
+    stale(other)
+    return lit(other, x, y, rgb) != lit(case.models[0], x, y, rgb)
+
+
+def cell_bubble(case, width, y, image, stale):
+    """The first pixel of line y inside the mesh whose cell is that of the pixel before it, where stale(cell) shows,
+    and its cell."""
+    m = case.models[0]
+    for x in range(8, width - 8):
+        cell = mesh_cell(m, x, y)
+        inside = cell[0] < m.active.mesh_last_column and cell[1] < m.active.mesh_last_row
+        if inside and cell == mesh_cell(m, x - 1, y) and stale_shows(case, x, y, image(x, y)[:3], stale(cell)):
+            return x, cell
+    raise CaseError(f"{case.name}: line {y} has no pixel inside a mesh cell that shows a skipped read")
+
+
+def bubble_frame(case, width, height, image, bubbles):
+    """A frame with one idle cycle before each pixel index in bubbles and no other; bubbles[index] posts the access
+    that the bubble serves, SKIP_LEAD pixels ahead of it."""
+    posts = {index - SKIP_LEAD: access for index, access in bubbles.items()}
+    index = 0
+    for y in range(height):
+        for x in range(width):
+            if index in posts:
+                posts[index]()
+            if index in bubbles:
+                case.idle(1)
+            case.pixel(*image(x, y), sof=x == 0 and y == 0, eol=x == width - 1)
+            index += 1
+    case.blank()
+
+
+def switch_frame(case, width, height, image, index, address, data):
+    """A bubble frame whose one access is a memory write, with the pixels after the bubble seeing the new word."""
+    tag = case.new_tag()
+    case.fork()
+    case.models[1].write(address, data)
+    case.switch(tag)
+    bubble_frame(case, width, height, image,
+                 {index: lambda: case.write(address, data, post=True, nodelay=True, tag=tag, apply=False)})
+    case.models[0].write(address, data)
+    case.converge()
+    case.wait()
+
+
+def cell_reads(case, width, height):
+    """Bus reads of spare words, each in a one-cycle bubble between two pixels of one mesh cell, one for each bank."""
+    spare = 100
+    for bank in range(4):
+        n = unit([(-0.8, 0.7, -0.5, 0.6)[bank], (0.6, -0.7, -0.6, 0.5)[bank], 0.25])
+        case.write(mesh_address(bank, spare, 0), (n[0] & 0xFFFF) | (n[1] & 0xFFFF) << 16)
+        case.write(mesh_address(bank, spare, 1), n[2])
+    case.blank()
+    image = picture(case.random, width, height, 12)
+    bubbles = {}
+    for bank, y in zip(range(4), (2, 5, 8, 11)):
+        def stale(cell, bank=bank):
+            word = vertex_place(*cell_corner(cell, bank))[1]
+
+            def change(m):
+                m.mesh[bank][word] = m.mesh[bank][spare]
+            return change
+        x, _ = cell_bubble(case, width, y, image, stale)
+        bubbles[y * width + x] = lambda bank=bank: case.read(mesh_address(bank, spare, bank >> 1), post=True,
+                                                             nodelay=True)
+    bubble_frame(case, width, height, image, bubbles)
+    case.wait()
+
+
+def cell_writes(case, width, height):
+    """A bus write of the corner in use in one bank per frame, in a one-cycle bubble inside its mesh cell."""
+    for bank, y in zip(range(4), (3, 6, 9, 12)):
+        image = picture(case.random, width, height, 13 + bank)
+        n = unit([(0.5, -0.6, 0.7, -0.4)[bank], (-0.5, 0.4, 0.6, -0.7)[bank], 0.5])
+        data = (n[0] & 0xFFFF) | (n[1] & 0xFFFF) << 16
+
+        # the model holds the old word, which a skipped read would keep, so the new one must show
+        def fresh(cell, bank=bank, data=data):
+            word = vertex_place(*cell_corner(cell, bank))[1]
+            return lambda m: m.write(mesh_address(bank, word, 0), data)
+        x, cell = cell_bubble(case, width, y, image, fresh)
+        word = vertex_place(*cell_corner(cell, bank))[1]
+        switch_frame(case, width, height, image, y * width + x, mesh_address(bank, word, 0), data)
+
+
+def flat_plane(case, width, height):
+    """A mesh of one vertex, so that every pixel reads bank 0, word 0 and one table entry."""
+    program(case, dict(mesh=(0, 0), light_plane=light_plane(width, height, 1, 1)))
+    case.blank()
+    case.frame(width, height, picture(case.random, width, height, 17))
+    case.blank()
+
+
+def flat_read(case, width, height):
+    image = picture(case.random, width, height, 18)
+    x, y = 20, 2
+
+    def stale(m):
+        m.mesh[0][0] = m.mesh[0][1]
+    if not stale_shows(case, x, y, image(x, y)[:3], stale):
+        raise CaseError(f"{case.name}: bank 0, word 1 does not show on the flat plane")
+    bubble_frame(case, width, height, image,
+                 {y * width + x: lambda: case.read(mesh_address(0, 1, 0), post=True, nodelay=True)})
+    case.wait()
+
+
+def table_read(case, width, height):
+    m = case.models[0]
+    entry = table_index(m, 0, 0)
+    other = max(range(256), key=lambda k: abs((m.table[k] & 1023) - (m.table[entry] & 1023)))
+    image = picture(case.random, width, height, 19)
+    x, y = 41, 3
+
+    def stale(m):
+        m.table[entry] = m.table[other]
+    if not stale_shows(case, x, y, image(x, y)[:3], stale):
+        raise CaseError(f"{case.name}: table entry {other} does not show in place of entry {entry}")
+    bubble_frame(case, width, height, image,
+                 {y * width + x: lambda: case.read(table_address(other), post=True, nodelay=True)})
+    case.wait()
+
+
+def table_write(case, width, height):
+    m = case.models[0]
+    entry = table_index(m, 0, 0)
+    data = 1023 - (m.table[entry] & 1023) | 0x2A << 10
+    image = picture(case.random, width, height, 20)
+    x, y = 33, 4
+    if not stale_shows(case, x, y, image(x, y)[:3], lambda m: m.write(table_address(entry), data)):
+        raise CaseError(f"{case.name}: the write of table entry {entry} does not show")
+    switch_frame(case, width, height, image, y * width + x, table_address(entry), data)
+
+
+class KeyFrames:
+    """Frames on a 64 by 32 raster whose every pixel reads the neighbours of key image position (1.5, 0.5), in word 0
+    of the four banks of the read frame, with a key that changes every frame."""
+
+    width, height = 64, 32
+
+    def __init__(self, case):
+        self.case = case
+        self.frames = []
+        self.valid = []
+        self.phase = 0
+        program(case, dict(raster=(self.width, self.height), light_plane=light_plane(self.width, self.height, 1, 1),
+                           shadow_plane=[0] * 9))
+        case.blank()
+        self.play()
+        program(case, dict(shadow_plane=[0, 0, 384 << 12, 0, 0, 128 << 12, 0, 0, 1 << 20]))
+        case.blank()
+
+    def play(self, lines=None, reset_at=None):
+        case = self.case
+        colors = picture(case.random, self.width, self.height, self.phase)
+        for y in range(lines or self.height):
+            for x in range(self.width):
+                sample = (37 * (x >> 4) + 101 * (y >> 4) + 59 * self.phase) % 256
+                case.pixel(*colors(x, y)[:3], 4 * sample + ((x + y) & 3), sof=x == 0 and y == 0,
+                           eol=x == self.width - 1)
+                if (x, y) == reset_at:
+                    case.reset(core=True)
+        case.blank()
+        self.phase += 1
+        self.frames.append(case.frames[-1])
+        self.valid.append(case.models[0].key_valid)
+
+    def shadow(self, back, last=False):
+        return self.frames[-back].pixels[0][-1 if last else 0][4]
+
+
+def key_swaps(keys):
+    """The frame start swaps the read frame between the last pixel of one frame and the first of the next."""
+    for n in range(4):
+        keys.play()
+        if n >= 2 and keys.shadow(1) == keys.shadow(3, last=True):
+            raise CaseError(f"{keys.case.name}: a frame shows the shadow of the frame two before it")
+
+
+def key_valid_change(keys):
+    """KEY_VALID falls after a frame that ends early and rises a frame later, between two reads of one store frame."""
+    keys.play(lines=20)
+    keys.play()
+    keys.play()
+    if keys.valid[-3:] != [True, False, True] or keys.shadow(1) == keys.shadow(3, last=True):
+        raise CaseError(f"{keys.case.name}: KEY_VALID {keys.valid[-3:]} around a frame that ends early")
+
+
+def key_reset(keys):
+    """rst_n between two pixels with the same addresses. The bus side keeps the pending set, so a commit after the
+    reset restores the settings, and the second frame after it reads store frame 1 where the frame before did."""
+    case = keys.case
+    if case.models[0].fill_frame != 1:
+        keys.play()
+    entry = table_index(case.models[0], 0, 0)
+    keys.play(reset_at=(30, 9))
+    case.read(model.STATUS)
+    case.commit()
+    case.blank()
+    keys.play()
+    keys.play()
+    if table_index(case.models[0], 0, 0) != entry or keys.valid[-2:] != [False, True]:
+        raise CaseError(f"{case.name}: the frames after rst_n do not read as the frame before it")
+    if keys.shadow(1) == keys.shadow(3):
+        raise CaseError(f"{case.name}: the second frame after rst_n shows the shadow of the frame before it")
+    case.read(model.STATUS)
+
+
+def skip_frames(case):
+    width, height = 64, 14
+    cell_reads(case, width, height)
+    cell_writes(case, width, height)
+    flat_plane(case, width, height)
+    flat_read(case, width, height)
+    table_read(case, width, height)
+    table_write(case, width, height)
+    keys = KeyFrames(case)
+    key_swaps(keys)
+    key_valid_change(keys)
+    key_reset(keys)
 
 
 def traffic(case, width, height, reset_at=None, used_words=(), either=False, bus_reads=True, blank=True, stop=None,
