@@ -41,7 +41,7 @@ waiting read, three ``aclk`` cycles for a register access). A watchdog ends a ru
        copy handshake (DR-1)
    * - memory
      - mesh and table writes during active video with the exact pixel that switches, the completion bound, a stream
-       with no idle cycle holding the access, reads during video (DR-10)
+       with no idle cycle holding the access, reads during video (DR-10), and the read-skip sequences (Read skipping)
    * - reset_core
      - ``rst_n`` alone in mid-traffic, the first pixel and access after it, minimum-length pulses at random points,
        sweeps over 26 offsets of a commit copy and 18 of a mesh write (DR-6, R2-2, R2-3)
@@ -58,6 +58,126 @@ every run and the Verilator build by about the same factor. ``short_lines`` itse
 reach 99.7% of the lines (794 of 796) and 99.1% of the branches (349 of 352), against the 90% bar, and the bench
 catches the mutants that the bars require (``make ci-function``). Twelve runs are the most that the sign-off command
 takes for one bench, so a further case must join an existing run.
+
+Read skipping
+-------------
+
+A pixel read of a normal bank, of a key store bank of the read frame or of the falloff table may be left out when the
+same macro's last enable was a pixel read of the same address, because the macro output still holds that word. Any
+other enable of the macro, ``rst_n``, and a frame start that swaps the key store frame or changes KEY_VALID must force
+the next pixel read. The run ``memory`` plays the sequences below after its earlier frames. The interface (Mesh and
+falloff table) allows bus writes during active video, so writes are among them. Each bus access is posted 48 pixels
+ahead of a one-cycle bubble in a frame with no other idle cycle, so the interface's rule (first idle cycle at that
+memory) serves it in that bubble. For each sequence the generator requires the pixel after it to differ from the
+pixel that the stale word would give.
+
+.. list-table:: Read-skip sequences of ``memory``
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Frames
+     - Sequence
+   * - 12
+     - 5 by 3 mesh. Bus reads of word 100 of banks 0 to 3, which hold normals far from the mesh's, in bubbles before
+       pixels 136, 328, 520 and 712 (x = 8 of lines 2, 5, 8 and 11). Each bubble lies between two pixels of one cell
+       inside the mesh, so all four banks are read at the same addresses on both sides of it
+   * - 13 to 16
+     - the same mesh. One bus write per frame of the X and Y half of the corner in use in bank 0, 1, 2 and 3, in
+       bubbles before pixels 200, 392, 584 and 776 inside one cell. The pixels after the bubble must show the new
+       vertex
+   * - 17 to 20
+     - flat plane (one vertex), so that every pixel reads bank 0, word 0 and one table entry. Frame 18 reads bank 0,
+       word 1 in the bubble before pixel 148, frame 19 reads the table entry whose value lies farthest from the entry
+       in use before pixel 233, and frame 20 writes the entry in use before pixel 289
+   * - 21 to 25
+     - raster 64 by 32 (key image 4 by 2), filled in frame 21 with the shadow plane outside everywhere. In frames 22
+       to 25 every pixel reads the neighbours of key image position (1.5, 0.5), word 0 of the four banks of the read
+       frame, and the key changes every frame. Each frame start swaps the read frame between two pixels of that
+       address
+   * - 26 to 28
+     - the same position. Frame 26 ends after 20 of its 32 lines, so KEY_VALID is 0 in frame 27 and 1 in frame 28,
+       which reads the store frame that frame 26 read, at the same address
+   * - 29 to 31
+     - ``rst_n`` at pixel (30, 9) of frame 29, which reads store frame 1. A COMMIT after the reset restores the
+       pending settings, so the first pixel of frame 30 reads bank 0, word 0 and the same table entry as the last
+       pixels before the reset. Frame 30 has KEY_VALID 0 and frame 31 reads store frame 1 at word 0 again
+
+To show that the sequences catch a wrong skip, copies of the RTL with one of the skips below each were built outside
+the repository and run with ``signoff run --only design,bench`` on a design file naming the copy. Each skip compares
+the address with the last pixel read of the same bank and starts from no earlier read. The third column is the
+committed bench, and the fourth the bench before the sequences were added. The last column gives the sequences that
+fail alone, each played after the settings of ``memory`` in a scratch case that was not kept.
+
+.. list-table:: Wrong skips on the base RTL
+   :header-rows: 1
+   :widths: 22 22 22 14 20
+
+   * - Memory
+     - Forced by
+     - Failing runs (frame, pixel of the first failure)
+     - Before
+     - Alone
+   * - normal banks
+     - nothing
+     - ``frames`` (1, 0), ``memory`` (1, 320), ``reset_bus`` (5, 34)
+     - the same three
+     - frames 12, 13 to 16 and 18
+   * - normal banks
+     - bus writes
+     - ``memory`` (12, 136)
+     - none
+     - frames 12 and 18
+   * - normal banks
+     - every bus access, not ``rst_n``
+     - none
+     - none
+     - none
+   * - falloff table
+     - nothing
+     - ``memory`` (3, 192)
+     - ``memory``
+     - frames 19 and 20
+   * - falloff table
+     - bus writes
+     - ``memory`` (19, 233)
+     - none
+     - frame 19
+   * - falloff table
+     - every bus access, not ``rst_n``
+     - none
+     - none
+     - none
+   * - key store
+     - nothing, with one last address per parity bank for both frames
+     - ten runs, all but ``workload`` and ``registers``; ``memory`` (2, 1)
+     - the same ten
+     - the sequences of frames 22 to 25, 26 to 28 and 29 to 31, each at its first frame swap
+   * - key store
+     - a change of read frame since the last read of the bank
+     - ``raster`` (4, 0), ``memory`` (22, 0), ``reset_core`` (11, 5), ``reset_both`` (6, 0)
+     - ``raster``, ``reset_core``, ``reset_both``
+     - the sequences of frames 26 to 28 and 29 to 31, at frames 28 and 31
+   * - key store
+     - every frame start, not ``rst_n``
+     - none
+     - none
+     - none
+
+In the scratch cases every failure lies at the first pixel after the bubble or frame start of its sequence, which
+confirms that each access was served in its own bubble. ``memory`` fails at
+frame 1 or 3 for the naive normal and table skips because its earlier writes during video land on the flat plane's
+word. It fails at frame 22 for the skip that compares the read frame, because frame 21 reads nothing between two reads
+of one store frame at word 0. That is the hazard of the KEY_VALID sequence. The same variants of the three files on
+the highlight revision's RTL (``eco/rtl.patch`` leaves them unchanged) fail ``memory`` at the same frame and pixel.
+
+The following could not be shown. ``rst_n`` changes neither a macro's contents nor its output, and no bus access is
+served while the core is in reset, so a skip that misses only ``rst_n`` reads the right word after it, and the three
+variants forced by everything but ``rst_n`` pass every run. The reset only gives the skip a known state after power-up,
+which no RTL bench case can disturb. KEY_VALID changes only at a frame start, which always swaps the key store frame,
+so a skip forced at every frame start covers it and no sequence can tell the two apart. The key store has no bus
+access, and the decimator writes only the fill frame. Every sequence above could be expressed in the case format. The
+format places bubbles, not the cycle in which an access is served, so the serving bubble follows from the 48-pixel
+lead, as the failing pixels confirm.
 
 Surviving mutants
 -----------------
