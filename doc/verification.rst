@@ -69,7 +69,9 @@ the next pixel read. The run ``memory`` plays the sequences below after its earl
 falloff table) allows bus writes during active video, so writes are among them. Each bus access is posted 48 pixels
 ahead of a one-cycle bubble in a frame with no other idle cycle, so the interface's rule (first idle cycle at that
 memory) serves it in that bubble. For each sequence the generator requires the pixel after it to differ from the
-pixel that the stale word would give.
+pixel that the stale word would give. Those checks were seen to fail, in scratch runs of the generator, with a key
+that stays the same from frame to frame, with frame 26 played at its whole length and with no pixel at which a stale
+word shows.
 
 .. list-table:: Read-skip sequences of ``memory``
    :header-rows: 1
