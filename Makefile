@@ -20,7 +20,7 @@ LOGS := $(BLOCK)/logs
 export REPORTS := $(BLOCK)/reports
 export SDC_FILE
 
-.PHONY: all synth floorplan place place-groute cts pads groute route eco final signoff signoff-revision release release-revision check-clocks check-clocks-bad check-final ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad check-spine check-spine-bad check-gds-bad check-stream-bad early clean FORCE
+.PHONY: all synth floorplan place place-groute cts pads groute route eco final signoff signoff-revision release release-revision check-clocks check-clocks-bad check-final ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad check-spine check-spine-bad check-pins check-pins-bad pin-table check-gds-bad check-stream-bad early clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -59,8 +59,8 @@ synth: $(BLOCK)/1_synth.odb
 
 # floorplan, scan replacement, power grid
 $(STAMPS)/floorplan.hash: FORCE $(BLOCK)/1_synth.odb
-	$(call stamp,$(STAMPS)/synth.hash flow/floorplan.tcl flow/pins.tcl $(FLOW_TCL),$(FLOW_SETTINGS) \
-	    LSG_OUTLINE CORE_MARGIN MACRO_GAP SPINE_GAP PIN_CORRIDOR MACRO_HALO MIN_ROW_WIDTH IO_PLACER_H IO_PLACER_V PLACE_SITE)
+	$(call stamp,$(STAMPS)/synth.hash flow/floorplan.tcl flow/pins.tcl flow/pins.tsv $(FLOW_TCL),$(FLOW_SETTINGS) \
+	    LSG_OUTLINE CORE_MARGIN MACRO_GAP SPINE_GAP PIN_CORRIDOR MACRO_HALO MIN_ROW_WIDTH PLACE_SITE)
 
 $(BLOCK)/2_1_floorplan.odb: $(STAMPS)/floorplan.hash
 	$(call openroad,flow/floorplan.tcl,$(BLOCK)/1_synth.odb,$@)
@@ -81,14 +81,10 @@ $(BLOCK)/2_3_pdn.odb: $(STAMPS)/pdn.hash
 floorplan: $(BLOCK)/2_3_pdn.odb
 
 # global placement, scan stitching, repair, detailed placement
-# PIN_SOURCE, a placed database of another build, gives the pins in place of the pin placer, before the
-# timing-driven placement (the highlight revision takes the base's). Left empty the stage runs the pin placer.
 $(STAMPS)/global.hash: FORCE $(BLOCK)/2_3_pdn.odb
-	$(call stamp,$(STAMPS)/pdn.hash flow/place.tcl flow/pins.tcl $(FLOW_TCL) $(if $(PIN_SOURCE),flow/copy_pins.tcl $(PIN_SOURCE)),$(FLOW_SETTINGS) \
-	    PLACE_DENSITY PLACE_ROUTABILITY MACRO_HALO IO_PLACER_H IO_PLACER_V $(if $(PIN_SOURCE),PIN_SOURCE))
+	$(call stamp,$(STAMPS)/pdn.hash flow/place.tcl $(FLOW_TCL),$(FLOW_SETTINGS) PLACE_DENSITY PLACE_ROUTABILITY MACRO_HALO)
 
 $(BLOCK)/3_1_global.odb: $(STAMPS)/global.hash
-	$(if $(PIN_SOURCE),@[ -f $(PIN_SOURCE) ] || { echo "$(PIN_SOURCE) is missing: run make place first"; exit 1; })
 	$(call openroad,flow/place.tcl,$(BLOCK)/2_3_pdn.odb,$@)
 
 $(STAMPS)/stitch.hash: FORCE $(BLOCK)/3_1_global.odb
@@ -248,6 +244,37 @@ check-floorplan-bad: $(BLOCK)/3_4_detail.odb
 	    echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	grep 'FAIL: u_normal.bank0 is MX' $(LOGS)/check_floorplan_bad.log
 
+# signal pins of a database against flow/pins.tsv, by default the final one; the bad cases move clk by one Metal4
+# track, and take a table that is missing or has a cut row
+PINS_ODB ?= $(BLOCK)/6_final.odb
+
+check-pins: $(PINS_ODB)
+	@mkdir -p $(LOGS)
+	set -o pipefail; INPUT_ODB=$< PIN_TABLE=flow/pins.tsv $(OPENROAD) -exit -no_init scripts/check_pins.tcl 2>&1 \
+	    | tee $(LOGS)/check_pins_$(basename $(notdir $<)).log
+
+check-pins-bad: $(PINS_ODB)
+	@mkdir -p $(LOGS)
+	INPUT_ODB=$< OUTPUT_ODB=$(BLOCK)/bad_pins.odb $(OPENROAD) -exit -no_init tests/cases/bad_pins.tcl
+	if INPUT_ODB=$(BLOCK)/bad_pins.odb PIN_TABLE=flow/pins.tsv $(OPENROAD) -exit -no_init scripts/check_pins.tcl \
+	    > $(LOGS)/check_pins_bad.log 2>&1; then echo "check_pins passed a pin moved by one track"; exit 1; fi
+	grep '^PINS FAIL' $(LOGS)/check_pins_bad.log
+	grep -c '^MISMATCH clk: ' $(LOGS)/check_pins_bad.log | grep -qx 2
+	rm -f $(BLOCK)/missing_pins.tsv
+	if INPUT_ODB=$< PIN_TABLE=$(BLOCK)/missing_pins.tsv $(OPENROAD) -exit -no_init scripts/check_pins.tcl \
+	    > $(LOGS)/check_pins_missing.log 2>&1; then echo "check_pins passed without a table"; exit 1; fi
+	grep '^PINS FAIL' $(LOGS)/check_pins_missing.log
+	awk -F '\t' -v OFS='\t' '$$1 == "rst_n" {NF = 6} {print}' flow/pins.tsv > $(BLOCK)/cut_pins.tsv
+	if INPUT_ODB=$< PIN_TABLE=$(BLOCK)/cut_pins.tsv $(OPENROAD) -exit -no_init scripts/check_pins.tcl \
+	    > $(LOGS)/check_pins_cut.log 2>&1; then echo "check_pins passed a table with a cut row"; exit 1; fi
+	grep '^PINS FAIL' $(LOGS)/check_pins_cut.log
+	grep '^MISMATCH .*does not read' $(LOGS)/check_pins_cut.log
+
+# the pin table, written once from release 1.0's base final database, which PIN_TABLE_SOURCE names
+pin-table:
+	@[ -f "$(PIN_TABLE_SOURCE)" ] || { echo "PIN_TABLE_SOURCE must name release 1.0's base 6_final.odb"; exit 1; }
+	INPUT_ODB=$(PIN_TABLE_SOURCE) PIN_TABLE=flow/pins.tsv $(OPENROAD) -exit -no_init flow/pin_table.tcl
+
 # the GDS check must fail on wide TopMetal2 lines 3 um apart, and measure no TM2.bR place at 6 um
 GDS_BAD := $(BUILD)/gds_bad
 
@@ -325,18 +352,17 @@ signoff-revision: $(BLOCK)/6_final.gds
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(SIGNOFF_BUILD) --out $(abspath $(SIGNOFF_BUILD))/signoff/$(LEVEL) || status=1; \
 	for check in check-final check-clocks xcheck check-floorplan check-floorplan-bad check-spine check-spine-bad \
-	    check-clocks-bad check-gds-bad check-stream-bad xcheck-bad scan-flush-bad; do $(MAKE) --no-print-directory BUILD=$(BUILD) $$check || { echo "$$check failed"; status=1; }; done; \
+	    check-pins check-pins-bad check-clocks-bad check-gds-bad check-stream-bad xcheck-bad scan-flush-bad; do $(MAKE) --no-print-directory BUILD=$(BUILD) $$check || { echo "$$check failed"; status=1; }; done; \
 	$(KLAYOUT) -zz -rd gds=$(BLOCK)/6_final.gds -r scripts/check_gds.py || status=1; \
 	exit $$status
 
-# Both revisions: the base's global placement first, whose pins the highlight takes, then the base's and the
-# highlight's layouts side by side, each make running one stage at a time with NUM_CORES threads, then the sign-off and own checks of each side by side, then the hand-off views of both and their
-# pin comparison. The highlight's sign-off reads the base's final database ([frozen]), so it runs only once the base's
-# layout is built; a revision whose layout failed is not signed, and -o keeps a failed base from being built again.
-# The target fails if any step fails.
+# Both revisions: the base's and the highlight's layouts side by side, each from the pin table and each make running
+# one stage at a time with NUM_CORES threads, then the sign-off and own checks of each side by side, then the hand-off
+# views of both and their pin comparison. The highlight's sign-off reads the base's final database ([frozen]), so it
+# runs only once the base's layout is built; a revision whose layout failed is not signed, and -o keeps a failed base
+# from being built again. The target fails if any step fails.
 signoff: check-highlight-build
 	status=0; base=0; highlight=0; \
-	$(MAKE) --no-print-directory $(BLOCK)/3_1_global.odb || { echo "the base's placement failed"; status=1; }; \
 	$(MAKE) --no-print-directory final & base_job=$$!; \
 	$(MAKE) --no-print-directory highlight-final & highlight_job=$$!; \
 	wait $$base_job || { echo "the base's layout failed"; base=1; status=1; }; \

@@ -45,10 +45,6 @@ export UTILIZATION_MAX = 0.52
 # and no band above the highlight revision's planned 55%, so that the base leaves it room
 export BAND_DENSITY_MAX = 0.55
 
-# pins: west and east edges on Metal3, north edge on Metal4
-export IO_PLACER_H = Metal3
-export IO_PLACER_V = Metal4
-
 # power grid, in um
 export PDN_METAL5_WIDTH = 2.0
 export PDN_METAL5_PITCH = 30.0

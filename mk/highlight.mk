@@ -46,13 +46,11 @@ HIGHLIGHT_ECO_SETUP_MARGIN := 0.15
 # mending was timed on the old wires and its route took hold at fast to -0.031 ns (route-16).
 HIGHLIGHT_ECO_ROUNDS := 4
 
-# The highlight's placement takes the base's pins from the base's global placement, which make place builds.
-HIGHLIGHT_PIN_SOURCE := $(BLOCK)/3_1_global.odb
-
 # any target of the flow on the patched copy, for example make highlight-synth, make highlight-place or make
-# highlight-signoff-revision, with the highlight's sign-off level and settings
+# highlight-signoff-revision, with the highlight's sign-off level and settings. Its pins come from flow/pins.tsv as
+# the base's do, so its layout needs nothing of the base's until sign-off.
 highlight-%: $(HIGHLIGHT)/stamps/copy FORCE
-	$(MAKE) BUILD=$(abspath $(BUILD))/highlight PIN_SOURCE=$(HIGHLIGHT_PIN_SOURCE) RTL_DIR=$(abspath $(BUILD))/highlight/rtl \
+	$(MAKE) BUILD=$(abspath $(BUILD))/highlight RTL_DIR=$(abspath $(BUILD))/highlight/rtl \
 	    TB_DIR=$(abspath $(BUILD))/highlight/tb LEVEL=lsg_highlight SIGNOFF_BUILD=$(BUILD) PLACE_ROUTABILITY=1 ECO_ROUNDS=$(HIGHLIGHT_ECO_ROUNDS) \
 	    ECO_SETUP_MARGIN=$(HIGHLIGHT_ECO_SETUP_MARGIN) \
 	    "ROUTING_LAYER_ADJUSTMENTS=$(HIGHLIGHT_LAYER_ADJUSTMENTS)" "LAYER_CAPACITANCE=$(LAYER_CAPACITANCE_FITTED)" $*

@@ -116,9 +116,6 @@ if {!$unplaced} {
 
 # pins: each interface on its edge, layer and stretch
 set edge_layers [dict create left Metal3 right Metal3 top Metal4]
-if {$::env(IO_PLACER_H) ne "Metal3" || $::env(IO_PLACER_V) ne "Metal4"} {
-    fail "pins go on $::env(IO_PLACER_H) and $::env(IO_PLACER_V), the plan has Metal3 west and east, Metal4 north"
-}
 set grouped {}
 foreach group [dict keys $port_groups] {
     lappend grouped {*}[group_ports $group]
