@@ -14,7 +14,8 @@ Pins
 
 Signal pins are stubs on the outline, 0.20 um wide and 0.72 um deep, on Metal3 on the west and east edges and on Metal4
 on the north edge. The south edge has no pin. Positions are pin centres along the edge, measured from the south-west
-corner of the outline, and the LEF abstract gives every shape.
+corner of the outline, and the LEF abstract gives every shape. Both revisions place their pins from one table in the
+repository, written from release 1.0's base final database, and each revision's final pins are checked against it.
 
 .. list-table:: Pins
    :header-rows: 1

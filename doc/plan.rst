@@ -474,26 +474,32 @@ normal bank 1, and with all of them there it overflowed in global route after th
      - Metal4
      - ``s_axi_*``, ``clk``, ``aclk``, ``rst_n``, ``aresetn``
 
-The highlight revision is placed again from its own netlist on the base's floorplan. The floorplan and grid scripts
-are the base's, so its outline, macros and grid come out the same. The pin placer, run after the first global
-placement, chooses each pin's place within its edge region from the cells' positions, so on the highlight's netlist it
-moved 94 of the 228 signal pins along their edges, by up to 147 um, and changed their order (run clean-04). The
-highlight's placement therefore takes every signal pin, shape for shape, from the base's global placement
-(``PIN_SOURCE``) in place of the pin placer, between the global placement without pins and the timing-driven one, so
-that its cells are placed for the pins that it ships with; no later stage moves a pin, and sign-off's frozen check
-compares outline and pins with the base's final database. Copied after the timing-driven placement instead, the pins
-left the cells where they had been placed for the pin placer's pins, and spine gap 1 took 55.2% of its tracks against
-the 55% bar (run trial-05). A functional ECO on the base's routed database was not chosen, because the highlight adds about
-2,700 cells (34,000 um2), most of them in the shader beside the falloff table, where the band below the table is the
-most crowded of the block. Placed in the base's way, the highlight overflowed 107 global-route edges there (run
-trial-04). Routability-driven global placement (PLACE_ROUTABILITY = 1), which spreads the cells where the placer's own
-route finds congestion, brought the shading region to 41.0% and both bands to 48.5%, and with Metal5 held back 5% in
-place of 10% both global routes of the revision converged with no overflow. The highlight revision is built with those
-settings (mk/highlight.mk), and the base keeps its own. Placed for the base's pins, the highlight's first global
-route (the pad stage's) overflowed 15 edges, all in one column of the channel below the falloff table, where the
-supply vias under a TopMetal1 strap at x = 2,410 um leave 17 to 18 horizontal tracks per gcell to the nets between the
-shader and the rest of the band. The highlight therefore holds back 35% of Metal3 and none of Metal5, in place of 40%
-and 5%, and its global route then has no overflow (run trial-06).
+The pins are release 1.0's and do not move again. They are held in ``flow/pins.tsv``, one row per pin shape with its
+layer, rectangle in um and placement status, which ``flow/pin_table.tcl`` wrote from release 1.0's base final database
+(``make pin-table``). Both revisions' floorplans place every signal pin from the table, so the pin placer no longer
+runs and the edges and layers above are those of release 1.0's pins. The highlight revision is placed again from its
+own netlist on the same floorplan, and its layout needs nothing of the base's before sign-off. The pin placer had
+chosen each pin's place within its edge region from the cells' positions, so on the highlight's netlist it moved 94 of
+the 228 signal pins along their edges, by up to 147 um, and changed their order (run clean-04). The placement still
+places the cells once without the pins and then, timing-driven, with them, the order in which release 1.0 was placed
+with the pin placer between the two. The cells of both revisions are therefore placed for the pins that they ship
+with, and both placements come out instance for instance as release 1.0's (run pins-01). With pins that moved after
+the timing-driven placement, the cells stood where they had been placed for other pins, and spine gap 1 took 55.2% of
+its tracks against the 55% bar (run trial-05). No later stage moves a pin. ``make check-pins`` compares the final
+database's pins with the table, and sign-off's frozen check compares the highlight's outline and pins with the base's
+final database.
+
+A functional ECO on the base's routed database was not chosen for the highlight, because it adds about 2,700 cells
+(34,000 um2), most of them in the shader beside the falloff table, where the band below the table is the most crowded
+of the block. Placed in the base's way, the highlight overflowed 107 global-route edges there (run trial-04).
+Routability-driven global placement (PLACE_ROUTABILITY = 1), which spreads the cells where the placer's own route
+finds congestion, brought the shading region to 41.0% and both bands to 48.5%, and with Metal5 held back 5% in place
+of 10% both global routes of the revision converged with no overflow. The highlight revision is built with those
+settings (mk/highlight.mk), and the base keeps its own. Placed for the base's pins, the highlight's first global route
+(the pad stage's) overflowed 15 edges, all in one column of the channel below the falloff table, where the supply vias
+under a TopMetal1 strap at x = 2,410 um leave 17 to 18 horizontal tracks per gcell to the nets between the shader and
+the rest of the band. The highlight therefore holds back 35% of Metal3 and none of Metal5, in place of 40% and 5%, and
+its global route then has no overflow (run trial-06).
 
 Power grid
 ----------

@@ -265,9 +265,9 @@ Synthesis took 2.2 minutes and the run 2, which CI's 20 minutes do not leave, so
 The four survivors of the default draw are those of the base (Surviving mutants). The survivors of two more draws
 are given under Further mutant draws. None of them lies in the highlight's logic.
 
-``make signoff`` builds the base's global placement, whose pins the highlight's placement takes, then both
-revisions' layouts side by side (two makes, each running one stage at a time with ``NUM_CORES`` threads), then signs
-each side by side: ``make signoff-revision`` runs ``signoff run signoff/lsg.toml``
+``make signoff`` builds both revisions' layouts side by side from the start, since both take their pins from
+``flow/pins.tsv`` (two makes, each running one stage at a time with ``NUM_CORES`` threads), then signs each side by
+side: ``make signoff-revision`` runs ``signoff run signoff/lsg.toml``
 and every own check with its bad case on the base, and ``make highlight-signoff-revision`` does the same with
 ``signoff/lsg_highlight.toml`` on the highlight's build, with ``-D build`` naming the top build folder, since the
 level's files lie under ``build/highlight/lsg`` and its ``[frozen]`` start is ``build/lsg/6_final.odb``. The highlight
@@ -458,6 +458,21 @@ layer of every master's flattened tree with the source, and fails on any differe
 cell or a LEF file that the technology file cannot reach from the DEF's folder. ``tests/cases/bad_stream.sh`` (``make
 check-stream-bad``, run in CI) streams a small block with two SRAMs both ways, and the check fails with the merged
 trees.
+
+Pins
+----
+
+``scripts/check_pins.tcl`` (``make check-pins``) compares every signal port of the final database with the pin table
+``flow/pins.tsv``: each port must have exactly the table's shapes, each with the table's layer, rectangle and
+placement status, with none missing and none added, and every row must name a signal port. It prints one line for each
+mismatch and ends with ``PINS PASS`` or ``PINS FAIL``. A missing table or database, a table without its generator's
+first line or column header, and a row that does not read (a wrong field count, an unknown layer or status, a
+coordinate off the database grid) fail it. ``PINS_ODB`` points it at another database. ``make check-pins-bad`` runs
+``tests/cases/bad_pins.tcl``, which moves ``clk`` east by one Metal4 track (0.42 um) in a copy of the database, and
+requires the check to find that pin's moved shape added and its table shape missing, then requires it to fail without
+a table and with the ``rst_n`` row cut to six fields. Both run in ``make signoff-revision`` for either revision. On
+release 1.0's two final databases (run clean-06) the check passes with 228 ports and 228 shapes each, its three bad
+cases fail, and it passes on both revisions' placements built from the table (run pins-01).
 
 Hand-off views
 --------------

@@ -262,3 +262,12 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 0
      - clean, both
      - base 1,078,187, 69,627; highlight 1,118,514, 72,637
+   * - :doc:`pins-01`
+     - cf6d932
+     - both revisions from synthesis to detailed placement with the pins from flow/pins.tsv
+     - base +0.015, highlight -0.037 after detailed placement (flow)
+     - not taken
+     - not a target yet
+     - not run
+     - not run
+     - base 997,281, 65,316; highlight 1,030,766, 67,931; both instance for instance release 1.0's placements

@@ -97,11 +97,13 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants of both revisions (`make ci-highlight` for the highlight's, on the patched copy); the four-state reset check and its bad case; the flow through detailed placement; `signoff run --early` on the placed database; the floorplan and scan check, the GDS layer check and the GDS stream check, each on a bad input |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make pads`, `make groute`, `make route`, `make eco`, `make final` | flow stages; each saves a database under build/lsg. `make pads` chooses the aclk pads on the global routes of the trees, `make groute` routes globally and repairs on the global-route parasitics, `make route` routes in detail, `make eco` repairs on the extracted routed wires, routes again, and repairs once more on its own new routes with only the touched nets routed again, and `make final` streams the GDS (from the ECO stage's database, or from the routed one with `ECO=0`) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make pads`, `make groute`, `make route`, `make eco`, `make final` | flow stages; each saves a database under build/lsg. `make floorplan` places the signal pins from flow/pins.tsv, `make pads` chooses the aclk pads on the global routes of the trees, `make groute` routes globally and repairs on the global-route parasitics, `make route` routes in detail, `make eco` repairs on the extracted routed wires, routes again, and repairs once more on its own new routes with only the touched nets routed again, and `make final` streams the GDS (from the ECO stage's database, or from the routed one with `ECO=0`) |
 | `make place-groute` | a global route of the placed design, for overflow and timing with routed wire estimates ahead of the clock trees |
-| `make signoff` | both revisions: every result of each from the committed files to GDS, the base's global placement first (the highlight's placement takes its pins), then the base's and the highlight's layouts side by side (each make one stage at a time with `NUM_CORES` threads), then each revision's sign-off and own checks side by side, then `make views`, `make highlight-views`, `make compare-views` and `make compare-views-bad`; every step runs whatever an earlier one found, and the target fails if any did. `BUILD` must name the same folder as build/, since design_highlight.json reads build/highlight |
+| `make signoff` | both revisions: every result of each from the committed files to GDS, the base's and the highlight's layouts side by side from the start, since both take their pins from flow/pins.tsv (each make one stage at a time with `NUM_CORES` threads), then each revision's sign-off and own checks side by side, then `make views`, `make highlight-views`, `make compare-views` and `make compare-views-bad`; every step runs whatever an earlier one found, and the target fails if any did. `BUILD` must name the same folder as build/, since design_highlight.json reads build/highlight |
 | `make signoff-revision` | one revision: its layout, `signoff run` of its level and the own checks with their bad cases (`make highlight-signoff-revision` for the highlight, which needs the base's final database for its `[frozen]` table) |
 | `make release` | `signoff run --release` on both levels side by side, in build/signoff/lsg.release and build/signoff/lsg_highlight.release |
+| `make check-pins`, `make check-pins-bad` | the signal pins of the final database (or of `PINS_ODB`) against flow/pins.tsv, shape for shape with layer and placement status, and the check failing with `clk` moved by one track, with no table and with a cut row |
+| `make pin-table PIN_TABLE_SOURCE=...` | writes flow/pins.tsv, the pins of both revisions, from release 1.0's base final database (flow/pin_table.tcl); it was run once and its output is committed |
 | `make check-spine`, `make check-spine-bad` | the spine's Metal2 and Metal4 track use by crossing nets in each opening on the global-route guides, against SPINE_TRACK_USE_MAX, and the check failing with gap 1 crowded |
 | `make check-final`, `make check-clocks` | utilization, band density and scan shift on the final database; clock insertion, spread and the aclk/clk match in both modes at three corners |
 | `make views` | the hand-off views of the revision in `BUILD` from its final database: GDS, LEF abstract, Liberty at slow, typical and fast, netlist, SPEF of each corner and the SDC of each mode, in build/views/lsg (`make highlight-views` for the highlight revision, in build/highlight/views/lsg); `-j4` runs the corners side by side |
@@ -120,9 +122,9 @@ Stages rerun when the content of their inputs changes. `build/` may be a link to
 | tb/ | the top-level testbench |
 | model/ | the reference model and the case generator |
 | tests/cases/ | generated bench cases and the bad inputs of the own checks |
-| flow/ | ORFS synthesis settings, SDC by mode, the Tcl stages, and in flow/views the sessions that write the hand-off views |
+| flow/ | ORFS synthesis settings, SDC by mode, the Tcl stages, the pin table (pins.tsv) with its generator, and in flow/views the sessions that write the hand-off views |
 | mk/ | make rules that the Makefile includes, one file each |
-| scripts/ | the own checks (floorplan, clocks, GDS layers, scan shift, four-state run, LEF pins of the two revisions) and the layout picture |
+| scripts/ | the own checks (floorplan, pins, clocks, GDS layers, scan shift, four-state run, LEF pins of the two revisions) and the layout picture |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | plan, interface, integration notes and design review |
 | runs/ | run table and records |
