@@ -128,6 +128,7 @@ module lsg #(
     lsg_regs u_regs (
         .aclk             (aclk),
         .reset_n          (bus_reset_n),
+        .scan_mode        (scan_mode),
         .s_axi_awaddr     (s_axi_awaddr),
         .s_axi_awvalid    (s_axi_awvalid),
         .s_axi_awready    (s_axi_awready),

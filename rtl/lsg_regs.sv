@@ -1,6 +1,7 @@
 module lsg_regs (
     input  logic                     aclk,
     input  logic                     reset_n,
+    input  logic                     scan_mode,
 
     input  logic [13:0]              s_axi_awaddr,
     input  logic                     s_axi_awvalid,
@@ -303,12 +304,22 @@ module lsg_regs (
         end
     end
 
-    // register writes
+    // register writes, with the pending set clocked only by a write or in reset
+    logic        register_write;
     logic [63:0] selected;
+    logic        pending_clk;
 
-    assign selected = {63'd0, access & write & register_space} << index;
+    assign register_write = access & write & register_space;
+    assign selected = {63'd0, register_write} << index;
 
-    always_ff @(posedge aclk) begin
+    lsg_clock_gate u_pending_gate (
+        .clk         (aclk),
+        .enable      (register_write | ~reset_n),
+        .test_enable (scan_mode),
+        .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
         if (!reset_n) begin
             {width, height, mesh_last_column, mesh_last_row, light_plane, shadow_plane, light, half, ambient, diffuse, specular, shadow_gain} <= SETTINGS_RESET;
         end else begin
