@@ -330,6 +330,7 @@ module lsg #(
     lsg_decimate u_decimate (
         .clk           (clk),
         .reset_n       (core_reset_n),
+        .scan_mode     (scan_mode),
         .frame_start   (frame_start),
         .in_valid      (in_valid),
         .in_sof        (in_sof),

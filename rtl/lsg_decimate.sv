@@ -1,6 +1,7 @@
 module lsg_decimate (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_mode,
     input  logic        frame_start,
     input  logic        in_valid,
     input  logic        in_sof,
@@ -137,14 +138,20 @@ module lsg_decimate (
     logic        key_request;
     logic [1:0]  key_bank;
     logic [10:0] key_slot;
+    logic        group_clk;
 
-    always_ff @(posedge clk) begin
-        if (group_end) begin
-            total <= (first_line ? 17'd0 : 17'(column_sum)) + 17'(group_sum[13:2]);
-            total_line <= line;
-            key_bank <= {row[0], column[0]};
-            key_slot <= key_index;
-        end
+    lsg_clock_gate u_group_gate (
+        .clk         (clk),
+        .enable      (group_end),
+        .test_enable (scan_mode),
+        .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+        total <= (first_line ? 17'd0 : 17'(column_sum)) + 17'(group_sum[13:2]);
+        total_line <= line;
+        key_bank <= {row[0], column[0]};
+        key_slot <= key_index;
     end
 
     always_ff @(posedge clk) begin
@@ -222,10 +229,17 @@ module lsg_decimate (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (scale_active) begin
-            accumulator <= step_sum[18:2];
-        end
+    logic scale_clk;
+
+    lsg_clock_gate u_scale_gate (
+        .clk         (clk),
+        .enable      (scale_active),
+        .test_enable (scan_mode),
+        .gated_clk   (scale_clk)
+    );
+
+    always_ff @(posedge scale_clk) begin
+        accumulator <= step_sum[18:2];
     end
 
     // mean, clamped to 8 bits
@@ -235,18 +249,39 @@ module lsg_decimate (
 
     // key write, carried to the key store over plain register stages
     logic [TRANSPORT_STAGES:0]       transport_enable;
+    logic [TRANSPORT_STAGES:0]       transport_load;
+    logic [TRANSPORT_STAGES:0][20:0] transport_in;
     logic [TRANSPORT_STAGES:0][20:0] transport_word;
+
+    assign transport_load = {transport_enable[TRANSPORT_STAGES-1:0], scale_done};
+    assign transport_in = {transport_word[TRANSPORT_STAGES-1:0], key_bank, key_slot, mean};
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             transport_enable <= '0;
         end else begin
-            transport_enable <= {transport_enable[TRANSPORT_STAGES-1:0], scale_done};
+            transport_enable <= transport_load;
         end
     end
 
-    always_ff @(posedge clk) begin
-        transport_word <= {transport_word[TRANSPORT_STAGES-1:0], key_bank, key_slot, mean};
+    // the key store takes a word only with write_enable, so each stage is
+    // clocked only when a 1 enters the enable bit beside it
+    for (genvar stage = 0; stage <= TRANSPORT_STAGES; stage++) begin : transport
+        logic        stage_clk;
+        logic [20:0] word;
+
+        lsg_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (transport_load[stage]),
+            .test_enable (scan_mode),
+            .gated_clk   (stage_clk)
+        );
+
+        always_ff @(posedge stage_clk) begin
+            word <= transport_in[stage];
+        end
+
+        assign transport_word[stage] = word;
     end
 
     assign write_enable = transport_enable[TRANSPORT_STAGES];
