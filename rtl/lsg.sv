@@ -235,6 +235,7 @@ module lsg #(
     lsg_plane u_light_plane (
         .clk          (clk),
         .reset_n      (core_reset_n),
+        .scan_mode    (scan_mode),
         .in_valid     (in_valid),
         .in_sof       (in_sof),
         .in_eol       (in_eol),
@@ -249,6 +250,7 @@ module lsg #(
     lsg_plane u_shadow_plane (
         .clk          (clk),
         .reset_n      (core_reset_n),
+        .scan_mode    (scan_mode),
         .in_valid     (in_valid),
         .in_sof       (in_sof),
         .in_eol       (in_eol),

@@ -1,6 +1,7 @@
 module lsg_plane (
     input  logic             clk,
     input  logic             reset_n,
+    input  logic             scan_mode,
     input  logic             in_valid,
     input  logic             in_sof,
     input  logic             in_eol,
@@ -163,8 +164,22 @@ module lsg_plane (
         denominator_step = advance ? coefficients[PLANE_G] : '0;
     end
 
-    always_ff @(posedge clk) begin
+    // the line accumulator is clocked only at a frame or line start, so it can hold
+    // carries that are not yet added in. accumulate and resolve take them as they are.
+    logic denominator_line_clk;
+
+    lsg_clock_gate u_denominator_line_gate (
+        .clk         (clk),
+        .enable      (restart | new_line),
+        .test_enable (scan_mode),
+        .gated_clk   (denominator_line_clk)
+    );
+
+    always_ff @(posedge denominator_line_clk) begin
         denominator_line <= accumulate(denominator_line_base, denominator_line_step);
+    end
+
+    always_ff @(posedge clk) begin
         denominator_sum <= accumulate(denominator_base, denominator_step);
     end
 
@@ -306,6 +321,7 @@ module lsg_plane (
         logic        scaled_carry;
         logic [15:0] scaled;
         logic [14:0] limit;
+        logic        line_clk;
 
         // accumulators, stage 6
         always_comb begin
@@ -323,8 +339,18 @@ module lsg_plane (
             value_step = advance_delay[5] ? coefficients[STEP] : '0;
         end
 
-        always_ff @(posedge clk) begin
+        lsg_clock_gate u_line_gate (
+            .clk         (clk),
+            .enable      (restart_delay[5] | new_line_delay[5]),
+            .test_enable (scan_mode),
+            .gated_clk   (line_clk)
+        );
+
+        always_ff @(posedge line_clk) begin
             line_start <= accumulate(line_base, line_step);
+        end
+
+        always_ff @(posedge clk) begin
             value_sum <= accumulate(value_base, value_step);
         end
 
