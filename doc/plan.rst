@@ -611,8 +611,100 @@ on the new routes allows for.
 Paths between the two clocks are timed as synchronous, with the chip's 100 ps pin-to-pin skew
 (:doc:`integration`) added to their uncertainty.
 
-Clock gates (``lsg_clock_gate``, an sg13g2_slgcp_1) gate the four banks of the active settings, which load only at a
-commit, and the read data registers of each key store macro, which load only in the cycle after that macro was read.
+Registers that load only on an enable which is low in most cycles of sustained video stand behind clock gates
+(``lsg_clock_gate``, an sg13g2_slgcp_1 in the RTL): they load per bus write, per frame, per line, per group of 16
+pixels or after a key store read. Registers that load with every pixel are not gated, because a pixel arrives in
+nearly every cycle of a frame. A gate passes the edge that follows a cycle with its enable at 1. Its test input is
+``scan_mode``, so every gate is open in scan and the gated registers shift in their chains like the others. The
+enables of gated registers with a reset include that reset, so they take their reset values on the same edge as
+before.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 27 6 22 30 15
+
+   * - Gate
+     - Clock
+     - Enable
+     - Registers (flip-flops after synthesis)
+     - Enable duty
+   * - ``u_regs.u_pending_gate``
+     - aclk
+     - register write, ``reset_n`` low
+     - pending set (752)
+     - 0
+   * - ``u_active.u_light_plane_gate``, ``u_shadow_plane_gate``, ``u_shading_gate``, ``u_frame_gate``
+     - clk
+     - commit copy, ``reset_n`` low
+     - active set in four banks (288, 288, 129, 43)
+     - 0.006%
+   * - ``u_keystore.frame_registers[f].bank_registers[b].gate``, eight
+     - clk
+     - frame f read in the cycle before
+     - read data of each key store macro (64 each)
+     - 32.7% each frame
+   * - ``u_light_plane.u_denominator_line_gate``, ``u_shadow_plane.u_denominator_line_gate``
+     - clk
+     - ``restart``, ``new_line``
+     - ``denominator_line`` (34 each)
+     - 0.052%
+   * - ``u_light_plane.numerator[k].u_line_gate``, ``u_shadow_plane.numerator[k].u_line_gate``, four
+     - clk
+     - ``restart_delay[5]``, ``new_line_delay[5]``
+     - ``line_start`` (34 each)
+     - 0.052%
+   * - ``u_decimate.u_group_gate``
+     - clk
+     - ``group_end``
+     - ``total``, ``key_bank``, ``key_slot``, ``total_line`` with its scale table (49)
+     - 6.2%
+   * - ``u_decimate.u_scale_gate``
+     - clk
+     - ``scale_active``
+     - ``accumulator`` (17)
+     - 22.8%
+   * - ``u_decimate.transport[k].u_gate``, three
+     - clk
+     - the bit entering ``transport_enable[k]``
+     - the key write word of stage k (21 each)
+     - 2.1% each
+
+The duty is the share of cycles in which the gate passes an edge, counted over the workload run of the testbench
+(``test=workload``) from the first rise of ``vin_valid`` to the last fall of ``vout_valid``: 17,397 ``clk`` and 8,698
+``aclk`` cycles. That raster is 1920 by 3, so line and block-row events come more often than at 1080 lines. The
+flip-flop counts are those of the synthesized netlist, which folds ``total_line`` into the 19 bits of its scale table.
+
+A line accumulator of a plane unit is clocked only at a frame or line start. Between starts it can therefore hold a
+carry between its parts that is not yet added in, which ``accumulate`` and ``resolve`` take as it is, so its position
+arithmetic is unchanged. A stage of the decimator's key write is clocked only when a 1 enters its enable bit, and the
+key store takes the word only with that enable.
+
+The pending set launches the copy into the active set, so 748 of its registers (all but the four low bits of WIDTH)
+launch paths between the two clocks from behind a gate of their own. Every other ``aclk`` register on such a path is
+ungated, and no gate of a plane unit or of the decimator stands ahead of a ``clk`` register on one. The registers on
+these paths, on which the ``aclk`` pads are matched to ``clk``, therefore stand on both gated and ungated branches of
+the ``aclk`` tree.
+
+.. list-table:: Registers on paths between ``aclk`` and ``clk`` (synthesized netlist)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Path
+     - Registers
+   * - ``aclk`` to ``clk``, launch
+     - ``u_regs``: the pending set (gated), ``address`` (bank bits), ``s_axi_rdata`` (write data), ``memory_address``,
+       ``memory_bytes``, ``memory_table``, ``request``, ``write``, ``commit_request``
+   * - ``aclk`` to ``clk``, capture
+     - ``u_active``: the active set and its four gates' enables, ``commit_ack``, ``ready``. ``u_normal``: the four
+       normal macros' inputs, ``memory_ack``, ``read_bank``, ``read_pending``. ``u_light``: the falloff table's inputs,
+       ``memory_ack``, ``read_pending``
+   * - ``clk`` to ``aclk``, launch
+     - ``u_active.commit_ack``, ``u_active.ready``, ``u_core_reset.stage``, ``u_decimate.key_valid``. ``u_normal``:
+       ``word``, ``read_hold``, ``lerp_u`` bank samples, ``read_bank``, ``read_first``, ``memory_ack``. ``u_light``:
+       ``entry``, ``read_hold``, ``read_first``, ``memory_ack``
+   * - ``clk`` to ``aclk``, capture
+     - ``u_regs``: ``access``, ``request``, ``commit_request``, ``memory_address``, ``memory_bytes``,
+       ``memory_table``, ``s_axi_rdata``, ``s_axi_bresp``, ``s_axi_bvalid``, ``s_axi_rvalid``
 
 Scan
 ----
