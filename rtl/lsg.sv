@@ -128,6 +128,7 @@ module lsg #(
     lsg_regs u_regs (
         .aclk             (aclk),
         .reset_n          (bus_reset_n),
+        .scan_mode        (scan_mode),
         .s_axi_awaddr     (s_axi_awaddr),
         .s_axi_awvalid    (s_axi_awvalid),
         .s_axi_awready    (s_axi_awready),
@@ -234,6 +235,7 @@ module lsg #(
     lsg_plane u_light_plane (
         .clk          (clk),
         .reset_n      (core_reset_n),
+        .scan_mode    (scan_mode),
         .in_valid     (in_valid),
         .in_sof       (in_sof),
         .in_eol       (in_eol),
@@ -248,6 +250,7 @@ module lsg #(
     lsg_plane u_shadow_plane (
         .clk          (clk),
         .reset_n      (core_reset_n),
+        .scan_mode    (scan_mode),
         .in_valid     (in_valid),
         .in_sof       (in_sof),
         .in_eol       (in_eol),
@@ -329,6 +332,7 @@ module lsg #(
     lsg_decimate u_decimate (
         .clk           (clk),
         .reset_n       (core_reset_n),
+        .scan_mode     (scan_mode),
         .frame_start   (frame_start),
         .in_valid      (in_valid),
         .in_sof        (in_sof),
