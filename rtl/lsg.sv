@@ -271,6 +271,7 @@ module lsg #(
     lsg_normal #(.NORMAL_BITS(NORMAL_BITS)) u_normal (
         .clk              (clk),
         .reset_n          (core_reset_n),
+        .scan_mode        (scan_mode),
         .core_ready       (core_ready),
         .in_valid         (markers_12[2]),
         .position_u       (light_u),

@@ -3,6 +3,7 @@ module lsg_normal #(
 ) (
     input  logic                               clk,
     input  logic                               reset_n,
+    input  logic                               scan_mode,
     input  logic                               core_ready,
     input  logic                               in_valid,
     input  logic [14:0]                        position_u,
@@ -163,11 +164,20 @@ module lsg_normal #(
     logic [1:0]       read_bank;
     logic [47:0]      read_hold;
 
+    // last pixel read of each bank
+    logic [3:0]       pixel_last;
+    logic [3:0][7:0]  pixel_last_address;
+    logic [3:0]       pixel_repeat;
+    logic [3:0]       bank_read;
+
     assign serve = reset_n & core_ready & memory_request.request & ~memory_request.table_select & ~memory_ack & ~read_pending & ~in_valid;
     assign bank_write = serve & memory_request.write;
 
+    // a pixel that needs the word of the bank's last pixel read skips the read, since the macro output holds while
+    // A_MEN is low. Any other enable of the bank, and the core reset, clear pixel_last, so the next pixel reads.
     for (genvar bank = 0; bank < 4; bank++) begin : access
-        assign bank_enable[bank] = pixel_enable[bank] | (serve & (memory_request.bank == 2'(bank)));
+        assign pixel_repeat[bank] = pixel_last[bank] & (pixel_last_address[bank] == pixel_address[bank]);
+        assign bank_enable[bank] = (pixel_enable[bank] & ~pixel_repeat[bank]) | (serve & (memory_request.bank == 2'(bank)));
         assign bank_address[bank] = in_valid ? pixel_address[bank] : memory_request.address;
     end
 
@@ -215,6 +225,7 @@ module lsg_normal #(
         if (!reset_n) begin
             read_pending <= 1'b0;
             read_first <= 1'b0;
+            pixel_last <= '0;
             // an access done just before the reset keeps its ack, so the bus side answers it OKAY
             memory_ack <= memory_ack & memory_request.request;
         end
@@ -222,22 +233,60 @@ module lsg_normal #(
             read_pending <= serve & ~memory_request.write;
             read_first <= read_pending;
             memory_ack <= memory_request.request & (memory_ack | bank_write | read_pending);
+            for (int bank = 0; bank < 4; bank++) begin
+                if (bank_enable[bank]) begin
+                    pixel_last[bank] <= in_valid;
+                end
+            end
         end
     end
 
-    // read data registered at the macros with no enable, stage 14, the macro output holds between reads
     always_ff @(posedge clk) begin
-        word <= bank_data;
+        for (int bank = 0; bank < 4; bank++) begin
+            if (bank_enable[bank]) begin
+                pixel_last_address[bank] <= pixel_address[bank];
+            end
+        end
+        bank_read <= bank_enable & ~{4{bank_write}};
+    end
+
+    // read data registered at the macros, stage 14, clocked only in the cycle after a read of their bank
+    for (genvar bank = 0; bank < 4; bank++) begin : capture
+        logic        gated_clk;
+        logic [47:0] held;
+
+        lsg_clock_gate gate (
+            .clk         (clk),
+            .enable      (bank_read[bank]),
+            .test_enable (scan_mode),
+            .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+            held <= bank_data[bank];
+        end
+
+        assign word[bank] = held;
     end
 
     // a pixel read can overwrite the macro register while ack is high, so the bus word is held one cycle later
+    logic hold_clk;
+
+    lsg_clock_gate hold_gate (
+        .clk         (clk),
+        .enable      (read_first),
+        .test_enable (scan_mode),
+        .gated_clk   (hold_clk)
+    );
+
     always_ff @(posedge clk) begin
         if (serve) begin
             read_bank <= memory_request.bank;
         end
-        if (read_first) begin
-            read_hold <= word[read_bank];
-        end
+    end
+
+    always_ff @(posedge hold_clk) begin
+        read_hold <= word[read_bank];
     end
 
     assign memory_read_data = read_first ? word[read_bank] : read_hold;
