@@ -287,6 +287,7 @@ module lsg #(
     lsg_light #(.NORMAL_BITS(NORMAL_BITS)) u_light (
         .clk              (clk),
         .reset_n          (core_reset_n),
+        .scan_mode        (scan_mode),
         .core_ready       (core_ready),
         .in_valid         (markers_24[2]),
         .normal           (normal),

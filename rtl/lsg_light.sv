@@ -3,6 +3,7 @@ module lsg_light #(
 ) (
     input  logic                               clk,
     input  logic                               reset_n,
+    input  logic                               scan_mode,
     input  logic                               core_ready,
     input  logic                               in_valid,
     input  logic signed [2:0][NORMAL_BITS-1:0] normal,
@@ -138,10 +139,17 @@ module lsg_light #(
     logic        read_pending;
     logic        read_first;
     logic [15:0] read_hold;
+    logic        pixel_last;
+    logic [7:0]  pixel_last_index;
+    logic        pixel_repeat;
+    logic        table_read;
 
     assign serve = reset_n & core_ready & memory_request.request & memory_request.table_select & ~memory_ack & ~read_pending & ~valid_27;
     assign table_write = serve & memory_request.write;
-    assign table_enable = valid_27 | serve;
+
+    // a pixel with the index of the last pixel read skips the read, as in the normal unit
+    assign pixel_repeat = pixel_last & (pixel_last_index == index_27);
+    assign table_enable = (valid_27 & ~pixel_repeat) | serve;
     assign table_address = valid_27 ? index_27 : memory_request.address;
 
     lsg_sram_256x16 falloff (
@@ -158,6 +166,7 @@ module lsg_light #(
         if (!reset_n) begin
             read_pending <= 1'b0;
             read_first <= 1'b0;
+            pixel_last <= 1'b0;
             // an access done just before the reset keeps its ack, so the bus side answers it OKAY
             memory_ack <= memory_ack & memory_request.request;
         end
@@ -165,19 +174,44 @@ module lsg_light #(
             read_pending <= serve & ~memory_request.write;
             read_first <= read_pending;
             memory_ack <= memory_request.request & (memory_ack | table_write | read_pending);
+            if (table_enable) begin
+                pixel_last <= valid_27;
+            end
         end
     end
 
-    // read data registered at the macro with no enable, stage 29, the macro output holds between reads
     always_ff @(posedge clk) begin
+        if (table_enable) begin
+            pixel_last_index <= index_27;
+        end
+        table_read <= table_enable & ~table_write;
+    end
+
+    // read data registered at the macro, stage 29, clocked only in the cycle after a read
+    logic entry_clk;
+    logic hold_clk;
+
+    lsg_clock_gate entry_gate (
+        .clk         (clk),
+        .enable      (table_read),
+        .test_enable (scan_mode),
+        .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
         entry <= table_data;
     end
 
     // a pixel read can overwrite the macro register while ack is high, so the bus word is held one cycle later
-    always_ff @(posedge clk) begin
-        if (read_first) begin
-            read_hold <= entry;
-        end
+    lsg_clock_gate hold_gate (
+        .clk         (clk),
+        .enable      (read_first),
+        .test_enable (scan_mode),
+        .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+        read_hold <= entry;
     end
 
     assign memory_read_data = read_first ? entry : read_hold;
