@@ -21,10 +21,37 @@ module lsg_keystore (
     logic [63:0]           lane_data;
     logic [63:0]           lane_mask;
 
+    // last read of the read frame. A read at the address of the bank's last read is skipped, since the macro output
+    // holds while A_MEN is low. The frame being read takes no write, so only the core reset and a swap of the frames
+    // (every frame start, which is also the only edge where KEY_VALID changes) clear read_last.
+    logic            read_last;
+    logic [3:0][7:0] read_last_address;
+    logic            frame_before;
+    logic [3:0]      bank_read;
+
+    for (genvar bank = 0; bank < 4; bank++) begin : read_skip
+        assign bank_read[bank] = read_enable && !(read_last && read_last_address[bank] == read_address[bank]);
+    end
+
+    always_ff @(posedge clk) begin
+        frame_before <= read_frame;
+        if (!reset_n || read_frame != frame_before) begin
+            read_last <= 1'b0;
+        end else if (read_enable) begin
+            read_last <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_enable) begin
+            read_last_address <= read_address;
+        end
+    end
+
     for (genvar frame = 0; frame < 2; frame++) begin : frame_controls
         for (genvar bank = 0; bank < 4; bank++) begin : bank_controls
             assign macro_write[frame][bank] = read_frame != 1'(frame) && write_enable && write_bank == 2'(bank);
-            assign macro_enable[frame][bank] = read_frame == 1'(frame) ? read_enable : macro_write[frame][bank];
+            assign macro_enable[frame][bank] = read_frame == 1'(frame) ? bank_read[bank] : macro_write[frame][bank];
             assign macro_address[frame][bank] = read_frame == 1'(frame) ? read_address[bank] : write_address;
         end
     end
@@ -114,15 +141,15 @@ module lsg_keystore (
         .read_data  (macro_read_data[1][3])
     );
 
-    // read data registers at the macros, clocked only after a read of their frame
-    logic [1:0]            frame_was_read;
+    // read data registers at the macros, clocked only after a read of their macro
+    logic [1:0][3:0]       macro_was_read;
     logic [1:0][3:0][63:0] held_data;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            frame_was_read <= '0;
+            macro_was_read <= '0;
         end else begin
-            frame_was_read <= {read_enable && read_frame, read_enable && !read_frame};
+            macro_was_read <= {bank_read & {4{read_frame}}, bank_read & {4{!read_frame}}};
         end
     end
 
@@ -133,7 +160,7 @@ module lsg_keystore (
 
             lsg_clock_gate gate (
                 .clk         (clk),
-                .enable      (frame_was_read[frame]),
+                .enable      (macro_was_read[frame][bank]),
                 .test_enable (scan_mode),
                 .gated_clk   (gated_clk)
             );
