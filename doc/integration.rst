@@ -192,7 +192,7 @@ The warp engine must leave at least 36 ``clk`` cycles with ``vin_valid`` low bet
 frame's first pixel. Every 1080p raster does. The block does not check this rule. A frame that breaks it can start with
 the previous frame's settings in the units that the old pixels still occupy.
 
-The mesh and the falloff table are read for every valid pixel. A bus access to them waits for an idle cycle in the
+The mesh and the falloff table serve every valid pixel. A bus access to them waits for an idle cycle in the
 stream, and waits indefinitely on a stream with no idle cycle, so software must load them in vertical blanking, or
 at least keep the stream gapped while it loads them.
 

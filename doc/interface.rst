@@ -289,8 +289,10 @@ and h = 1 holds Z in bits [15:0] (bits [31:16] read 0). Words that no vertex use
 The falloff table has 256 entries at 0x3000 + 4 * k. Bits [9:0] of an entry are the specular term for the index k;
 bits [15:10] are stored and read back but not used.
 
-The mesh and the table sit in memories that the pixel pipeline reads for every valid pixel. A bus access to one of them
-is performed in the first ``clk`` cycle in which the pipeline does not read that memory, and is answered after that.
+The mesh and the table sit in memories that the pixel pipeline uses for every valid pixel. A bus access to one of them
+is performed in the first ``clk`` cycle without a valid pixel at that memory, and is answered after that. A pixel that
+needs the same word as the pixel before it may leave the memory unread (:doc:`plan`, Read schedule), but the access
+waits for it all the same.
 With any idle cycle in the stream it completes within one line: on a 1080p raster the longest wait is one line of 1920
 pixels. While ``vin_valid`` stays 1 without a break the access waits, so software loads the mesh and the table in
 vertical blanking. A written value is used by every pixel that reaches the memory after the write, so a write during
@@ -324,7 +326,7 @@ on that edge uses the new settings. Without a commit the active set stays as it 
    * - a read and a write of one register
      - the write is served first; the read returns the written value
    * - a mesh or table access and a valid pixel at that memory
-     - the pixel reads; the access waits for the first idle cycle
+     - the pixel is served; the access waits for the first idle cycle
    * - ``aresetn`` with the commit armed
      - the commit is disarmed and the pending set returns to reset values; the active set is unchanged
 

@@ -252,24 +252,159 @@ Memories
    * - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 8
      - key store, 4 parity banks by 2 frames, 8 samples of 8 bits per word
-     - 4 banks of the read frame for each valid pixel; at most 1 byte of the fill frame every 16 pixels
+     - at most 4 banks of the read frame for a pixel that fetches (Read schedule); at most 1 byte of the fill frame
+       every 16 pixels
    * - RM_IHPSG13_1P_256x48_c2_bm_bist
      - 4
      - normals, 4 parity banks, one vertex per word
-     - 4 banks for each valid pixel, or one bus access in an idle cycle
+     - at most 4 banks for a valid pixel (Read schedule), or one bus access in a cycle without a pixel
    * - RM_IHPSG13_1P_256x16_c2_bm_bist
      - 1
      - specular falloff table
-     - 1 for each valid pixel, or one bus access in an idle cycle
+     - at most 1 read for a valid pixel (Read schedule), or one bus access in a cycle without a pixel
    * - RM_IHPSG13_1P_256x16_c2_bm_bist
      - 1
      - decimator column sums, 120 of 256 words
      - one read and one write every 16 pixels
 
 Every SRAM is clocked by ``clk`` and sits behind a wrapper (``lsg_sram_256x64``, ``lsg_sram_256x48``,
-``lsg_sram_256x16``) that ties the BIST port inactive and A_DLY to 1. The clock-to-output time is about 5.3 ns at the
-slow corner, so every read data bit is registered beside the macro before any logic, and the lane or frame select
-happens in the next cycle. A macro is enabled only in a cycle in which it is read or written.
+``lsg_sram_256x16``) that ties the BIST port inactive and A_DLY to 1 and drives A_REN as the inverse of A_WEN, so a
+write never writes through. The clock-to-output time is about 5.3 ns at the slow corner, so every read data bit is
+registered beside the macro before any logic, and the lane or frame select happens in the next cycle. A macro is
+enabled only in a cycle in which it is read or written.
+
+Read schedule
+~~~~~~~~~~~~~
+
+Neighbouring pixels mostly read the same words. At 1080p with a full mesh the mesh cell changes about once in 58
+pixels, and the key sample about once in 16. A pixel read is therefore skipped when the same macro's last enable was a
+pixel read of the same address. The macro's output still holds that word, and so does its data register, which is
+clocked only in the cycle after a read of its macro. Any other enable of the macro, the core reset and a swap of the
+key store frames force the next pixel read. The pipeline's timing does not depend on the schedule: a bus access to the
+mesh or the table still waits for a cycle without a valid pixel at that memory, as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Memory
+     - A pixel reads the macro when
+     - The next pixel read is forced by
+   * - normal bank b
+     - the pixel is valid, uses bank b (at the last mesh column or row one parity is not used, see Normal unit), and
+       its address in bank b differs from that of the bank's last pixel read
+     - a bus read or write of bank b, ``rst_n``
+   * - falloff table
+     - the pixel is valid and its index (stage 27) differs from that of the table's last pixel read
+     - a bus read or write of the table, ``rst_n``
+   * - key store bank b of the read frame
+     - the pixel fetches (valid, inside the shadow plane, KEY_VALID at 1) and its address in bank b differs from that
+       of the bank's last read
+     - a frame start, ``rst_n``
+   * - column sums
+     - as in Decimator, without a skip
+     - 
+
+The frame being read takes no write, so the key store needs no force from the decimator's writes. Every frame start
+swaps the frames, and KEY_VALID changes only at a frame start or at ``rst_n``, so a change of KEY_VALID always comes
+with a forced read. Each normal bank and the table keep a flag (``pixel_last``) that is set by a pixel read and
+cleared by any other enable, and the key store keeps one flag (``read_last``) for its four read banks. The core reset
+clears the flags, and a frame start clears ``read_last``. The last addresses are data registers without a reset.
+
+.. list-table:: Read data registers
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Registers
+     - Bits
+     - Clocked
+   * - normal bank data, one group per bank
+     - 4 x 48
+     - in the cycle after a read of the bank, for a pixel or for the bus
+   * - normal bus read hold
+     - 48
+     - when the bus word is taken (``read_first``)
+   * - falloff table entry
+     - 16
+     - in the cycle after a read of the table
+   * - falloff table bus read hold
+     - 16
+     - when the bus word is taken (``read_first``)
+   * - key store data, one group per macro
+     - 8 x 64
+     - in the cycle after a read of the macro
+
+Each group has its own clock gate (``lsg_clock_gate``, test enable ``scan_mode``). A multiplexer in front of the
+registers would add delay to the macro output paths, which kept 0.22 to 0.57 ns of slack at the slow corner in the
+sign-off of release 1.0.
+
+The schedule relies on the macro holding A_DOUT while A_MEN is low. The kit states this in three places.
+
+* The datasheet, section Macro Interface Signal List, describes A_MEN as "Memory enable -> if disabled, the memory
+  is deactivated" and A_DOUT as "48 data bits, no high impedance function". Its section Operation Tables gives "No
+  Operation" for A_MEN at 0, and for A_MEN at 1 with A_REN and A_WEN at 0. In its section Timing Diagrams A_DOUT
+  changes T_CLK2DOUT after a READ or WRITE-THROUGH edge only. It stays 'X' through the WRITE, and keeps the
+  write-through word A_D3 through the NO OPERATION cycle.
+* The Verilog model, whose behavioural core is shared by every single-port macro, drives ``A_DOUT`` from one register
+  (``assign A_DOUT = dr_r``) that is written only on a rising clock edge with A_MEN and A_REN at 1, with the stored
+  word on a read and the written word on a write-through. The model takes this core with and without ``FUNCTIONAL``
+  defined, and the sign-off's gate-level runs use the kit's model.
+* The Liberty gives A_DOUT a single arc, ``rising_edge`` from A_CLK, with no ``when`` condition and no arc from any
+  other pin. It neither states nor contradicts the hold, and takes no part in it beyond timing. Its A_CLK power
+  groups are the ones used in the estimate below.
+
+.. list-table:: Energy per rising edge of A_CLK at typical (Liberty, ``internal_power`` of A_CLK)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Macro
+     - Read (A_MEN, A_REN)
+     - Write (A_MEN, A_WEN)
+     - Idle (A_REN alone)
+   * - 256x48
+     - 37.82 pJ
+     - 48.44 pJ
+     - 0.31 pJ
+   * - 256x64
+     - 49.63 pJ
+     - 63.44 pJ
+     - 0.31 pJ
+   * - 256x16
+     - 14.19 pJ
+     - 18.46 pJ
+     - 0.30 pJ
+
+The workload run of the testbench (``+test=workload``), simulated in Verilator on the RTL with the kit's models and a
+count of A_MEN at every ``clk`` edge, gives the enables below. The sustained window runs from the first rise of
+``vin_valid`` at 241,174.8 ns to the last fall of ``vout_valid`` at 358,319.5 ns (17,396 cycles), and every pixel read
+of the run lies in it. The savings are estimates before layout, counted as reads saved times the read energy. They
+leave out the idle energy, the clock gates and the flip-flops. Over the whole run of 358,780.8 ns, which the sign-off's
+power figure averages, they are about a third of the window's.
+
+.. list-table:: Pixel reads over the workload run
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Macros
+     - Before
+     - After
+     - Saved in the window
+     - Saved over the run
+   * - 4 normal banks
+     - 69,114
+     - 528
+     - 22.1 mW
+     - 7.2 mW
+   * - 8 key store banks
+     - 45,504
+     - 156
+     - 19.2 mW
+     - 6.3 mW
+   * - falloff table
+     - 17,280
+     - 8,616
+     - 1.05 mW
+     - 0.34 mW
 
 Resets
 ------
