@@ -274,6 +274,7 @@ module lsg #(
     lsg_normal #(.NORMAL_BITS(NORMAL_BITS)) u_normal (
         .clk              (clk),
         .reset_n          (core_reset_n),
+        .scan_mode        (scan_mode),
         .core_ready       (core_ready),
         .in_valid         (markers_12[2]),
         .position_u       (light_u),
@@ -289,6 +290,7 @@ module lsg #(
     lsg_light #(.NORMAL_BITS(NORMAL_BITS)) u_light (
         .clk              (clk),
         .reset_n          (core_reset_n),
+        .scan_mode        (scan_mode),
         .core_ready       (core_ready),
         .in_valid         (markers_24[2]),
         .normal           (normal),
