@@ -1,8 +1,7 @@
 diff --git base/rtl/lsg.sv highlight/rtl/lsg.sv
-index 09ad41e..66484aa 100644
 --- base/rtl/lsg.sv
 +++ highlight/rtl/lsg.sv
-@@ -308,6 +308,9 @@ module lsg #(
+@@ -313,6 +313,9 @@
          .ambient       (active.ambient),
          .diffuse_gain  (active.diffuse),
          .specular_gain (active.specular),
@@ -13,10 +12,9 @@ index 09ad41e..66484aa 100644
          .lit_green     (lit_green),
          .lit_blue      (lit_blue)
 diff --git base/rtl/lsg_active.sv highlight/rtl/lsg_active.sv
-index d737a37..ff78399 100644
 --- base/rtl/lsg_active.sv
 +++ highlight/rtl/lsg_active.sv
-@@ -88,6 +88,7 @@ module lsg_active (
+@@ -88,6 +88,7 @@
      logic [10:0]      ambient;
      logic [10:0]      diffuse;
      logic [10:0]      specular;
@@ -24,7 +22,7 @@ index d737a37..ff78399 100644
      logic [11:0]      width;
      logic [11:0]      height;
      logic [5:0]       mesh_last_column;
-@@ -117,12 +118,14 @@ module lsg_active (
+@@ -117,12 +118,14 @@
              ambient <= defaults.ambient;
              diffuse <= defaults.diffuse;
              specular <= defaults.specular;
@@ -39,7 +37,7 @@ index d737a37..ff78399 100644
          end
      end
  
-@@ -154,6 +157,7 @@ module lsg_active (
+@@ -154,6 +157,7 @@
          active.ambient = ambient;
          active.diffuse = diffuse;
          active.specular = specular;
@@ -48,10 +46,9 @@ index d737a37..ff78399 100644
      end
  
 diff --git base/rtl/lsg_pkg.sv highlight/rtl/lsg_pkg.sv
-index b5e50f4..d592cc6 100644
 --- base/rtl/lsg_pkg.sv
 +++ highlight/rtl/lsg_pkg.sv
-@@ -12,6 +12,8 @@ package lsg_pkg;
+@@ -12,6 +12,8 @@
          logic [10:0]       ambient;
          logic [10:0]       diffuse;
          logic [10:0]       specular;
@@ -60,7 +57,7 @@ index b5e50f4..d592cc6 100644
          logic [11:0]       shadow_gain;
      } settings_t;
  
-@@ -39,6 +41,7 @@ package lsg_pkg;
+@@ -39,6 +41,7 @@
          11'd1024,
          11'd0,
          11'd0,
@@ -69,10 +66,9 @@ index b5e50f4..d592cc6 100644
      };
  
 diff --git base/rtl/lsg_regs.sv highlight/rtl/lsg_regs.sv
-index f3b0be7..ab479e2 100644
 --- base/rtl/lsg_regs.sv
 +++ highlight/rtl/lsg_regs.sv
-@@ -88,6 +88,7 @@ module lsg_regs (
+@@ -89,6 +89,7 @@
      logic [10:0]      ambient;
      logic [10:0]      diffuse;
      logic [10:0]      specular;
@@ -80,7 +76,7 @@ index f3b0be7..ab479e2 100644
      logic [11:0]      shadow_gain;
  
      // address decode
-@@ -119,7 +120,7 @@ module lsg_regs (
+@@ -120,7 +121,7 @@
          end else if (index >= 6'(SHADOW_PLANE) && index < 6'(SHADOW_PLANE + 9)) begin
              register_value = shadow_plane[32 * (index - 6'(SHADOW_PLANE)) +: 32];
          end else if (index >= 6'(HIGHLIGHT) && index < 6'(HIGHLIGHT + 3)) begin
@@ -89,16 +85,16 @@ index f3b0be7..ab479e2 100644
          end else begin
              case (index)
                  6'(CONTROL): begin
-@@ -310,7 +311,7 @@ module lsg_regs (
+@@ -321,7 +322,7 @@
  
-     always_ff @(posedge aclk) begin
+     always_ff @(posedge pending_clk) begin
          if (!reset_n) begin
 -            {width, height, mesh_last_column, mesh_last_row, light_plane, shadow_plane, light, half, ambient, diffuse, specular, shadow_gain} <= SETTINGS_RESET;
 +            {width, height, mesh_last_column, mesh_last_row, light_plane, shadow_plane, light, half, ambient, diffuse, specular, highlight, shadow_gain} <= SETTINGS_RESET;
          end else begin
              if (selected[RASTER]) begin
                  if (strobe[0]) width[7:0] <= data[7:0];
-@@ -364,6 +365,18 @@ module lsg_regs (
+@@ -375,6 +376,18 @@
                  if (strobe[0]) shadow_gain[7:0] <= data[7:0];
                  if (strobe[1]) shadow_gain[11:8] <= data[11:8];
              end
@@ -117,7 +113,7 @@ index f3b0be7..ab479e2 100644
          end
      end
  
-@@ -380,6 +393,7 @@ module lsg_regs (
+@@ -391,6 +404,7 @@
          pending.ambient = ambient;
          pending.diffuse = diffuse;
          pending.specular = specular;
@@ -126,10 +122,9 @@ index f3b0be7..ab479e2 100644
      end
  
 diff --git base/rtl/lsg_shade.sv highlight/rtl/lsg_shade.sv
-index c43c71c..d1c589f 100644
 --- base/rtl/lsg_shade.sv
 +++ highlight/rtl/lsg_shade.sv
-@@ -8,6 +8,9 @@ module lsg_shade (
+@@ -8,6 +8,9 @@
      input  logic [10:0] ambient,
      input  logic [10:0] diffuse_gain,
      input  logic [10:0] specular_gain,
@@ -139,7 +134,7 @@ index c43c71c..d1c589f 100644
      output logic [9:0]  lit_red,
      output logic [9:0]  lit_green,
      output logic [9:0]  lit_blue
-@@ -15,38 +18,55 @@ module lsg_shade (
+@@ -15,38 +18,55 @@
  
      localparam int GAIN_WIDTH = 22;
      localparam int TERM_WIDTH = 21;
@@ -207,7 +202,7 @@ index c43c71c..d1c589f 100644
      end
  
      assign gain_rows[10] = GAIN_WIDTH'(ambient) << 10;
-@@ -57,79 +77,105 @@ module lsg_shade (
+@@ -57,79 +77,105 @@
          .carry (gain_carry)
      );
  

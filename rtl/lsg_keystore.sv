@@ -23,14 +23,15 @@ module lsg_keystore (
 
     // last read of the read frame. A read at the address of the bank's last read is skipped, since the macro output
     // holds while A_MEN is low. The frame being read takes no write, so only the core reset and a swap of the frames
-    // (every frame start, which is also the only edge where KEY_VALID changes) clear read_last.
+    // (every frame start, which is also the only edge where KEY_VALID changes) clear read_last. A read in the cycle of
+    // the swap itself is never skipped, because read_last still holds the old frame's state then.
     logic            read_last;
     logic [3:0][7:0] read_last_address;
     logic            frame_before;
     logic [3:0]      bank_read;
 
     for (genvar bank = 0; bank < 4; bank++) begin : read_skip
-        assign bank_read[bank] = read_enable && !(read_last && read_last_address[bank] == read_address[bank]);
+        assign bank_read[bank] = read_enable && !(read_last && read_frame == frame_before && read_last_address[bank] == read_address[bank]);
     end
 
     always_ff @(posedge clk) begin
