@@ -113,3 +113,65 @@ it.
      - the reset synchronizer passes assertion and release through its two stages, and its output resets every
        register of the domain on one edge
      - ``commit`` (``aresetn`` with an armed commit)
+
+Release 1.1
+-----------
+
+The power recovery of release 1.1 was planned against the cases below, each worked through the plan of the change
+before the design work. A second review of the changed plan (Memories, Clocking, Power) followed once the RTL stood,
+by a reviewer who had only the requirements and the plan; its findings are the R11 rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 28 9 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - a clock trunk over the macro rows on Metal5 cannot reach the south band, since Metal5 runs east to west, the
+       SRAM grid straps it every 30 um and the macros block Metal1 to Metal4
+     - serious
+     - no trunk over the macros; clock nets cross the spine at its ends and gaps, where they count against the 55%
+       bar; the clock's power is sought at the sinks by clock gating
+     - power by group and unit in runs power-01 and r11-base; ``make check-spine``
+   * - P-2
+     - a power window read by hand from a log has no source and moves by about 20 us with one aclk cycle more per bus
+       access, so a stale window drops pixels of the last frame and takes in bus loading
+     - serious
+     - ``[power]`` from_ns and to_ns are the first pixel in and the last pixel out of the workload run, and ``make
+       check-power-window`` fails when either differs from a dump of the RTL run by more than one clk period
+     - ``make check-power-window`` and its bad case, in ``make ci`` and ``make signoff``
+   * - P-3
+     - a skipped SRAM read returns the word of a bus read served in a bubble; with a flat plane one bus read of bank 0
+       relights the rest of the frame, and the falloff table fails the same way
+     - serious
+     - a pixel read is skipped only when the macro's last enable was a pixel read of the same address; a bus access,
+       the core reset and a key store frame swap force the next read
+     - ``memory`` (frames 12 to 31, doc/verification.rst, Read skipping)
+   * - P-4
+     - the ECO's first round removes every wire on purpose (route-09, route-10), so its rerouted-net count cannot fall
+       and the final database carries the ECO's pads and useful-skew cells
+     - serious
+     - clock figures are judged on the routed database before the ECO, and the ECO's change to them is reported apart
+     - run records r11-base and r11-highlight
+   * - P-5
+     - the pending set is 752 of the 827 aclk registers, so gating it moves aclk's mean insertion by the gate's delay
+       while the 75 ungated registers that carry the other crossings arrive early and the check still reports a match
+     - serious
+     - the aclk pads are chosen on, and the 100 ps match is checked over, the registers that launch or capture paths
+       between the two clocks; ``make check-clocks`` reports the gated and ungated branches of each clock
+     - ``make check-clocks`` on both revisions and its bad case
+   * - P-6
+     - a ``[frozen]`` start at release 1.0's base database fails in a clean checkout, which has no such database
+     - minor
+     - the pins come from flow/pins.tsv, written once from release 1.0's base database, and ``make check-pins`` holds
+       both final databases to it; the frozen check against release 1.0 runs once and is recorded
+     - ``make check-pins`` and its bad cases (run pins-01)
+   * - P-7
+     - regenerating the cases rewrites the locked workload files whenever a shared helper of the generator changes
+     - minor
+     - model/make_cases.py must reproduce the four workload files byte for byte after every change
+     - the lock check of ``make ci``

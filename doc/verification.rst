@@ -313,6 +313,19 @@ with a frame of 4,112 lines, give a shadow key of 940 and 40 in the next frame w
 not in the bench, because its twelve runs are the sign-off command's maximum and a failing run would stop the bench
 and mutant checks.
 
+A read skip that misses only ``rst_n`` reads the right word in every run, because the core reset changes neither a
+macro's contents nor its output and no bus access is served while the core is in reset. The reset sequence of
+``memory`` can catch only a skip that also mishandles the frame. KEY_VALID changes only at a frame start, which always
+swaps the key store frame, so no sequence can tell a skip that misses KEY_VALID from one that misses the swap.
+
+The key store's skip in the cycle of a frame swap itself is excluded in the RTL, since the read state then still
+belongs to the old frame. No run has a shadow read in that cycle, so no run shows the difference.
+
+The workload never leaves a carry unresolved in a plane unit's line accumulator, which the clock gate of release 1.1
+holds between line starts. Random side-by-side runs of the plane unit against the release 1.0 RTL (2 million
+cycles, outside the bench) showed no difference. A key-write transport gate that opens one cycle early passes
+``workload`` and fails ``shadow``.
+
 Highlight revision
 ------------------
 
