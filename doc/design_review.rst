@@ -175,3 +175,44 @@ by a reviewer who had only the requirements and the plan; its findings are the R
      - minor
      - model/make_cases.py must reproduce the four workload files byte for byte after every change
      - the lock check of ``make ci``
+   * - R11-1
+     - the plan gave the read savings over the whole run beside a baseline taken in the power window, so the target
+       could pass on the idle bus loading alone
+     - serious
+     - one window for the baseline and for release 1.1, the ``[power]`` window; the whole-run sentence is gone
+     - ``make check-power-window``; the power goals of both levels
+   * - R11-2
+     - a single ``read_last`` flag for four key store banks could skip a bank whose last read was two frames earlier, if
+       a fetch enabled only some banks
+     - serious
+     - the plan now states that a fetch enables the four banks of the read frame together, each compared with its own
+       last address, which is what the RTL does; no design change
+     - ``memory`` frames 22 to 28, ``keystore``, ``shadow``
+   * - R11-3
+     - the plan gave the key store data gates a frame-level enable, under which a skipped macro's register would
+       reload from its output
+     - minor
+     - the plan's gate table gives the per-macro enable of the RTL
+     - ``memory``, ``keystore``
+   * - R11-4
+     - gated ``clk`` registers (normal and table read data) launch paths to ``aclk``, and a match of means bounds no pair
+     - minor
+     - the crossing registers are found by the timer, gated ones included, and ``make check-clocks`` prints their
+       earliest and latest insertion; every such path is timed with the SDC's extra 100 ps at every corner
+     - sign-off slack in func; ``make check-clocks``
+   * - R11-5
+     - the read data registers capture on gated branches while each A_CLK stays on the register tree, and the SRAM
+       reads kept only 0.22 ns at slow in release 1.0
+     - minor
+     - no change up front; the SRAM read slack with gated capture is read from the layout runs and repaired there
+     - run records r11-base and r11-highlight
+   * - R11-6
+     - after a scan test the read-skip flags hold shift data, so a first pixel could skip its read
+     - minor
+     - the interface (Scan) requires ``rst_n`` and ``aresetn`` before functional operation after a scan test
+     - interface text
+   * - R11-7
+     - with RTL activity, the buffers below a clock gate would be charged at the full clock rate
+     - minor
+     - none needed: the power check takes its activity from the final netlist, clock pins included
+     - the power check of the r11 runs

@@ -377,4 +377,6 @@ Scan
 
 With ``scan_mode`` at 1 every clock gate is open and both resets come straight from their pins, bypassing the
 synchronizers. With ``scan_en`` at 1 the flip-flops shift from ``scan_in`` to ``scan_out`` on eight chains; the
-``aclk`` flip-flops form a chain of their own. In functional operation both are 0.
+``aclk`` flip-flops form a chain of their own. In functional operation both are 0. Every flip-flop holds shift data after a
+scan test, the memories' read-skip flags among them, so ``rst_n`` and ``aresetn`` must be asserted before functional
+operation starts again.

@@ -308,7 +308,9 @@ mesh or the table still waits for a cycle without a valid pixel at that memory, 
 The frame being read takes no write, so the key store needs no force from the decimator's writes. Every frame start
 swaps the frames, and KEY_VALID changes only at a frame start or at ``rst_n``, so a change of KEY_VALID always comes
 with a forced read. Each normal bank and the table keep a flag (``pixel_last``) that is set by a pixel read and
-cleared by any other enable, and the key store keeps one flag (``read_last``) for its four read banks. The core reset
+cleared by any other enable. A fetch of the key store enables the four banks of the read frame together, each at its
+own address, so one flag (``read_last``) serves the four, and a bank is skipped only where its own address equals its
+own last one. A read in the cycle of a frame swap is never skipped. The core reset
 clears the flags, and a frame start clears ``read_last``. The last addresses are data registers without a reset.
 
 .. list-table:: Read data registers
@@ -375,11 +377,9 @@ The schedule relies on the macro holding A_DOUT while A_MEN is low. The kit stat
      - 0.30 pJ
 
 The workload run of the testbench (``+test=workload``), simulated in Verilator on the RTL with the kit's models and a
-count of A_MEN at every ``clk`` edge, gives the enables below. The sustained window runs from the first rise of
-``vin_valid`` at 241,174.8 ns to the last fall of ``vout_valid`` at 358,319.5 ns (17,396 cycles), and every pixel read
-of the run lies in it. The savings are estimates before layout, counted as reads saved times the read energy. They
-leave out the idle energy, the clock gates and the flip-flops. Over the whole run of 358,780.8 ns, which the sign-off's
-power figure averages, they are about a third of the window's.
+count of A_MEN at every ``clk`` edge, gives the enables below. Every pixel read of the run lies in the power window
+(Power), from 241,171.5 ns to 358,312.8 ns. The savings are estimates before layout, counted as reads saved times the
+read energy over that window. They leave out the idle energy, the clock gates and the flip-flops.
 
 .. list-table:: Pixel reads over the workload run
    :header-rows: 1
@@ -828,9 +828,9 @@ before.
      - 0.006%
    * - ``u_keystore.frame_registers[f].bank_registers[b].gate``, eight
      - clk
-     - frame f read in the cycle before
+     - macro (f, b) read in the cycle before
      - read data of each key store macro (64 each)
-     - 32.7% each frame
+     - 156 reads of the eight in all, about 0.1% each
    * - ``u_light_plane.u_denominator_line_gate``, ``u_shadow_plane.u_denominator_line_gate``
      - clk
      - ``restart``, ``new_line``
