@@ -137,10 +137,31 @@ proc add_pad {cell location} {
     return $name
 }
 
+# the pad last added, taken out again: its loads go back to the aclk net
+proc remove_last_pad {} {
+    global pads
+    set block [ord::get_db_block]
+    set pads [lassign [lreverse $pads] name]
+    set pads [lreverse $pads]
+    set input [[$block findBTerm aclk] getNet]
+    set output [$block findNet ${name}_out]
+    odb::dbInst_destroy [$block findInst $name]
+    foreach iterm [$output getITerms] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+}
+
 # chains of pad cells by count, from the delay that each adds at the two corners: the one that leaves the smallest
-# mismatch, and the shorter of two equal ones
+# mismatch, and the shorter of two equal ones. The first cell of a chain takes its delay alone at the root, every
+# later one its delay ahead of another pad, since a strong buffer that only sharpens the root's slew on its own adds
+# its full delay in a chain.
 proc search_chain {cells offsets delays room chain} {
-    global best_chain best_error
+    global best_chain best_error chained_delays
+    if {[llength $chain]} {
+        set delays $chained_delays
+    }
     set error [worst_offset $offsets]
     if {[llength $chain] && ($error < $best_error - 1e-6
         || ($error < $best_error + 1e-6 && [llength $chain] < [llength $best_chain]))} {
@@ -171,6 +192,16 @@ foreach cell $cells {
     dict set delays $cell [dict map {corner offset} [aclk_offsets] {expr {$offset - [dict get $offsets $corner]}}]
     puts "$cell adds [dict map {corner delay} [dict get $delays $cell] {format %.3f $delay}]"
 }
+replace_cell [lindex $pads 0] [lindex $cells 0]
+set single [aclk_offsets]
+lappend pads [add_pad [lindex $cells 0] $root]
+set chained_delays {}
+foreach cell $cells {
+    replace_cell [lindex $pads 1] $cell
+    dict set chained_delays $cell [dict map {corner offset} [aclk_offsets] {expr {$offset - [dict get $single $corner]}}]
+    puts "$cell adds [dict map {corner delay} [dict get $chained_delays $cell] {format %.3f $delay}] ahead of another pad"
+}
+remove_last_pad
 set best_chain {}
 set best_error Inf
 search_chain $cells $offsets $delays $::env(CLOCK_PAD_LIMIT) {}
@@ -187,14 +218,24 @@ puts "chain placed: aclk - clk [dict map {corner offset} $offsets {format %+.3f 
 for {set round 0} {$round < 3} {incr round} {
     set best_chain {}
     set best_error [worst_offset $offsets]
-    search_chain $cells $offsets $delays [expr {$::env(CLOCK_PAD_LIMIT) - [llength $pads]}] {}
+    search_chain $cells $offsets $chained_delays [expr {$::env(CLOCK_PAD_LIMIT) - [llength $pads]}] {}
     if {![llength $best_chain]} break
     foreach cell $best_chain {
         lappend pads [add_pad $cell $root]
     }
     detailed_placement
-    set offsets [aclk_offsets]
-    puts "added $best_chain: aclk - clk [dict map {corner offset} $offsets {format %+.3f $offset}]"
+    set trial [aclk_offsets]
+    puts "added $best_chain: aclk - clk [dict map {corner offset} $trial {format %+.3f $offset}]"
+    if {[worst_offset $trial] >= [worst_offset $offsets]} {
+        foreach cell $best_chain {
+            remove_last_pad
+        }
+        detailed_placement
+        set offsets [aclk_offsets]
+        puts "taken out again: aclk - clk [dict map {corner offset} $offsets {format %+.3f $offset}]"
+        break
+    }
+    set offsets $trial
 }
 
 if {[worst_offset $offsets] > $::env(CLOCK_MATCH_TOLERANCE)} {
