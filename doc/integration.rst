@@ -217,27 +217,30 @@ measured with each TopMetal1 strap held at its supply along its whole length. Th
 from its supply pads to every point of those straps, so it joins each strap through TopVia2 at every TopMetal2 strap
 that crosses it.
 
-.. list-table:: Power on the workload and the block's IR drop
+.. list-table:: Sustained power on the workload (release 1.0's layouts)
    :header-rows: 1
-   :widths: 14 30 36 20
+   :widths: 14 40 26 20
 
    * - Revision
      - Power
      - IR drop in the block
      - Run
    * - base
-     - 88.192 mW, of which the clock network 26.18 mW and the SRAMs 15.14 mW
-     - ``VSS`` 0.092% (1.10 mV), ``VDD`` 0.091% (1.09 mV)
-     - clean-03, sign-off
+     - 126.63 mW, of which the clock network 26.97 mW and the SRAMs 44.16 mW
+     - not yet run at this power
+     - power-01
    * - highlight
-     - 90.352 mW, of which the clock network 27.59 mW and the SRAMs 15.13 mW
-     - ``VSS`` 0.112% (1.35 mV), ``VDD`` 0.091% (1.09 mV)
-     - clean-06, sign-off
+     - 129.14 mW, of which the clock network 28.39 mW and the SRAMs 44.23 mW
+     - not yet run at this power
+     - power-01
 
-Power is taken at the typical corner in func over the testbench's workload run (``test=workload`` for the base,
-``test=highlight_workload`` for the highlight, the same workload with scales 1800, 1024 and 400), with ``clk`` at
-148.5 MHz and ``aclk`` at 74.25 MHz. Its activity comes from a simulation without cell delays, so glitch power is left out. The IR
-drop is the static drop at that power.
+Power is taken at the typical corner in func over the sustained video of the testbench's workload run, from the first
+pixel in to the last pixel out (``test=workload`` for the base, ``test=highlight_workload`` for the highlight, the same
+workload with scales 1800, 1024 and 400), with ``clk`` at 148.5 MHz and ``aclk`` at 74.25 MHz. The bus loading ahead
+of the video is left out, because the chip's budget and grid must carry the block while it processes video. Its
+activity comes from a simulation without cell delays, so glitch power is left out. The IR drop is the static drop at
+that power. Release 1.0's sign-off averaged the whole run (88.19 and 90.35 mW) and gave an IR drop of at most 0.112%
+(1.35 mV) there.
 
 TopMetal2 and keep-outs
 -----------------------
