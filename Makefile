@@ -20,7 +20,7 @@ LOGS := $(BLOCK)/logs
 export REPORTS := $(BLOCK)/reports
 export SDC_FILE
 
-.PHONY: all synth floorplan place place-groute cts pads groute route eco final signoff signoff-revision release release-revision check-clocks check-clocks-bad check-final ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad check-spine check-spine-bad check-pins check-pins-bad pin-table check-gds-bad check-stream-bad check-power-window check-power-window-bad early clean FORCE
+.PHONY: all synth floorplan place place-groute cts pads groute route eco final signoff signoff-revision release release-revision check-clocks check-clocks-bad check-clocks-routed check-final ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad check-spine check-spine-bad check-pins check-pins-bad pin-table check-gds-bad check-stream-bad check-power-window check-power-window-bad early clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -330,6 +330,11 @@ scan-flush-bad: $(BLOCK)/3_4_detail.odb
 # clock insertion and match on the final layout; the bad case takes the aclk root pads out at one corner
 check-clocks: $(BLOCK)/6_final.gds
 	scripts/check_clocks.sh $(BLOCK)/6_final.odb $(BLOCK)/6_final.spef $(LOGS)/check_clocks.log
+
+# the same figures on the routed database ahead of the ECO, whose first round takes every wire out and whose pads
+# and useful-skew cells stand in the final database, so the tree as built is judged here
+check-clocks-routed: $(BLOCK)/5_3_eco.odb
+	scripts/check_clocks.sh $(BLOCK)/5_2_route.odb $(BLOCK)/5_3_eco_routed.spef $(LOGS)/check_clocks_routed.log
 
 check-clocks-bad: $(BLOCK)/6_final.gds
 	INPUT_ODB=$(BLOCK)/6_final.odb OUTPUT_ODB=$(BLOCK)/bad_clocks.odb $(OPENROAD) -exit -no_init tests/cases/bad_clocks.tcl

@@ -61,14 +61,19 @@ export SCAN_CHAINS = 8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
-# routability-driven global placement: the highlight revision sets it (mk/highlight.mk)
-export PLACE_ROUTABILITY ?= 0
+# Both revisions take routability-driven placement and the layer adjustments below. The highlight's global route
+# converged only so: it overflowed 15 edges with Metal3 held back 40% and Metal5 5%, all in the channel below the
+# falloff table, where a column of supply vias under a TopMetal1 strap at x = 2,410 um leaves 17 to 18 horizontal
+# tracks per gcell (runs trial-04, route-14 and trial-06). The base of release 1.1 took 92 more signal nets and 16
+# more clock nets across the spine than release 1.0 with the stock placement, and the pads stage's global route then
+# overflowed 3,751 gcells over the spine macros, where the highlight's placement of the same RTL left none (r11-base).
+export PLACE_ROUTABILITY ?= 1
 export TIE_FANOUT = 8
 export TIE_BIN = 50
 
 # global route of the placed design, and by layer after the clock trees
 export ROUTING_LAYER_ADJUSTMENT = 0.3
-export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.1
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0
 # most of the Metal2 and Metal4 tracks in an opening of the spine rows that the global routes of crossing nets may take,
 # at the global-route cell boundary nearest either row's middle line (scripts/check_spine.tcl). The plan sizes the
 # openings for at most half; route-11's global routes took 52.6% in gap 1 and 49.5% in gap 2 at the middle lines and

@@ -29,13 +29,7 @@ $(HIGHLIGHT)/stamps/copy: $(HIGHLIGHT)/stamps/sources.hash
 
 highlight-rtl: $(HIGHLIGHT)/stamps/copy
 
-# The highlight's global route converged only with routability-driven placement and more horizontal tracks than the
-# base's: placed for the base's pins, it overflowed 15 edges with Metal3 held back 40% and Metal5 5%, all of them in
-# the channel below the falloff table, where the column of supply vias under a TopMetal1 strap at x = 2,410 um leaves
-# 17 to 18 horizontal tracks per gcell to the nets between the shader and the rest of the band. With Metal3 held back
-# 35% and Metal5 not at all it routes with none (runs trial-04, route-14 and trial-06). It takes the fitted layer
-# capacitances that the base will take at its next whole run.
-HIGHLIGHT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0
+# The highlight takes the fitted layer capacitances that the base will take at its next whole run.
 
 # Each of the highlight's three ECO rounds repaired the shadow unit's step counter to zero slack on estimates, and each
 # detailed route after it took back 0.45, 0.08 and 0.13 ns, leaving -0.132 ns at sign-off (run clean-05); its repairs
@@ -51,9 +45,9 @@ HIGHLIGHT_ECO_ROUNDS := 4
 # the base's do, so its layout needs nothing of the base's until sign-off.
 highlight-%: $(HIGHLIGHT)/stamps/copy FORCE
 	$(MAKE) BUILD=$(abspath $(BUILD))/highlight RTL_DIR=$(abspath $(BUILD))/highlight/rtl \
-	    TB_DIR=$(abspath $(BUILD))/highlight/tb LEVEL=lsg_highlight SIGNOFF_BUILD=$(BUILD) PLACE_ROUTABILITY=1 ECO_ROUNDS=$(HIGHLIGHT_ECO_ROUNDS) \
+	    TB_DIR=$(abspath $(BUILD))/highlight/tb LEVEL=lsg_highlight SIGNOFF_BUILD=$(BUILD) ECO_ROUNDS=$(HIGHLIGHT_ECO_ROUNDS) \
 	    ECO_SETUP_MARGIN=$(HIGHLIGHT_ECO_SETUP_MARGIN) \
-	    "ROUTING_LAYER_ADJUSTMENTS=$(HIGHLIGHT_LAYER_ADJUSTMENTS)" "LAYER_CAPACITANCE=$(LAYER_CAPACITANCE_FITTED)" $*
+	    "LAYER_CAPACITANCE=$(LAYER_CAPACITANCE_FITTED)" $*
 
 # A design file takes no entry of [vars], so design_highlight.json names the patched copy under build/highlight.
 # Another build folder would leave the level reading a stale copy, or none.
