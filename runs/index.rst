@@ -280,3 +280,12 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - not run
      - not run
      - base 997,281, 65,316; highlight 1,030,766, 67,931; both instance for instance release 1.0's placements
+   * - :doc:`r11-base`
+     - 8e92dd0, b0d9414
+     - the base of release 1.1 from synthesis: the tree stage's pads failed, then the pads stage's global route overflowed 3,751 gcells over the spine; placed again routability-driven
+     - -0.017 after the tree (flow)
+     - -0.021
+     - +0.050 at fast after the tree (flow)
+     - 3,751
+     - not run
+     - 68,821 cells after the tree
