@@ -292,7 +292,7 @@ mesh or the table still waits for a cycle without a valid pixel at that memory, 
      - The next pixel read is forced by
    * - normal bank b
      - the pixel is valid, uses bank b (at the last mesh column or row one parity is not used, see Normal unit), and
-       its address in bank b differs from that of the bank's last pixel read
+       its row half or column half in bank b differs from that of the bank's last pixel read
      - a bus read or write of bank b, ``rst_n``
    * - falloff table
      - the pixel is valid and its index (stage 27) differs from that of the table's last pixel read
@@ -305,7 +305,10 @@ mesh or the table still waits for a cycle without a valid pixel at that memory, 
      - as in Decimator, without a skip
      - 
 
-The frame being read takes no write, so the key store needs no force from the decimator's writes. Every frame start
+A normal bank's word is (j >> 1) * 17 + (i >> 1) of the vertex it holds, so for every mesh size that MESH_SIZE allows
+two pixels need the same word exactly when their row and column halves are equal. The halves are compared in place of
+the address to keep the multiply by 17 off the path to A_MEN. The frame being read takes no write, so the key store
+needs no force from the decimator's writes. Every frame start
 swaps the frames, and KEY_VALID changes only at a frame start or at ``rst_n``, so a change of KEY_VALID always comes
 with a forced read. Each normal bank and the table keep a flag (``pixel_last``) that is set by a pixel read and
 cleared by any other enable, and the key store keeps one flag (``read_last``) for its four read banks. The core reset

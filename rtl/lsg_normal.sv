@@ -166,7 +166,8 @@ module lsg_normal #(
 
     // last pixel read of each bank
     logic [3:0]       pixel_last;
-    logic [3:0][7:0]  pixel_last_address;
+    logic [3:0][6:0]  pixel_last_row;
+    logic [3:0][6:0]  pixel_last_column;
     logic [3:0]       pixel_repeat;
     logic [3:0]       bank_read;
 
@@ -175,8 +176,9 @@ module lsg_normal #(
 
     // a pixel that needs the word of the bank's last pixel read skips the read, since the macro output holds while
     // A_MEN is low. Any other enable of the bank, and the core reset, clear pixel_last, so the next pixel reads.
+    // The word is compared by its row and column halves, which keeps the multiply by 17 out of the path to A_MEN.
     for (genvar bank = 0; bank < 4; bank++) begin : access
-        assign pixel_repeat[bank] = pixel_last[bank] & (pixel_last_address[bank] == pixel_address[bank]);
+        assign pixel_repeat[bank] = pixel_last[bank] & (pixel_last_row[bank] == row_half[bank/2]) & (pixel_last_column[bank] == column_half[bank%2]);
         assign bank_enable[bank] = (pixel_enable[bank] & ~pixel_repeat[bank]) | (serve & (memory_request.bank == 2'(bank)));
         assign bank_address[bank] = in_valid ? pixel_address[bank] : memory_request.address;
     end
@@ -244,7 +246,8 @@ module lsg_normal #(
     always_ff @(posedge clk) begin
         for (int bank = 0; bank < 4; bank++) begin
             if (bank_enable[bank]) begin
-                pixel_last_address[bank] <= pixel_address[bank];
+                pixel_last_row[bank] <= row_half[bank/2];
+                pixel_last_column[bank] <= column_half[bank%2];
             end
         end
         bank_read <= bank_enable & ~{4{bank_write}};
