@@ -337,7 +337,9 @@ clears the flags, and a frame start clears ``read_last``. The last addresses are
      - 8 x 64
      - in the cycle after a read of the macro
 
-Each group has its own clock gate (``lsg_clock_gate``, test enable ``scan_mode``). A multiplexer in front of the
+Each group has its own clock gate (``lsg_clock_gate``, test enable ``scan_mode``). The halves of the normal banks'
+last pixel reads (4 x 14 bits) and the key store's last read addresses (4 x 8 bits) also sit behind one gate per
+unit, which opens only in a cycle in which a bank of that unit is enabled or read. A multiplexer in front of the
 registers would add delay to the macro output paths, which kept 0.22 to 0.57 ns of slack at the slow corner in the
 sign-off of release 1.0.
 

@@ -42,9 +42,21 @@ module lsg_keystore (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (read_enable) begin
-            read_last_address <= read_address;
+    // addresses of the last reads, clocked only when a bank is read
+    logic last_clk;
+
+    lsg_clock_gate last_gate (
+        .clk         (clk),
+        .enable      (|bank_read),
+        .test_enable (scan_mode),
+        .gated_clk   (last_clk)
+    );
+
+    always_ff @(posedge last_clk) begin
+        for (int bank = 0; bank < 4; bank++) begin
+            if (bank_read[bank]) begin
+                read_last_address[bank] <= read_address[bank];
+            end
         end
     end
 

@@ -244,13 +244,26 @@ module lsg_normal #(
     end
 
     always_ff @(posedge clk) begin
+        bank_read <= bank_enable & ~{4{bank_write}};
+    end
+
+    // halves of the last enable, clocked only when a bank is enabled
+    logic last_clk;
+
+    lsg_clock_gate last_gate (
+        .clk         (clk),
+        .enable      (|bank_enable),
+        .test_enable (scan_mode),
+        .gated_clk   (last_clk)
+    );
+
+    always_ff @(posedge last_clk) begin
         for (int bank = 0; bank < 4; bank++) begin
             if (bank_enable[bank]) begin
                 pixel_last_row[bank] <= row_half[bank/2];
                 pixel_last_column[bank] <= column_half[bank%2];
             end
         end
-        bank_read <= bank_enable & ~{4{bank_write}};
     end
 
     // read data registered at the macros, stage 14, clocked only in the cycle after a read of their bank
