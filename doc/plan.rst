@@ -308,9 +308,8 @@ mesh or the table still waits for a cycle without a valid pixel at that memory, 
 A normal bank's word is (j >> 1) * 17 + (i >> 1) of the vertex it holds, so for every mesh size that MESH_SIZE allows
 two pixels need the same word exactly when their row and column halves are equal. The halves are compared in place of
 the address to keep the multiply by 17 off the path to A_MEN. The frame being read takes no write, so the key store
-needs no force from the decimator's writes. Every frame start
-swaps the frames, and KEY_VALID changes only at a frame start or at ``rst_n``, so a change of KEY_VALID always comes
-with a forced read. Each normal bank and the table keep a flag (``pixel_last``) that is set by a pixel read and
+needs no force from the decimator's writes. Every frame start swaps the frames, and KEY_VALID changes only at a frame
+start or at ``rst_n``, so a change of KEY_VALID always comes with a forced read. Each normal bank and the table keep a flag (``pixel_last``) that is set by a pixel read and
 cleared by any other enable, and the key store keeps one flag (``read_last``) for its four read banks. The core reset
 clears the flags, and a frame start clears ``read_last``. The last addresses are data registers without a reset.
 
@@ -337,13 +336,13 @@ clears the flags, and a frame start clears ``read_last``. The last addresses are
      - 8 x 64
      - in the cycle after a read of the macro
 
-Each group has its own clock gate (``lsg_clock_gate``, test enable ``scan_mode``). The halves of the normal banks'
-last pixel reads (4 x 14 bits) and the key store's last read addresses (4 x 8 bits) also sit behind one gate per
-unit, which opens only in a cycle in which a bank of that unit is enabled or read. A multiplexer in front of the
-registers would add delay to the macro output paths, which kept 0.22 to 0.57 ns of slack at the slow corner in the
-sign-off of release 1.0.
+Each group has its own clock gate (``lsg_clock_gate``, test enable ``scan_mode``), because a multiplexer in front of
+the registers would add delay to the macro output paths, which kept 0.22 to 0.57 ns of slack at the slow corner in
+the sign-off of release 1.0. The halves of the normal banks' last pixel reads (4 x 14 bits) and the key store's last
+read addresses (4 x 8 bits) also sit behind one gate per unit, which opens only in a cycle in which a bank of that
+unit is enabled or read.
 
-The schedule relies on the macro holding A_DOUT while A_MEN is low. The kit states this in three places.
+The schedule relies on the macro holding A_DOUT while A_MEN is low. The kit's documents say the following of it.
 
 * The datasheet, section Macro Interface Signal List, describes A_MEN as "Memory enable -> if disabled, the memory
   is deactivated" and A_DOUT as "48 data bits, no high impedance function". Its section Operation Tables gives "No
