@@ -292,7 +292,7 @@ mesh or the table still waits for a cycle without a valid pixel at that memory, 
      - The next pixel read is forced by
    * - normal bank b
      - the pixel is valid, uses bank b (at the last mesh column or row one parity is not used, see Normal unit), and
-       its address in bank b differs from that of the bank's last pixel read
+       its row half or column half in bank b differs from that of the bank's last pixel read
      - a bus read or write of bank b, ``rst_n``
    * - falloff table
      - the pixel is valid and its index (stage 27) differs from that of the table's last pixel read
@@ -305,12 +305,15 @@ mesh or the table still waits for a cycle without a valid pixel at that memory, 
      - as in Decimator, without a skip
      - 
 
-The frame being read takes no write, so the key store needs no force from the decimator's writes. Every frame start
-swaps the frames, and KEY_VALID changes only at a frame start or at ``rst_n``, so a change of KEY_VALID always comes
-with a forced read. Each normal bank and the table keep a flag (``pixel_last``) that is set by a pixel read and
-cleared by any other enable. A fetch of the key store enables the four banks of the read frame together, each at its
-own address, so one flag (``read_last``) serves the four, and a bank is skipped only where its own address equals its
-own last one. A read in the cycle of a frame swap is never skipped. The core reset
+A normal bank's word is (j >> 1) * 17 + (i >> 1) of the vertex it holds, so for every mesh size that MESH_SIZE allows
+two pixels need the same word exactly when their row and column halves are equal. The halves are compared in place of
+the address to keep the multiply by 17 off the path to A_MEN. The frame being read takes no write, so the key store
+needs no force from the decimator's writes. Every frame start swaps the frames, and KEY_VALID changes only at a frame
+start or at ``rst_n``, so a change of KEY_VALID always comes with a forced read. Each normal bank and the table keep a
+flag (``pixel_last``) that is set by a pixel read and cleared by any other enable. A fetch of the key store enables the
+four banks of the read frame together, each at its own address, so one flag (``read_last``) serves the four, and a
+bank is skipped only where its own address equals its own last one. A read in the cycle of a frame swap is never
+skipped. The core reset
 clears the flags, and a frame start clears ``read_last``. The last addresses are data registers without a reset.
 
 .. list-table:: Read data registers
@@ -336,11 +339,13 @@ clears the flags, and a frame start clears ``read_last``. The last addresses are
      - 8 x 64
      - in the cycle after a read of the macro
 
-Each group has its own clock gate (``lsg_clock_gate``, test enable ``scan_mode``). A multiplexer in front of the
-registers would add delay to the macro output paths, which kept 0.22 to 0.57 ns of slack at the slow corner in the
-sign-off of release 1.0.
+Each group has its own clock gate (``lsg_clock_gate``, test enable ``scan_mode``), because a multiplexer in front of
+the registers would add delay to the macro output paths, which kept 0.22 to 0.57 ns of slack at the slow corner in
+the sign-off of release 1.0. The halves of the normal banks' last pixel reads (4 x 14 bits) and the key store's last
+read addresses (4 x 8 bits) also sit behind one gate per unit, which opens only in a cycle in which a bank of that
+unit is enabled or read.
 
-The schedule relies on the macro holding A_DOUT while A_MEN is low. The kit states this in three places.
+The schedule relies on the macro holding A_DOUT while A_MEN is low. The kit's documents say the following of it.
 
 * The datasheet, section Macro Interface Signal List, describes A_MEN as "Memory enable -> if disabled, the memory
   is deactivated" and A_DOUT as "48 data bits, no high impedance function". Its section Operation Tables gives "No
