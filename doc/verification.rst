@@ -184,7 +184,7 @@ lead, as the failing pixels confirm.
 Surviving mutants
 -----------------
 
-Four of the 50 mutants of the default draw survived in release 1.0, and a fifth, a read skip, in release 1.1. Each was read against the RTL, and each changes only logic whose
+Four of the 50 mutants of the default draw survived in release 1.0, and a fifth, in the key store's read skip, survives in release 1.1. A draw on an earlier commit of release 1.1 also left ``u_normal.pixel_repeat[3]`` stuck at 0, which only makes bank 3 read at every pixel as in release 1.0. Each was read against the RTL, and each changes only logic whose
 effect no input can bring to an output, so no test was found for it. They are listed as weaknesses of the bench or of
 the RTL's structure, not removed.
 
@@ -204,9 +204,9 @@ the RTL's structure, not removed.
      - at the last mesh row the position is clamped so the row fraction is 0; reading one more row only spends power
    * - ``lsg_normal`` ``serve`` inverted as the load condition of ``read_bank``
      - the bus side holds the request's bank stable while the request is high, so the register holds the same value
-   * - ``lsg_normal`` ``pixel_repeat[3]`` stuck at 0 (release 1.1)
-     - bank 3 then reads at every pixel that uses it, as in release 1.0, and returns the word that the skip would have
-       kept; only the power changes. The proof of equivalence did not end within the mutant check's time
+   * - ``lsg_keystore`` ``frame_before`` stuck at 1 in ``read_frame == frame_before`` (release 1.1)
+     - the key store then may skip a read in the cycle of a frame swap, and no run has a shadow read in that cycle
+       (Weaknesses found)
 
 The second draw, ``signoff run signoff/lsg.toml --only mutants --seed 2``, drew five mutants that survived the bench
 before ``keystore``. Two are caught now, and three cannot be caught by any test that follows from the specification.
