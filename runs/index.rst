@@ -289,3 +289,12 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 3,751
      - not run
      - 68,821 cells after the tree
+   * - :doc:`r11-highlight`
+     - 8e92dd0, b0d9414
+     - the highlight of release 1.1 to detailed route; power on the routed database 76.85 mW against 129.14 (-40.5%)
+     - -0.160 at global route (flow)
+     - -2.052
+     - -0.080 at fast at global route (flow)
+     - 0
+     - 0 router violations
+     - 175,163 instances with fill
