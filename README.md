@@ -48,13 +48,37 @@ The block is flat, so there is no hierarchy to time flat: block sign-off times t
 
 ## Status
 
+Release 1.1, power recovery in both revisions, is in progress on main and is not released. Release 1.0 stays
+buildable from its commit b334af5, and the targets table above is release 1.0's.
+
+- The power target is each revision at least 25% below release 1.0 at typical over the sustained video of its
+  workload run (`[power]` window, checked on the RTL by `make check-power-window`). Release 1.0's final databases give
+  126.63 mW (base) and 129.14 mW (highlight) there (run power-01), so the goals in the level configurations are
+  94.97 and 96.85 mW.
+- RTL freeze of release 1.1: commit 23dc825. Pixel reads of the normal banks, the falloff table and the key store
+  are skipped when the macro's last enable was a pixel read of the same address (doc/plan.rst, Memories), and the
+  register-bus pending set, the decimator's sums and transport and the plane units' line accumulators are clock
+  gated (doc/plan.rst, Clocking). eco/rtl.patch is rebased onto it and applies with neither fuzz nor offset. The
+  bench's `memory` run holds the read-skip sequences (doc/verification.rst, Read skipping).
+- Both revisions take their pins from flow/pins.tsv, written from release 1.0's base final database, and `make
+  check-pins` holds both final databases to it. aclk is padded and matched to clk over the registers that launch or
+  capture paths between the two clocks.
+- Run r11-highlight (RTL of commit 8e92dd0, one commit before the freeze, whose follow-ups only change the normal
+  banks' compare and gate the last-address registers) routed the highlight clean with no overflow and measured
+  76.85 mW on the routed database, 40.5% below its baseline. Its aclk arrived 0.13 ns after clk at the crossing
+  registers ahead of the ECO, which chooses the pads again. Run r11-base's stock placement overflowed the spine, so
+  both revisions now place routability-driven, and its third try was in detailed routing when the session ended.
+- Open for release 1.1: both layouts from the freeze through the ECO, `make signoff` with the power goals, the
+  frozen check of the new base against release 1.0's base database, IR drop at the new power, doc/integration.rst's
+  insertion delays and power from the signing run, and `make release`.
+
 Release 1.0 is commit b334af5. Both revisions, base (level lsg) and highlight (level lsg_highlight), gave SIGNOFF
 PASS in one `make signoff` on a clean checkout of that commit, and `signoff run --release` then gave SIGNOFF PASS on
 both (`make release`, run release-1.0, runs/release-1.0.rst). The views for chip integration are built by `make
 views` and `make highlight-views` from the final databases, and doc/integration.rst gives what the chip needs.
 
-RTL freeze: the base's RTL is frozen at commit 80faf6d, the last commit that changed rtl/. The highlight revision is
-that RTL with eco/rtl.patch. The outline of 2,640 x 1,292 um is final.
+Release 1.0's RTL was frozen at commit 80faf6d. The highlight revision is the base's RTL with eco/rtl.patch. The
+outline of 2,640 x 1,292 um is final.
 
 Both revisions are signed off. In run release-1.0 (runs/release-1.0.rst), `make signoff` on a clean checkout of
 commit b334af5 gave SIGNOFF PASS on lsg (30 checks passed) and on lsg_highlight (31 passed, the frozen pins, pin
