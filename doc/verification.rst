@@ -232,6 +232,24 @@ before ``keystore``. Two are caught now, and three cannot be caught by any test 
    * - ``lsg_active`` ``ready`` stuck at 1
      - survives (Core ready after rst_n)
 
+On the release 1.1 freeze the second draw passes (``--seed 2``) with five survivors. Two are the release 1.0
+survivors above (``read_request`` and ``ready``). The other three change only the new power logic, and no input at
+the ports can show them:
+
+.. list-table:: New survivors of the second draw, release 1.1
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no test reaches it
+   * - ``u_normal.read_first`` stuck at 1 at the GATE pin of ``u_normal.hold_gate``
+     - the bus hold register then loads every cycle, but the bus side takes the word on the ``aclk`` edge after
+       ``read_first``, before the hold register can differ
+   * - ``u_light`` ``reset_n`` stuck at 0 in the reset branch of ``pixel_last``
+     - the table's flag stays 0, so the table is read at every pixel as in release 1.0; only the power changes
+   * - ``u_light.falloff.enable`` stuck at 0 as the load condition of ``pixel_last``
+     - the flag never sets, with the same effect as the mutant above
+
 .. list-table:: Mutants caught as the runs were added
    :header-rows: 1
    :widths: 34 22 22 22
