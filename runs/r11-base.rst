@@ -48,4 +48,34 @@ highlight's placement of the same RTL, routability-driven and with Metal3 held b
 Fix: both revisions take the highlight's placement and layer adjustments (commit 5d85294). The base's third try
 starts at global placement.
 
-Not run: everything after the pads stage for this try.
+Third try: routability-driven placement
+---------------------------------------
+
+Same RTL (8e92dd0) with commit 5d85294, started at 02:50 UTC. The tree stage padded aclk to ``slow +0.038 fast
+-0.031`` ns at the crossing registers. 494 signal and 37 clock nets now cross the spine, and the pads stage's global
+route ended with no overflow::
+
+    Metal2          259813        135279           52.07%             0 /  0 /  0
+    Metal4          637188        103780           16.29%             0 /  0 /  0
+    Total          2100415        614784           29.27%             0 /  0 /  0
+
+The global-route stage repaired to::
+
+    slow setup WNS -0.463 ns, TNS -22.902 ns, hold WNS 0.007 ns, hold TNS 0.000 ns
+    fast setup WNS 2.059 ns, TNS 0.000 ns, hold WNS -0.245 ns, hold TNS -0.485 ns
+    aclk - clk at slow: +0.100 ns at the crossing registers, +0.044 ns over every register
+    aclk - clk at fast: +0.076 ns at the crossing registers, -0.094 ns over every register
+
+.. image:: r11-base/groute_units.png
+
+The global-route database keeps release 1.0's pins and outline. ``signoff run`` of a copy of signoff/lsg.toml with
+``[files]`` odb at this database and a ``[frozen]`` table started at release 1.0's base final database
+(/var/cache/lsg-clean06/lsg/6_final.odb, keep ports, pins, pin_order and outline), ``--only frozen``::
+
+    PASS  frozen       4 of 4 items passed, 144 s
+
+``scripts/check_pins.tcl`` gave ``PINS PASS: 228 signal ports, 228 shapes as flow/pins.tsv`` on it. The frozen check
+is to be run once more on the final database of release 1.1.
+
+Not run in this session: the detailed route (running when the session ended), the ECO, the final database, the power
+of the base and every sign-off check.
