@@ -685,8 +685,10 @@ Release 1.0's final databases set the baseline in that window (run power-01). Th
 Of the SRAMs' 44.2 mW, the normal banks take 22.2, the key store 19.7, the falloff table 2.1 and the column sums 0.25.
 Nearly all of it is pixel reads that return the word of the previous read, because at 1080p with a full mesh the
 mesh cell changes about once in 58 pixels and the key store sample about once in 16. The clock network's 27 mW is
-mostly the leaf and branch buffers of the clk tree (about 22 mW) and the registers' clock pins are part of the
-sequential group, so clock power is recovered at the sinks, by gating registers that load only on an enable.
+mostly the leaf and branch buffers of the clk tree (about 22 mW). Of the base's 26.9 mW in the tree's buffers, delay
+cells and pads, 14.9 mW is their internal power, 5.5 mW the nets above the leaves and 6.5 mW the leaf nets that drive
+the register clock pins, while the 85 balancing delay cells take 0.27 mW. The registers' own clock pins are part of
+the sequential group, so clock power is recovered at the sinks, by gating registers that load only on an enable.
 
 Power grid
 ----------
