@@ -77,5 +77,8 @@ The global-route database keeps release 1.0's pins and outline. ``signoff run`` 
 ``scripts/check_pins.tcl`` gave ``PINS PASS: 228 signal ports, 228 shapes as flow/pins.tsv`` on it. The frozen check
 is to be run once more on the final database of release 1.1.
 
-Not run in this session: the detailed route (running when the session ended), the ECO, the final database, the power
-of the base and every sign-off check.
+Detailed route ended after about 65 minutes with ``Number of violations = 0``, and the antenna check after it found one
+net (``ANT-0002 Found 1 net violations``), whose repair round was running when the session ended.
+
+Not run in this session: the end of the route stage, the ECO, the final database, the power of the base and every
+sign-off check.

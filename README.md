@@ -67,7 +67,9 @@ buildable from its commit b334af5, and the targets table above is release 1.0's.
   banks' compare and gate the last-address registers) routed the highlight clean with no overflow and measured
   76.85 mW on the routed database, 40.5% below its baseline. Its aclk arrived 0.13 ns after clk at the crossing
   registers ahead of the ECO, which chooses the pads again. Run r11-base's stock placement overflowed the spine, so
-  both revisions now place routability-driven, and its third try was in detailed routing when the session ended.
+  both revisions now place routability-driven. Its third try routed globally with no overflow and kept release 1.0's
+  pins and outline (frozen check on that database); its detailed route ended with 0 violations, and one antenna
+  repair round was running when the session ended.
 - Open for release 1.1: both layouts from the freeze through the ECO, `make signoff` with the power goals, the
   frozen check of the new base against release 1.0's base database, IR drop at the new power, doc/integration.rst's
   insertion delays and power from the signing run, and `make release`.
