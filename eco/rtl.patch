@@ -1,7 +1,7 @@
 diff --git base/rtl/lsg.sv highlight/rtl/lsg.sv
 --- base/rtl/lsg.sv
 +++ highlight/rtl/lsg.sv
-@@ -313,6 +313,9 @@
+@@ -315,6 +315,9 @@
          .ambient       (active.ambient),
          .diffuse_gain  (active.diffuse),
          .specular_gain (active.specular),
@@ -14,7 +14,7 @@ diff --git base/rtl/lsg.sv highlight/rtl/lsg.sv
 diff --git base/rtl/lsg_active.sv highlight/rtl/lsg_active.sv
 --- base/rtl/lsg_active.sv
 +++ highlight/rtl/lsg_active.sv
-@@ -88,6 +88,7 @@
+@@ -97,6 +97,7 @@
      logic [10:0]      ambient;
      logic [10:0]      diffuse;
      logic [10:0]      specular;
@@ -22,7 +22,7 @@ diff --git base/rtl/lsg_active.sv highlight/rtl/lsg_active.sv
      logic [11:0]      width;
      logic [11:0]      height;
      logic [5:0]       mesh_last_column;
-@@ -117,12 +118,14 @@
+@@ -126,12 +127,14 @@
              ambient <= defaults.ambient;
              diffuse <= defaults.diffuse;
              specular <= defaults.specular;
@@ -37,7 +37,7 @@ diff --git base/rtl/lsg_active.sv highlight/rtl/lsg_active.sv
          end
      end
  
-@@ -154,6 +157,7 @@
+@@ -163,6 +166,7 @@
          active.ambient = ambient;
          active.diffuse = diffuse;
          active.specular = specular;

@@ -222,6 +222,8 @@ module lsg #(
 
     logic [6:0]  key_columns;
     logic [6:0]  key_rows;
+    logic [6:0]  read_columns;
+    logic [6:0]  read_rows;
     logic [14:0] light_u;
     logic [14:0] light_v;
     logic        light_outside;
@@ -344,6 +346,8 @@ module lsg #(
         .height        (active.height),
         .read_frame    (read_frame),
         .key_valid     (key_valid),
+        .read_columns  (read_columns),
+        .read_rows     (read_rows),
         .write_enable  (store_write_enable),
         .write_bank    (store_write_bank),
         .write_address (store_write_address),
@@ -376,6 +380,8 @@ module lsg #(
         .key_valid    (key_valid),
         .key_columns  (key_columns),
         .key_rows     (key_rows),
+        .read_columns (read_columns),
+        .read_rows    (read_rows),
         .shadow_gain  (active.shadow_gain),
         .read_enable  (store_read_enable),
         .read_address (store_read_address),

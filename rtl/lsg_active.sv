@@ -16,28 +16,37 @@ module lsg_active (
     logic copy;
     logic load;
     logic ready;
+    logic copied;
+    logic copied_before;
 
     // core_ready is left out, so an armed commit is still copied at a sof in the first cycles after rst_n,
     // while a request from before the reset is being dropped. frame_start is already low in reset.
-    assign copy = frame_start & commit_request & ~commit_ack;
+    assign copy = frame_start & commit_request & ~copied;
     assign load = copy | ~reset_n;
 
     // commit handshake and memory readiness
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            commit_ack <= 1'b0;
+            copied <= 1'b0;
+            copied_before <= 1'b0;
             ready <= 1'b0;
         end else begin
             if (copy) begin
-                commit_ack <= 1'b1;
+                copied <= 1'b1;
             end else if (!commit_request) begin
-                commit_ack <= 1'b0;
+                copied <= 1'b0;
             end
+            copied_before <= copied;
             if (!memory_request) begin
                 ready <= 1'b1;
             end
         end
     end
+
+    // A copy on the edge where the reset takes effect is undone on the next one, so its acknowledge is hidden
+    // from the bus side, which keeps the commit armed on either aclk phase. One made an edge earlier is shown
+    // for two clk cycles and is always seen.
+    assign commit_ack = copied & (reset_n | copied_before);
 
     // low from the first cycle of reset, so a unit never serves on the edge that resets it
     assign core_ready = ready & reset_n;

@@ -11,6 +11,8 @@ module lsg_decimate (
     input  logic [11:0] height,
     output logic        read_frame,
     output logic        key_valid,
+    output logic [6:0]  read_columns,
+    output logic [6:0]  read_rows,
     output logic        write_enable,
     output logic [1:0]  write_bank,
     output logic [7:0]  write_address,
@@ -24,23 +26,24 @@ module lsg_decimate (
 
     localparam int TRANSPORT_STAGES = 2;
 
-    // pixel position
-    logic [11:0] x;
-    logic [11:0] y;
+    // pixel position. Bit 12 is set from pixel or line 4,096 onwards and stays set, so a longer line or frame never
+    // wraps back into the raster.
+    logic [12:0] x;
+    logic [12:0] y;
     logic        last_eol;
     logic        first_line;
-    logic [11:0] next_x;
-    logic [11:0] next_y;
+    logic [12:0] next_x;
+    logic [12:0] next_y;
 
     always_comb begin
-        next_x = x + 12'd1;
+        next_x = x[12] ? x : x + 13'd1;
         next_y = y;
         if (in_sof) begin
             next_x = '0;
             next_y = '0;
         end else if (last_eol) begin
             next_x = '0;
-            next_y = y + 12'd1;
+            next_y = y[12] ? y : y + 13'd1;
         end
     end
 
@@ -90,8 +93,8 @@ module lsg_decimate (
     assign row = y[11:4];
     assign line = y[3:0];
     assign last_line = height - 12'd1;
-    assign in_raster = column < width[11:4] && y < height;
-    assign row_closes = line == 4'd15 || y == last_line;
+    assign in_raster = !x[12] && !y[12] && column < width[11:4] && y[11:0] < height;
+    assign row_closes = line == 4'd15 || y[11:0] == last_line;
     assign last_block = column == width[11:4] - 8'd1 && row == last_line[11:4];
     assign key_index = 11'({row[7:1], 6'd0} - {row[7:1], 2'd0}) + 11'(column[7:1]);
 
@@ -289,6 +292,8 @@ module lsg_decimate (
 
     // frame swap. fill_complete is set when the last block's write is issued,
     // 15 cycles before it lands, which the 36 idle cycles between frames cover.
+    // The key image size of the frame that ends goes with its store frame, since
+    // a commit at the same frame start may enlarge RASTER beyond what it wrote.
     logic fill_complete;
 
     always_ff @(posedge clk) begin
@@ -296,10 +301,14 @@ module lsg_decimate (
             read_frame <= 1'b1;
             key_valid <= 1'b0;
             fill_complete <= 1'b0;
+            read_columns <= '0;
+            read_rows <= '0;
         end else if (frame_start) begin
             read_frame <= !read_frame;
             key_valid <= fill_complete;
             fill_complete <= 1'b0;
+            read_columns <= width[10:4];
+            read_rows <= 7'((height + 12'd15) >> 4);
         end else if (group_end && in_raster && row_closes && last_block) begin
             fill_complete <= 1'b1;
         end

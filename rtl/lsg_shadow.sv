@@ -8,6 +8,8 @@ module lsg_shadow (
     input  logic             key_valid,
     input  logic [6:0]       key_columns,
     input  logic [6:0]       key_rows,
+    input  logic [6:0]       read_columns,
+    input  logic [6:0]       read_rows,
     input  logic [11:0]      shadow_gain,
     output logic             read_enable,
     output logic [3:0][7:0]  read_address,
@@ -42,12 +44,14 @@ module lsg_shadow (
     end
 
     // a neighbour at c = key_columns or r = key_rows would wrap onto another
-    // sample, so it is blanked together with pixels that fetch nothing
+    // sample, so it is blanked together with pixels that fetch nothing. So is
+    // one beyond the key image of the frame that filled the store being read.
     for (genvar bank = 0; bank < 4; bank++) begin : bank_terms
         assign bank_index[bank] = row_base[bank/2] + 12'(parity_column[bank%2][7:1]);
         assign bank_address[bank] = bank_index[bank][10:3];
         assign bank_lane[bank] = bank_index[bank][2:0];
-        assign bank_blank[bank] = !fetch || parity_column[bank%2] >= 8'(key_columns) || parity_row[bank/2] >= 8'(key_rows);
+        assign bank_blank[bank] = !fetch || parity_column[bank%2] >= 8'(key_columns) || parity_row[bank/2] >= 8'(key_rows)
+                                || parity_column[bank%2] >= 8'(read_columns) || parity_row[bank/2] >= 8'(read_rows);
     end
 
     // stage 13
