@@ -139,6 +139,8 @@ class Model:
         self.mesh = [[0] * 256 for _ in range(4)]
         self.table = [0] * 256
         self.key_store = [[[0] * 256 for _ in range(4)] for _ in range(2)]
+        # key image size, in samples, of the frame that filled each store frame
+        self.key_image = [(Settings().key_columns, Settings().key_rows)] * 2
         self.column_sums = [0] * 256
         self.reset_core()
 
@@ -343,9 +345,13 @@ class Model:
 
     # shadow
 
-    def key_sample(self, frame, c, r):
+    def key_inside(self, frame, c, r):
         s = self.active
-        if c >= s.key_columns or r >= s.key_rows:
+        columns, rows = self.key_image[frame]
+        return c < min(s.key_columns, columns) and r < min(s.key_rows, rows)
+
+    def key_sample(self, frame, c, r):
+        if not self.key_inside(frame, c, r):
             return 0
         bank = (r & 1) << 1 | (c & 1)
         index = (r >> 1) * 60 + (c >> 1)
@@ -408,6 +414,8 @@ class Model:
     def pixel(self, r, g, b, key, sof, eol):
         """One valid input pixel; returns the output pixel or None if it is dropped."""
         if sof:
+            # the frame that ends here sets the bounds of the store frame it filled, which is read from now on
+            self.key_image[self.fill_frame] = (self.active.key_columns, self.active.key_rows)
             if self.commit_armed:
                 self.active = self.pending.copy()
                 self.commit_armed = False

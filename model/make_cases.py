@@ -121,8 +121,7 @@ class Tracked(model.Model):
         return super().light_terms(normal)
 
     def key_sample(self, frame, c, r):
-        s = self.active
-        if c < s.key_columns and r < s.key_rows:
+        if self.key_inside(frame, c, r):
             index = (r >> 1) * 60 + (c >> 1)
             if not self.key_known[frame][(r & 1) << 1 | (c & 1)][index >> 3] >> (index & 7) & 1:
                 raise CaseError(f"key sample ({c}, {r}) is read before it is written")
@@ -147,7 +146,8 @@ class Tracked(model.Model):
 
     def state(self):
         """Everything that decides later outputs and read data."""
-        skip = ("key_store", "column_sums", "key_known", "group_sum", "pending", "active")
+        # the next frame start sets the bounds of the store frame that it reads, so key_image is left out
+        skip = ("key_store", "key_image", "column_sums", "key_known", "group_sum", "pending", "active")
         known = {k: v for k, v in self.__dict__.items() if k not in skip}
         known["pending"] = self.pending.__dict__
         known["active"] = self.active.__dict__
@@ -193,8 +193,7 @@ class KeyReads(Tracked):
         self.key_words = set()
 
     def key_sample(self, frame, c, r):
-        s = self.active
-        if c < s.key_columns and r < s.key_rows:
+        if self.key_inside(frame, c, r):
             index = (r >> 1) * 60 + (c >> 1)
             self.key_words.add((frame, (r & 1) << 1 | (c & 1), index >> 3))
         return super().key_sample(frame, c, r)
@@ -747,7 +746,34 @@ def case_shadow():
         case.blank()
     case.frame(width, height, picture(case.random, width, height, 9))
     case.blank()
+    enlarged_raster(case)
     case.save()
+
+
+def enlarged_raster(case):
+    """A commit that widens the raster: the first frame after it reads the store frame that a narrower frame filled,
+    and its samples beyond that frame's key image are 0, not those of an older frame."""
+    height = 32
+
+    def settings(width):
+        columns, rows = width // 16, height // 16
+        plane = [(columns - 1) * 4096 // (width - 1), 0, 0, 0, (rows - 1) * 4096 // (height - 1), 0, 0, 0, 4096]
+        return dict(raster=(width, height), mesh=(0, 0), shadow_plane=plane, shadow_gain=4095)
+
+    for phase, (width, base) in enumerate(((64, 100), (32, 700), (32, 300), (64, 500))):
+        colors = picture(case.random, width, height, phase)
+
+        def image(x, y, colors=colors, base=base):
+            return colors(x, y)[:3] + ((base + 9 * x + 5 * y) % 1024,)
+        program(case, settings(width))
+        case.blank()
+        case.frame(width, height, image, line_gap=(2, 2))
+        case.blank()
+
+    # pixel (33, 0) mixes sample (1, 0) with sample (2, 0), which the last frame did not write
+    shadow = case.frames[-1].pixels[0][33][4]
+    if shadow != 941:
+        raise CaseError(f"{case.name}: pixel (33, 0) after the wider commit has shadow key {shadow}, not 941")
 
 
 def case_raster():
@@ -816,7 +842,45 @@ def case_raster():
         case.frame(width, height, random_picture(case.random, width, height))
         case.blank()
         case.read(model.STATUS)
+    long_frames(case)
     case.save()
+
+
+def long_frames(case):
+    """A line of 4,112 pixels and a frame of 4,112 lines on a 16 by 16 raster: past the raster nothing reaches the
+    key image, and the position counters must not wrap back into it."""
+    size = 16
+    program(case, dict(raster=(size, size), shadow_plane=[0] * 9))
+    case.blank()
+    colors = picture(case.random, size, size, 8)
+
+    def keyed(key):
+        return lambda x, y: colors(x % size, y % size)[:3] + (key(x, y),)
+    case.frame(size, size, keyed(lambda x, y: 1000))
+    case.blank()
+
+    # every pixel reads sample (0, 0)
+    program(case, dict(shadow_plane=[0] * 8 + [1], shadow_gain=1024))
+    case.blank()
+    long_line = keyed(lambda x, y: 1000 if x < 16 else 0 if x < 4096 else 500)
+    line = 3
+    for y in range(size):
+        length = 4096 + size if y == line else size
+        for x in range(length):
+            case.pixel(*long_line(x, y), sof=x == 0 and y == 0, eol=x == length - 1)
+    case.blank()
+    case.frame(size, size, keyed(lambda x, y: 1000))
+    case.blank()
+    checks = [case.frames[-1]]
+    case.frame(size, 4096 + size, keyed(lambda x, y: 1000 if y < 16 else 0 if y < 4096 else 300))
+    case.blank()
+    case.frame(size, size, keyed(lambda x, y: 1000))
+    case.blank()
+    checks.append(case.frames[-1])
+    for frame in checks:
+        shadows = {pixel[4] for pixel in frame.pixels[0]}
+        if shadows != {1000}:
+            raise CaseError(f"{case.name}: frame {frame.number} after a long line or frame has shadow keys {shadows}")
 
 
 def probe_settings(variant, tag_column=0, highlight=False):
@@ -1533,6 +1597,8 @@ def reset_case(name, seed, core, bus, highlight=False):
         case.blank()
         probe(case, 4)
         probe(case, 5)
+        for phase in (1, 0):
+            commit_across_reset(case, phase)
 
     if highlight:
         # the scales left in the pending set by the reset, committed without a new write
@@ -1551,6 +1617,48 @@ def reset_case(name, seed, core, bus, highlight=False):
         probe(case, 7)
         probe(case, 8)
     case.save()
+
+
+def commit_across_reset(case, phase):
+    """A commit armed as rst_n falls, on either aclk phase: the sof pixel on the second edge of the reset copies
+    nothing, and the commit waits for the first frame start after the reset.
+
+    With phase 1 the first edge that samples rst_n low is an aclk rising edge, with phase 0 it is not.
+    """
+    width = 16
+    reset = model.Settings()
+    settings = dict(raster=(width, 2), mesh=(reset.mesh_last_column, reset.mesh_last_row),
+                    light_plane=reset.light_plane, shadow_plane=reset.shadow_plane, light=reset.light, half=reset.half,
+                    ambient=reset.ambient, diffuse=reset.diffuse, specular=reset.specular,
+                    shadow_gain=reset.shadow_gain)
+    if case.highlight:
+        settings["highlight"] = reset.highlight
+    program(case, settings)
+    case.blank()
+    case.frame(width, 2, random_picture(case.random, width, 2))
+    case.blank()
+    case.write(model.AMBIENT, 512)
+    case.commit()
+    case.read(model.CONTROL)
+
+    def image(x, y):
+        return 800, 100 + x, 1000, 300 + 7 * x
+
+    case.align(phase)
+    case.reset(core=True)
+    case.idle(1)
+    for x in range(width):
+        case.pixel(*image(x, 0), sof=x == 0, eol=x == width - 1)
+    case.idle(20)
+    case.read(model.STATUS)
+    case.read(model.CONTROL)
+    case.blank()
+    case.frame(width, 2, image)
+    case.blank()
+    case.read(model.CONTROL)
+    red = {pixel[0] for pixel in case.frames[-1].pixels[0]}
+    if red != {400}:
+        raise CaseError(f"{case.name}: the frame after rst_n has red {red}, not 400")
 
 
 def commit_transfer(case, core, bus, distance):
