@@ -6,7 +6,8 @@ create_clock -name clk -period 6.734 [get_ports clk]
 create_clock -name aclk -period 13.468 -waveform {0 6.734} [get_ports aclk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
-# the chip holds the clk and aclk pins within 100 ps of each other; paths between them carry that skew on top
+# the chip drives the aclk pin ahead of the clk pin by the lead in the integration notes, within 100 ps, so that the
+# registers of the two clocks are clocked within 100 ps of each other; paths between them carry that skew on top
 set_clock_uncertainty -setup 0.3 -from [get_clocks clk] -to [get_clocks aclk]
 set_clock_uncertainty -setup 0.3 -from [get_clocks aclk] -to [get_clocks clk]
 set_clock_uncertainty -hold 0.15 -from [get_clocks clk] -to [get_clocks aclk]
