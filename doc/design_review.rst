@@ -91,8 +91,9 @@ it.
      - clk and aclk arrive on separate pins; with aclk 200 ps late a clk-to-aclk path closed at zero hold slack fails
        by 150 ps
      - serious
-     - the chip must hold the two pins within 100 ps of each other at every corner (integration notes); the SDC adds
-       those 100 ps to the setup and hold uncertainty of every path between the two clocks
+     - at every corner the chip must drive the aclk pin ahead of the clk pin by the lead that the integration notes
+       (Clocks) give, within 100 ps, so that the registers of the two clocks are clocked within 100 ps of each other;
+       the SDC adds those 100 ps to the setup and hold uncertainty of every path between the two clocks
      - ``flow/lsg_func.sdc`` and sign-off timing in func
    * - R2-2
      - ``rst_n`` alone cancelled an accepted mesh access and no response ever came

@@ -128,7 +128,9 @@ other ``vout_`` output is 0 too.
 
 The line and frame geometry is set by the RASTER register. WIDTH must be a multiple of 16 from 16 to 1920 and HEIGHT
 from 1 to 1080. A frame with more pixels per line or more lines than RASTER states is processed, but the extra pixels
-take no part in the decimated key. A frame that ends early (the next ``vin_sof`` arrives before its last line) leaves an
+take no part in the decimated key, however long the line or the frame. A line shorter than WIDTH is processed too,
+and the samples of the groups of 16 pixels that a line of their block row does not complete are undefined in the
+decimated key. A frame that ends early (the next ``vin_sof`` arrives before its last line) leaves an
 incomplete decimated key, which gives a zero shadow key in the next frame.
 
 After ``rst_n``, incoming pixels are dropped until the first pixel with ``vin_sof``: no ``vout_valid`` follows from
@@ -140,10 +142,12 @@ Register bus
 The slave serves one access at a time. When it is idle and ``s_axi_awvalid`` and ``s_axi_wvalid`` are both 1, it takes
 the write; otherwise, if ``s_axi_arvalid`` is 1, it takes the read. A write and a read that wait in the same cycle are
 served write first, so a read of the address being written returns the new value. ``s_axi_awready`` and
-``s_axi_wready`` are 1 together for one cycle, one ``aclk`` cycle after the write was chosen, and ``s_axi_arready``
-likewise for a read. The response follows on ``s_axi_bvalid`` or ``s_axi_rvalid`` and is held until ``s_axi_bready``
+``s_axi_wready`` are 1 together for one cycle, the ``aclk`` cycle that follows the edge on which the idle slave sees
+both valid signals at 1, and ``s_axi_arready`` likewise for a read. The response follows on ``s_axi_bvalid`` or ``s_axi_rvalid`` and is held until ``s_axi_bready``
 or ``s_axi_rready``. The next access is taken after that handshake. A register access takes three ``aclk`` cycles
-from the valid signals to the response when the master is ready, and a memory access takes longer (see below).
+from the valid signals to the response when the master is ready, and a memory access takes longer (see below). An
+access answered DECERR, or SLVERR because the core is not ready, is answered on the same schedule, three ``aclk``
+cycles from the valid signals to the response.
 
 The two low address bits are ignored. ``s_axi_wstrb`` masks the bytes of every register, mesh and table write.
 
@@ -156,8 +160,10 @@ The two low address bits are ignored. ``s_axi_wstrb`` masks the bytes of every r
    * - OKAY (0)
      - every access that the slave performed
    * - SLVERR (2)
-     - a mesh, table or commit access while the core is not ready (``STATUS.CORE_READY`` = 0), or a mesh or table
-       access cancelled by ``rst_n``; the access has no effect, except as stated under Resets
+     - a mesh or table access, or a write of 1 to CONTROL.COMMIT with ``s_axi_wstrb[0]`` set, while the core is not
+       ready (``STATUS.CORE_READY`` = 0), or a mesh or table access cancelled by ``rst_n``; the access has no effect,
+       except as stated under Resets. CONTROL reads and other CONTROL writes are answered OKAY while the core is not
+       ready
    * - DECERR (3)
      - an address outside the map below; a read returns 0 and a write has no effect
 
@@ -206,8 +212,8 @@ in the three registers at 0x090 to 0x098.
      - STATUS
      - [0] CORE_READY, [1] KEY_VALID
      - 
-     - read only, writes are ignored with OKAY; CORE_READY is 1 when the core is out of reset and accepts mesh,
-       table and commit accesses; KEY_VALID is 1 when the shadow key reads a whole decimated frame
+     - read only, writes are ignored with OKAY; CORE_READY is 1 when the core is out of reset and accepts mesh
+       and table accesses and a write of 1 to CONTROL.COMMIT with ``s_axi_wstrb[0]`` set; KEY_VALID is 1 when the shadow key reads a whole decimated frame
    * - 0x008
      - RASTER
      - [11:0] WIDTH, [27:16] HEIGHT
@@ -278,6 +284,11 @@ in the three registers at 0x090 to 0x098.
 With the reset values the output color equals the input color. The reset shadow plane maps every pixel to sample
 (0, 0) of the key image, so the shadow key is 0 until a whole frame has been decimated and then follows that sample.
 
+The shadow key of a pixel mixes four neighbouring samples of the previous frame's decimated key (:doc:`plan`, Key
+store and shadow unit). A neighbour reads 0 when it lies outside the key image of the active RASTER or outside the
+key image of the frame that was decimated. After a commit that enlarges RASTER, the first frame therefore reads 0
+where the previous, smaller frame wrote no sample.
+
 Mesh and falloff table
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -292,8 +303,8 @@ bits [15:10] are stored and read back but not used.
 The mesh and the table sit in memories that the pixel pipeline uses for every valid pixel. A bus access to one of them
 is performed in the first ``clk`` cycle without a valid pixel at that memory, and is answered after that. A pixel that
 needs the same word as the pixel before it may leave the memory unread (:doc:`plan`, Read schedule), but the access
-waits for it all the same.
-With any idle cycle in the stream it completes within one line: on a 1080p raster the longest wait is one line of 1920
+waits for it all the same. Pixels dropped after ``rst_n`` do not reach the memories, so a mesh or table access is
+served in their cycles. With any idle cycle in the stream it completes within one line: on a 1080p raster the longest wait is one line of 1920
 pixels. While ``vin_valid`` stays 1 without a break the access waits, so software loads the mesh and the table in
 vertical blanking. A written value is used by every pixel that reaches the memory after the write, so a write during
 active video can change the lighting in the middle of a frame; written in blanking, it applies to the whole next frame.
@@ -336,12 +347,15 @@ Resets
 ``rst_n`` resets the core (``clk``) side and ``aresetn`` the register bus (``aclk``) side. Each is active low and
 passes a two-stage synchronizer in its own domain for both assertion and release, so a reset takes effect on the second
 ``clk`` (or ``aclk``) edge after the pin falls and ends on the second edge after it rises. Each can be asserted alone.
+A pixel on the second ``clk`` edge after ``rst_n`` falls is dropped and uses no armed commit, and the pipeline and the
+outputs are cleared on the third edge. A pixel on the second edge after ``rst_n`` rises is still dropped.
 
 ``rst_n`` alone clears every pixel in the pipeline and the output registers (``vout_valid`` and every other ``vout_``
 output are 0), drops incoming pixels until the first ``vin_sof`` after the reset, returns the active set to the reset
 values above and marks the key store empty, so the shadow key is 0 until one whole frame has been decimated. The mesh
 and the table keep their contents. The bus side keeps its pending set and an armed commit, which is copied at the first
-frame start after the reset. While the core is in reset, and until a bus memory access that was waiting has been
+frame start after the reset, whatever the phase of ``aclk`` against the edge on which the reset takes effect. A commit
+copied at a frame start one edge or more before that edge has been used, and is not copied again. While the core is in reset, and until a bus memory access that was waiting has been
 cancelled, STATUS.CORE_READY reads 0 and mesh, table and commit accesses are answered with SLVERR. A memory access
 that was still waiting when ``rst_n`` took effect is answered with SLVERR and has no effect. One that the core had
 already performed is answered OKAY.
@@ -370,7 +384,8 @@ requested is either performed whole or not at all.
 
 The first access after a reset ends: a pixel with ``vin_sof`` on the first ``clk`` edge after ``rst_n`` has taken its
 effect (the second edge after it rises) is taken in, and a bus access whose valid signals are 1 on the first ``aclk``
-edge after ``aresetn`` has taken its effect is taken.
+edge after ``aresetn`` has taken its effect is taken. A mesh, table or commit access whose valid signals are 1 on the
+first ``aclk`` edge after the core's reset ends is performed, and a STATUS read taken there returns CORE_READY at 1.
 
 Scan
 ----

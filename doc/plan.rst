@@ -89,7 +89,8 @@ With the light direction L and the half vector H (signed Q1.14 from LIGHT_XY, LI
    diffuse = clamp((N . L) >> (NB + 3), 0, 1023),   index = clamp((N . H) >> (NB + 5), 0, 255),
    specular = table(index)[9:0].
 
-A unit normal facing the light gives N . L = 2^(NB + 13), so diffuse is 1023 for full light and the index is 255.
+Each renormalized component is clamped to 2^(NB-1) - 1, so a unit normal facing the light is (0, 0, 255) at NB = 9,
+N . L = (2^(NB-1) - 1) * 2^14 = 4,177,920, and diffuse is 1020. The index is 255.
 
 Shader
 ~~~~~~
@@ -167,7 +168,10 @@ until a whole frame has been decimated.
 
 The shadow plane gives the position (U, V) in the key image. With c = U >> 8, r = V >> 8, fu = U[7:0] and fv = V[7:0],
 the four neighbours k00 = s(c, r), k10 = s(c + 1, r), k01 = s(c, r + 1) and k11 = s(c + 1, r + 1) are read from the four
-banks of the read frame, where s reads 0 for a column c >= KEY_COLUMNS or a row r >= KEY_ROWS. Then
+banks of the read frame, where s reads 0 for a column c >= KEY_COLUMNS or a row r >= KEY_ROWS, of the active RASTER
+or of the RASTER under which the read frame was filled. The second pair is taken at each frame start from the
+settings of the frame that ends, because a commit on that edge can enlarge the key image beyond the samples that
+were written. Then
 
    top = k00 * (256 - fu) + k10 * fu,   bottom = k01 * (256 - fu) + k11 * fu,
    mixed = (top * (256 - fv) + bottom * fv) >> 8,   shadow = min(1023, (mixed * SHADOW_GAIN) >> 16).

@@ -23,7 +23,9 @@ waiting read, three ``aclk`` cycles for a register access). A watchdog ends a ru
        end early
    * - shadow
      - shadow mapping over the whole key image on a flat mesh (DR-5), across the right and bottom edges (DR-9), with a
-       negative denominator over half the frame and a zero denominator
+       negative denominator over half the frame and a zero denominator, and a commit that widens RASTER from 32 to
+       64 after two narrow frames, whose first frame must read 0 for the samples the narrow frame did not write
+       (pixel (33, 0) gives 941)
    * - keystore
      - a key image of 18 by 4 samples (raster 288 by 64), in which every key store bank of both frames holds samples
        in words 0, 1, 7 and 8 and every sample changes from frame to frame. Of four frames, the last three read store
@@ -35,7 +37,9 @@ waiting read, three ``aclk`` cycles for a register access). A watchdog ends a ru
        and the fourth frame reads the whole image. The generator requires each kept sample to differ from the mean
        of its block row's earlier lines
    * - raster
-     - heights 24, 21, 33 and 40 (DR-8), raster changes, over-long lines and frames, ``rst_n`` in a block row (DR-7)
+     - heights 24, 21, 33 and 40 (DR-8), raster changes, over-long lines and frames, ``rst_n`` in a block row (DR-7),
+       a line of 4,112 pixels and a frame of 4,112 lines on a 16 by 16 raster, after which the shadow key must stay
+       1000
    * - commit
      - COMMIT and a pending write at 20 offsets around ``vin_sof``, ``aresetn`` with a commit armed, COMMIT during the
        copy handshake (DR-1)
@@ -44,7 +48,9 @@ waiting read, three ``aclk`` cycles for a register access). A watchdog ends a ru
        with no idle cycle holding the access, reads during video (DR-10), and the read-skip sequences (Read skipping)
    * - reset_core
      - ``rst_n`` alone in mid-traffic, the first pixel and access after it, minimum-length pulses at random points,
-       sweeps over 26 offsets of a commit copy and 18 of a mesh write (DR-6, R2-2, R2-3)
+       sweeps over 26 offsets of a commit copy and 18 of a mesh write (DR-6, R2-2, R2-3), and a commit armed as
+       ``rst_n`` falls with a ``vin_sof`` pixel on the second edge of the reset, on both ``aclk`` phases, after which
+       the commit must still be armed and used by the first frame after the reset
    * - reset_bus
      - ``aresetn`` alone in the same ways
    * - reset_both
@@ -317,22 +323,13 @@ left, and ``ready`` only delays ``CORE_READY`` by one ``clk`` cycle. Where the c
 between two ``aclk`` edges, a mesh, table or commit access decided on the next ``aclk`` edge is answered SLVERR by the
 RTL and performed by the mutant, and a STATUS read there returns CORE_READY as 0 or 1. The interface gives no outcome
 for that edge, and the bench accepts OKAY or SLVERR for the first memory access after ``rst_n``, checking only that
-the memory agrees with the response. No test can tell the two apart until the interface states the first ``aclk``
-edge after ``rst_n`` at which CORE_READY reads 1.
+the memory agrees with the response. The interface (Resets) states the outcome one ``aclk`` edge later: an access
+whose valid signals are 1 on the first ``aclk`` edge after the core's reset ends is performed, and a STATUS read
+taken there returns CORE_READY at 1. The RTL and the mutant both give that outcome, so the mutant is told apart only
+by an access decided on the edge before, which the bench accepts either way.
 
 Weaknesses found
 ~~~~~~~~~~~~~~~~
-
-Read to the letter, the interface (Registers, STATUS, and Resets) has CORE_READY at 1 as soon as the core's reset
-ends on the second ``clk`` edge after ``rst_n`` rises. That is the ``ready`` mutant's timing. The RTL reads 1 one
-``clk`` cycle later.
-
-The decimator counts x and y in 12 bits, so in a line of more than 4,096 pixels, or a frame of more than 4,096 lines,
-the pixels from 4,096 on come back into the key image. The interface (Video) says that pixels beyond the raster take
-no part in the decimated key. Two cases outside the bench, on a raster of 16 by 16 with one line of 4,112 pixels and
-with a frame of 4,112 lines, give a shadow key of 940 and 40 in the next frame where the model gives 1000. They are
-not in the bench, because its twelve runs are the sign-off command's maximum and a failing run would stop the bench
-and mutant checks.
 
 A read skip that misses only ``rst_n`` reads the right word in every run, because the core reset changes neither a
 macro's contents nor its output and no bus access is served while the core is in reset. The reset sequence of

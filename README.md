@@ -108,9 +108,6 @@ Every survivor of three mutant draws has a test that catches it or a reason from
 Open:
 - the IR-drop share of 0.5% for the block in doc/integration.rst is the project's proposal within the 3% per rail,
   not a figure of the specification; chip integration has to accept it;
-- weaknesses found by the bench work and listed in doc/verification.rst: the decimator's 12-bit counters wrap for
-  lines or frames longer than 4,096, where the interface says such pixels take no part; and the interface does not
-  state the first aclk edge after rst_n at which CORE_READY reads 1;
 - DRC ran the kit's deck without its density rules (sign-off's note: density was not checked), and the block has no
   metal fill: density is left to the chip's fill and check over the block (doc/integration.rst).
 
