@@ -42,7 +42,8 @@ foreach clock {clk aclk} {
 }
 
 # The two trees match within the plan's limit at the registers that carry paths between them, since those paths are
-# timed as synchronous. The means over every register are printed beside them.
+# timed as synchronous. The means over every register are printed beside them. With PIN_EDGES the constraints come
+# without their driving cells, so the figures count from sharp edges at the pins and are reported, not judged.
 set crossing [crossing_registers]
 set gated [gated_registers]
 set crossing_means {}
@@ -59,9 +60,14 @@ foreach clock {clk aclk} {
 }
 if {[dict size $crossing_means] == 2} {
     set offset [expr {[dict get $crossing_means aclk] - [dict get $crossing_means clk]}]
-    puts [format "CLOCK %s %s aclk - clk: %+.3f ns at the %d crossing registers, at most %.3f" $::env(MODE) $corner \
-        $offset [dict size $crossing] $::env(CLOCK_MATCH_LIMIT)]
-    if {abs($offset) > $::env(CLOCK_MATCH_LIMIT)} {
+    if {[info exists ::env(PIN_EDGES)]} {
+        puts [format "CLOCK %s %s aclk - clk: %+.3f ns at the %d crossing registers" $::env(MODE) $corner $offset \
+            [dict size $crossing]]
+    } else {
+        puts [format "CLOCK %s %s aclk - clk: %+.3f ns at the %d crossing registers, at most %.3f" $::env(MODE) \
+            $corner $offset [dict size $crossing] $::env(CLOCK_MATCH_LIMIT)]
+    }
+    if {![info exists ::env(PIN_EDGES)] && abs($offset) > $::env(CLOCK_MATCH_LIMIT)} {
         fail [format "aclk and clk mean insertion differ by %.3f ns at the crossing registers at %s in %s" $offset \
             $corner $::env(MODE)]
     }
