@@ -434,7 +434,10 @@ Further mutant draws
 
 The highlight's bench holds twelve runs, the most that the sign-off command takes, so the base runs ``keystore`` and
 ``short_lines`` are not played on it. Base logic that only they reach is therefore tested in ``highlight_unity``,
-which plays the following frames at unity scales after its 18-sample key image. The other highlight cases and every
+which plays the following frames at unity scales after its 18-sample key image. That image's key changes from block
+to block, and the generator requires a key store bank that keeps the word of its first read in a frame to change
+the shadow key, for each of the four banks, so the key store's read skip with its address compare stuck at 1 is
+caught there as the base's ``keystore`` catches it. The other highlight cases and every
 base case are written byte for byte as before, as ``sha256sum`` over ``tests/cases`` confirms.
 
 * One frame that fills the 2 by 3 key image of the raster of ``short_lines`` (32 by 40) with the shadow plane at 0,

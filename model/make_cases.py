@@ -199,6 +199,37 @@ class KeyReads(Tracked):
         return super().key_sample(frame, c, r)
 
 
+class FirstKeyWord(Tracked):
+    """The model with one key store bank that returns, for the rest of each frame, the word of its first read in
+    that frame, as a read skip that ignored the address would."""
+
+    def __init__(self, bank):
+        super().__init__()
+        self.bank = bank
+        self.first_word = None
+
+    def reset_core(self):
+        super().reset_core()
+        self.first_word = None
+
+    def pixel(self, r, g, b, key, sof, eol):
+        if sof:
+            self.first_word = None
+        return super().pixel(r, g, b, key, sof, eol)
+
+    def key_sample(self, frame, c, r):
+        if (r & 1) << 1 | (c & 1) != self.bank:
+            return super().key_sample(frame, c, r)
+
+        # the bank is read at its neighbour's address whether or not that neighbour lies inside the key image
+        index = (r >> 1) * 60 + (c >> 1)
+        if self.first_word is None:
+            self.first_word = index >> 3 & 255
+        if not self.key_inside(frame, c, r):
+            return 0
+        return self.key_store[frame][self.bank][self.first_word] >> (8 * (index & 7)) & 255
+
+
 def recording(case):
     case.models = [Recording(case.highlight)]
     return case.models[0]
@@ -580,6 +611,16 @@ def picture(rng, width, height, phase=0, saturate=False):
         g = (y * 1000 // max(1, height - 1) + 3 * noise[y][x]) & 1023
         b = ((x + y) * 37 + phase * 101) & 1023
         return r, g, b, key
+    return image
+
+
+def block_picture(rng, width, height, phase):
+    """Each block of 16 by 16 pixels gives its own key sample, which changes from frame to frame."""
+    colors = picture(rng, width, height, phase)
+
+    def image(x, y):
+        sample = (37 * (x >> 4) + 101 * (y >> 4) + 59 * phase) % 256
+        return colors(x, y)[:3] + (4 * sample + ((x + y) & 3),)
     return image
 
 
@@ -1597,8 +1638,11 @@ def reset_case(name, seed, core, bus, highlight=False):
         case.blank()
         probe(case, 4)
         probe(case, 5)
+        # the commit sections draw from a copy of the case's generator, so that the frames after them do not
+        # depend on them
+        rng = copy.deepcopy(case.random)
         for phase in (1, 0):
-            commit_across_reset(case, phase)
+            commit_across_reset(case, phase, rng)
 
     if highlight:
         # the scales left in the pending set by the reset, committed without a new write
@@ -1619,7 +1663,7 @@ def reset_case(name, seed, core, bus, highlight=False):
     case.save()
 
 
-def commit_across_reset(case, phase):
+def commit_across_reset(case, phase, rng):
     """A commit armed as rst_n falls, on either aclk phase: the sof pixel on the second edge of the reset copies
     nothing, and the commit waits for the first frame start after the reset.
 
@@ -1635,7 +1679,7 @@ def commit_across_reset(case, phase):
         settings["highlight"] = reset.highlight
     program(case, settings)
     case.blank()
-    case.frame(width, 2, random_picture(case.random, width, 2))
+    case.frame(width, 2, random_picture(rng, width, 2))
     case.blank()
     case.write(model.AMBIENT, 512)
     case.commit()
@@ -1842,23 +1886,14 @@ def case_keystore():
                        shadow_plane=whole, ambient=900, diffuse=200, specular=300, shadow_gain=1024))
     case.blank()
 
-    # each block of 16 by 16 pixels gives its own sample, which changes from frame to frame
-    def image(phase):
-        colors = picture(case.random, width, height, phase)
-
-        def pixel(x, y):
-            sample = (37 * (x >> 4) + 101 * (y >> 4) + 59 * phase) % 256
-            return colors(x, y)[:3] + (4 * sample + ((x + y) & 3),)
-        return pixel
-
     # store frame 1 is filled first, so the second, third and fourth frames read frames 1, 0 and 1
     for phase in range(3):
-        case.frame(width, height, image(phase))
+        case.frame(width, height, block_picture(case.random, width, height, phase))
         case.blank()
         case.read(model.STATUS)
     program(case, dict(shadow_plane=mirrored))
     case.blank()
-    case.frame(width, height, image(3), gap=0.02, line_gap=(0, 2))
+    case.frame(width, height, block_picture(case.random, width, height, 3), gap=0.02, line_gap=(0, 2))
     case.blank()
 
     for frame in range(2):
@@ -1885,22 +1920,14 @@ def short_line_frames(case):
                        shadow_gain=1024))
     case.blank()
 
-    def image(phase):
-        colors = picture(case.random, width, height, phase)
-
-        def pixel(x, y):
-            sample = (37 * (x >> 4) + 101 * (y >> 4) + 59 * phase) % 256
-            return colors(x, y)[:3] + (4 * sample + ((x + y) & 3),)
-        return pixel
-
     # store frame 1 is filled by the first and third frames and read by the fourth
     for phase in range(2):
-        case.frame(width, height, image(phase))
+        case.frame(width, height, block_picture(case.random, width, height, phase))
         case.blank()
 
     # the last lines of block rows 0 and 1 end inside a group, so those samples are not written again
     cut = {15: 24, 31: 8}
-    source = image(2)
+    source = block_picture(case.random, width, height, 2)
     kept = []
     for y in range(height):
         length = cut.get(y, width)
@@ -1916,7 +1943,7 @@ def short_line_frames(case):
                 kept.append((column, row, word >> (8 * (index & 7)) & 255, partial))
     case.blank()
     case.read(model.STATUS)
-    case.frame(width, height, image(3), gap=0.02)
+    case.frame(width, height, block_picture(case.random, width, height, 3), gap=0.02)
     case.blank()
 
     # each kept sample must differ from the mean of its block row's lines before the cut
@@ -1958,17 +1985,17 @@ def unity_frames(case):
     case.frame(width, height, picture(case.random, width, height, 3), gap=0.05)
     case.blank()
 
-    # a key image 18 samples wide, so that every key store bank holds samples in two words
+    # a key image 18 samples wide, so that every key store bank holds samples in two words, which differ
     width, height = 288, 20
     program(case, dict(raster=(width, height), light_plane=light_plane(width, height, 33, 19, 0.1),
                        shadow_plane=[0] * 9))
     case.blank()
-    case.frame(width, height, picture(case.random, width, height, 4))
+    case.frame(width, height, block_picture(case.random, width, height, 4))
     case.blank()
     program(case, dict(shadow_plane=shadow_plane(width, height, scale=17 * 16 / (width - 1), shear=0.3)))
     case.blank()
     for phase in range(3):
-        case.frame(width, height, picture(case.random, width, height, 5 + phase), line_gap=(0, 1))
+        case.frame(width, height, block_picture(case.random, width, height, 5 + phase), line_gap=(0, 1))
         case.blank()
 
 
@@ -2046,6 +2073,15 @@ def case_highlight_unity():
     key_frames(base)
     if [frame.pixels for frame in case.frames] != [frame.pixels for frame in base.frames]:
         raise CaseError("highlight_unity: unity scales do not give the base revision's pixels")
+
+    # a bank that skips every read after the first in a frame must change some shadow key
+    for bank in range(4):
+        skipped = Case("unity_skip", 12)
+        skipped.models = [FirstKeyWord(bank)]
+        unity_frames(skipped)
+        count = len(skipped.frames)
+        if [frame.pixels for frame in skipped.frames] == [frame.pixels for frame in base.frames[:count]]:
+            raise CaseError(f"highlight_unity: a skipped read in key store bank {bank} does not show")
     case.save()
 
 
