@@ -40,6 +40,12 @@ HIGHLIGHT_ECO_SETUP_MARGIN := 0.15
 # mending was timed on the old wires and its route took hold at fast to -0.031 ns (route-16).
 HIGHLIGHT_ECO_ROUNDS := 4
 
+# The channel below the falloff table, where the supply vias under the TopMetal1 strap at x = 2,410 um leave 17 to
+# 18 horizontal tracks per gcell, takes the highlight's lit video to its east pins, and with Metal3 held back 35% the
+# pads stage's global route overflowed 32 edges there (11 on Metal3, 19 on Metal5, run repair-01). Metal3 is held
+# back 25% in the highlight.
+HIGHLIGHT_ROUTING_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.25 Metal4 0.15 Metal5 0
+
 # any target of the flow on the patched copy, for example make highlight-synth, make highlight-place or make
 # highlight-signoff-revision, with the highlight's sign-off level and settings. Its pins come from flow/pins.tsv as
 # the base's do, so its layout needs nothing of the base's until sign-off.
@@ -47,7 +53,7 @@ highlight-%: $(HIGHLIGHT)/stamps/copy FORCE
 	$(MAKE) BUILD=$(abspath $(BUILD))/highlight RTL_DIR=$(abspath $(BUILD))/highlight/rtl \
 	    TB_DIR=$(abspath $(BUILD))/highlight/tb LEVEL=lsg_highlight SIGNOFF_BUILD=$(BUILD) ECO_ROUNDS=$(HIGHLIGHT_ECO_ROUNDS) \
 	    ECO_SETUP_MARGIN=$(HIGHLIGHT_ECO_SETUP_MARGIN) \
-	    "LAYER_CAPACITANCE=$(LAYER_CAPACITANCE_FITTED)" $*
+	    "LAYER_CAPACITANCE=$(LAYER_CAPACITANCE_FITTED)" "ROUTING_LAYER_ADJUSTMENTS=$(HIGHLIGHT_ROUTING_LAYER_ADJUSTMENTS)" $*
 
 # A design file takes no entry of [vars], so design_highlight.json names the patched copy under build/highlight.
 # Another build folder would leave the level reading a stale copy, or none.
