@@ -27,7 +27,7 @@ commit 80faf6d, and eco/rtl.patch for the highlight. The bench figures are from 
 |---|---|---|---|
 | core clock | 148.5 MHz (6.734 ns), slow corner, OCV, 0.2 ns uncertainty | met: +0.036 ns at slow in func (sign-off) | met: +0.152 ns at slow in func (sign-off) |
 | hold | met at every corner | met: +0.051 ns at fast (sign-off) | met: +0.054 ns at fast (sign-off) |
-| register bus clock | 74.25 MHz, matched to clk within 100 ps | aclk - clk +0.002, -0.006 and +0.008 ns at slow, typical and fast (make check-clocks) | aclk - clk +0.055, +0.001 and -0.013 ns at slow, typical and fast (make check-clocks) |
+| register bus clock | 74.25 MHz; aclk and clk registers within 100 ps, with the aclk pin leading the clk pin by the lead in doc/integration.rst (Clocks) | aclk - clk +0.002, -0.006 and +0.008 ns at slow, typical and fast with sg13g2_buf_4 drivers (make check-clocks); +0.101, +0.045 and +0.036 ns from sharp edges at the pins (doc/integration.rst, run clean-03) | aclk - clk +0.055, +0.001 and -0.013 ns at slow, typical and fast with sg13g2_buf_4 drivers (make check-clocks); +0.146, +0.041 and +0.008 ns from sharp edges at the pins (doc/integration.rst, run clean-06) |
 | clock-pin slew, port skew | 150 ps at typical; port registers within 0.5 ns (func) and 0.6 ns (shift) of the clock mean | pass: 114.6 ps; port skew 0.427 ns in func and shift (sign-off) | pass: 126.6 ps; port skew 0.201 ns in func, 0.559 ns in shift (sign-off) |
 | slew, capacitance, fanout | Liberty limits | met: worst slew slack 0.060 ns, capacitance 3.5 fF, at slow (sign-off) | met: worst slew slack 0.070 ns, capacitance 8.1 fF, fanout 8 of 8, at slow (sign-off) |
 | throughput | 1,000 pixels per 1,000 clocks | 1000 (bench, test=workload) | 1000 (bench, test=highlight_workload) |
@@ -48,31 +48,40 @@ The block is flat, so there is no hierarchy to time flat: block sign-off times t
 
 ## Status
 
-Release 1.1, power recovery in both revisions, is in progress on main and is not released. Release 1.0 stays
-buildable from its commit b334af5, and the targets table above is release 1.0's.
+Release 1.0 (commit b334af5) is the signed release, and the targets table above is release 1.0's. Main holds release
+1.1's power work, which is not released, and on top of it three RTL repairs in both revisions (commit 47d422e):
 
-- The power target is each revision at least 25% below release 1.0 at typical over the sustained video of its
-  workload run (`[power]` window, checked on the RTL by `make check-power-window`). Release 1.0's final databases give
-  126.63 mW (base) and 129.14 mW (highlight) there (run power-01), so the goals in the level configurations are
-  94.97 and 96.85 mW.
-- RTL freeze of release 1.1: commit 23dc825. Pixel reads of the normal banks, the falloff table and the key store
-  are skipped when the macro's last enable was a pixel read of the same address (doc/plan.rst, Memories), and the
-  register-bus pending set, the decimator's sums and transport and the plane units' line accumulators are clock
-  gated (doc/plan.rst, Clocking). eco/rtl.patch is rebased onto it and applies with neither fuzz nor offset. The
-  bench's `memory` run holds the read-skip sequences (doc/verification.rst, Read skipping).
-- Both revisions take their pins from flow/pins.tsv, written from release 1.0's base final database, and `make
-  check-pins` holds both final databases to it. aclk is padded and matched to clk over the registers that launch or
-  capture paths between the two clocks.
-- Run r11-highlight (RTL of commit 8e92dd0, one commit before the freeze, whose follow-ups only change the normal
-  banks' compare and gate the last-address registers) routed the highlight clean with no overflow and measured
-  76.85 mW on the routed database, 40.5% below its baseline. Its aclk arrived 0.13 ns after clk at the crossing
-  registers ahead of the ECO, which chooses the pads again. Run r11-base's stock placement overflowed the spine, so
-  both revisions now place routability-driven. Its third try routed globally with no overflow and kept release 1.0's
-  pins and outline (frozen check on that database); its detailed route ended with 0 violations, and one antenna
-  repair round was running when the session ended.
-- Open for release 1.1: both layouts from the freeze through the ECO, `make signoff` with the power goals, the
-  frozen check of the new base against release 1.0's base database, IR drop at the new power, doc/integration.rst's
-  insertion delays and power from the signing run, and `make release`.
+- A commit copied at a frame start on the edge where the core reset takes effect is hidden from the bus side, so the
+  commit stays armed and is copied at the first frame start after the reset on either aclk phase.
+- The decimator's position saturates at 4,096, so a longer line or frame never comes back into the key image.
+- Each key store frame keeps the key image size of the frame that filled it, so after a commit that enlarges RASTER
+  a sample that the previous frame did not write reads 0.
+
+Each repair has a case in an existing bench run that fails on the RTL before it and passes after, on both levels
+(doc/verification.rst, Runs). Bench, coverage and mutants pass on both levels, and the highlight's one new survivor
+(the key store's address compare stuck at 1) has a case that catches it. eco/rtl.patch applies with neither fuzz
+nor offset. CI runs the early sign-off of both levels. The interface and the plan state the outcomes.
+
+The clock constraint's comment and review row R2-1 state the integration notes' requirement: the aclk pin leads the
+clk pin by the given lead, within 100 ps. `make check-clocks` reports the match from sharp edges at the pins beside
+the judged match with sg13g2_buf_4 drivers.
+
+Run repair-01 (runs/repair-01.rst) laid out both revisions from the repaired RTL. The base routed globally with no
+overflow and -0.870 ns at slow after repair. The highlight's pads stage overflowed 32 edges in the channel below the
+falloff table, and with Metal3 held back 25% it routed globally but ended repair at -3.483 ns, because the placement
+moved the lighting unit across the spine. The highlight needs a new placement before it can be signed.
+
+Open:
+- sign-off of both revisions on the repaired RTL, with the power goals of release 1.1, and the integration notes'
+  insertion delays, clock figures and power from that run;
+- the highlight's placement (runs/repair-01.rst gives the cause);
+- release 1.1's frozen check of the new base against release 1.0's base database, and `make release`;
+- the IR-drop share of 0.5% for the block in doc/integration.rst is the project's proposal within the 3% per rail,
+  not a figure of the specification; chip integration has to accept it;
+- DRC ran the kit's deck without its density rules (sign-off's note: density was not checked), and the block has no
+  metal fill: density is left to the chip's fill and check over the block (doc/integration.rst).
+
+### Release 1.0
 
 Release 1.0 is commit b334af5. Both revisions, base (level lsg) and highlight (level lsg_highlight), gave SIGNOFF
 PASS in one `make signoff` on a clean checkout of that commit, and `signoff run --release` then gave SIGNOFF PASS on
@@ -99,17 +108,11 @@ met both in route-16 and missed hold at fast by 0.031 ns: that round's clock spl
 nets' own routes; clean-06 then met hold at +0.054 ns with setup at +0.152 ns (doc/plan.rst, runs/route-16.rst,
 runs/clean-06.rst).
 
-Closed: the specification (doc/plan.rst, doc/interface.rst), the bit-exact model, the RTL, the self-checking
+Closed in release 1.0: the specification (doc/plan.rst, doc/interface.rst), the bit-exact model, the RTL, the self-checking
 testbench (12 base runs, all pass; 12 highlight runs, all pass), coverage and mutants of both revisions in CI, the
 constraints for func and shift, the flow from synthesis to GDS, deterministic at a fixed thread count, the sign-off of
 both revisions, the views of both revisions with their pin comparison and the integration notes (doc/integration.rst).
 Every survivor of three mutant draws has a test that catches it or a reason from the RTL (doc/verification.rst).
-
-Open:
-- the IR-drop share of 0.5% for the block in doc/integration.rst is the project's proposal within the 3% per rail,
-  not a figure of the specification; chip integration has to accept it;
-- DRC ran the kit's deck without its density rules (sign-off's note: density was not checked), and the block has no
-  metal fill: density is left to the chip's fill and check over the block (doc/integration.rst).
 
 ## Building
 
