@@ -298,3 +298,12 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 0
      - 0 router violations
      - 175,163 instances with fill
+   * - :doc:`repair-01`
+     - 47d422e, 970918c, 53f4b17
+     - both revisions from the repaired RTL: the base to detailed route; the highlight's placement moved the lighting unit across the spine, its pads stage overflowed 32 edges, and with Metal3 at 25% repair at global route ended at -3.483 ns
+     - base -0.870, highlight -3.483 at global route (flow)
+     - base -36.258, highlight -222.917
+     - base -0.170, highlight +0.028 at fast at global route (flow)
+     - base 0; highlight 32 at the pads stage, then 0
+     - base in detailed route
+     - base 71,165 instances at global route
