@@ -60,6 +60,14 @@ guide) and the channel relieved, rather than another layer adjustment.
 
 The highlight's run was stopped in detailed route, so that the base's run had the cores.
 
+A placement of the same netlist without routability (``make highlight-groute PLACE_ROUTABILITY=0 NUM_CORES=4`` in a
+separate clone and build folder) puts the same cluster of lighting unit, settings and unassigned cells in the south
+band's middle, so the routability-driven spreading is not what moves it. The lighting unit's dot products take the
+normal from the south band and the light and half vectors (96 bits of the active set) from the north, and this
+netlist's placements take the settings across the spine rather than the normal, as r11-highlight's did.
+
+.. image:: repair-01/highlight_stock_place_units.png
+
 Not run
 -------
 
