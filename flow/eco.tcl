@@ -443,7 +443,7 @@ puts [format "ECO: %d instances added, moved or resized, %d nets changed, %d net
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-global_route -end_incremental
+end_incremental_route eco
 
 set round [route_in_detail]
 

@@ -1,3 +1,18 @@
+# The incremental global route has no rip-up rounds of its own. After the base's first ECO round of run repair-01
+# had taken every wire out, it stopped on congestion (GRT-0232) where a full global route of the same design had
+# converged, so the design is then routed globally again in full, as the global-route stage does.
+proc end_incremental_route {stem} {
+    set stem [file tail $stem]
+    if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS)/${stem}_congestion.rpt} message]} {
+        puts "incremental global route stopped ($message): every net routed again"
+        if {[catch {global_route -congestion_report_file $::env(REPORTS)/${stem}_congestion.rpt -verbose} message]} {
+            write_db [file dirname $::env(OUTPUT_ODB)]/${stem}_failed.odb
+            puts "global route overflows ($message): see $::env(REPORTS)/${stem}_congestion.rpt"
+            exit 1
+        }
+    }
+}
+
 # The ECO routes every net again, the clock nets among them, so its repair is made on clock arrivals that then move:
 # in route-11 the clk spread at slow grew from 0.685 to 0.994 ns, and hold missed on 17 endpoints at slow and 26 at
 # fast. A second repair therefore runs on the extracted routes in the same session, and only the nets that it touches
@@ -97,7 +112,7 @@ proc repair_on_routes {stem {late 0}} {
     check_placement -verbose
     global_connect
     set guides [save_guides]
-    global_route -end_incremental
+    end_incremental_route $stem
 
     # the nets that kept their wires keep their guides
     set regained [restore_guides $guides]
