@@ -27,6 +27,47 @@ normal and plane units in the south band.
 
 .. image:: repair-01/base_groute_units.png
 
+Detailed route took 38 minutes and ended with ``0 violations, antenna repair rounds after it: 1``. The ECO's first
+round read the extracted routes at::
+
+    slow setup WNS -2.070 ns, TNS -126.284 ns, hold WNS -0.085 ns, hold TNS -0.530 ns
+    fast setup WNS 1.878 ns, TNS 0.000 ns, hold WNS -0.152 ns, hold TNS -0.557 ns
+
+and its repair reached -0.464 ns on one endpoint with hold met at both corners. With every wire taken out, the
+incremental global route then stopped on congestion (GRT-0232), where the global-route stage's full route of the same
+design had converged, so the whole make stopped there. Commit 6501429 routes the design again in full in that case,
+and the ECO was started again from the routed database (``make signoff-revision NUM_CORES=8``).
+
+Power of the routed database, before the ECO, from a copy of signoff/lsg.toml whose ``[files]`` name 5_2_route.odb,
+``--only power``, in the level's window::
+
+    figures: power_mw=76.131
+
+.. list-table:: Base, power at typical in the window, mW
+   :header-rows: 1
+
+   * - Group
+     - release 1.0 (power-01)
+     - routed, repair-01
+   * - total
+     - 126.63
+     - 76.13
+   * - clock tree buffers and delay cells
+     - 26.97 (clock network)
+     - 24.31
+   * - flip-flops and latches
+     - 43.81
+     - 37.50
+   * - logic, repair and hold buffers
+     - 11.69
+     - 11.90
+   * - SRAM macros
+     - 44.16
+     - 2.34
+
+The total is 39.9% below release 1.0's, against the goal of 25% (94.97 mW). The ECO adds hold and repair buffers,
+which this figure does not hold.
+
 Highlight
 ---------
 
@@ -64,7 +105,9 @@ A placement of the same netlist without routability (``make highlight-groute PLA
 separate clone and build folder) puts the same cluster of lighting unit, settings and unassigned cells in the south
 band's middle, so the routability-driven spreading is not what moves it. The lighting unit's dot products take the
 normal from the south band and the light and half vectors (96 bits of the active set) from the north, and this
-netlist's placements take the settings across the spine rather than the normal, as r11-highlight's did.
+netlist's placements take the settings across the spine rather than the normal, as r11-highlight's did. That
+placement's pads stage overflowed 6,389 edges (Metal2 361, Metal4 6,028, all vertical, over the spine), as the base's
+stock placement did in r11-base, so routability-driven placement stays.
 
 .. image:: repair-01/highlight_stock_place_units.png
 
