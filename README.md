@@ -66,10 +66,13 @@ The clock constraint's comment and review row R2-1 state the integration notes' 
 clk pin by the given lead, within 100 ps. `make check-clocks` reports the match from sharp edges at the pins beside
 the judged match with sg13g2_buf_4 drivers.
 
-Run repair-01 (runs/repair-01.rst) laid out both revisions from the repaired RTL. The base routed globally with no
-overflow and -0.870 ns at slow after repair. The highlight's pads stage overflowed 32 edges in the channel below the
-falloff table, and with Metal3 held back 25% it routed globally but ended repair at -3.483 ns, because the placement
-moved the lighting unit across the spine. The highlight needs a new placement before it can be signed.
+Run repair-01 (runs/repair-01.rst) laid out both revisions from the repaired RTL. The base routed with no overflow
+and 0 detailed-route violations, and its routed database draws 76.13 mW in the power window, 39.9% below release
+1.0's 126.63 mW. Its ECO stopped on congestion in the incremental global route, which now falls back to a full
+global route (commit 6501429), so the base has no final database from that run yet. The highlight's pads stage
+overflowed 32 edges in the channel below the falloff table, and with Metal3 held back 25% it routed globally but
+ended repair at -3.483 ns, because the placement moved the lighting unit across the spine. The highlight needs a new
+placement before it can be signed.
 
 Open:
 - sign-off of both revisions on the repaired RTL, with the power goals of release 1.1, and the integration notes'
