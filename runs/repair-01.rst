@@ -36,7 +36,9 @@ round read the extracted routes at::
 and its repair reached -0.464 ns on one endpoint with hold met at both corners. With every wire taken out, the
 incremental global route then stopped on congestion (GRT-0232), where the global-route stage's full route of the same
 design had converged, so the whole make stopped there. Commit 6501429 routes the design again in full in that case,
-and the ECO was started again from the routed database (``make signoff-revision NUM_CORES=8``).
+and the ECO was started again from the routed database (``make signoff-revision NUM_CORES=8``). Its full global
+route ended with no overflow, and its first detailed route was down to 256 violations when the session stopped, so
+the base has no final database, clock check or sign-off from this run.
 
 Power of the routed database, before the ECO, from a copy of signoff/lsg.toml whose ``[files]`` name 5_2_route.odb,
 ``--only power``, in the level's window::
@@ -114,5 +116,6 @@ stock placement did in r11-base, so routability-driven placement stays.
 Not run
 -------
 
-The highlight's detailed route, ECO, sign-off and views. The frozen check of the new base against release 1.0's base
+The base's ECO to its end, final database, sign-off and views. The highlight's detailed route, ECO, sign-off and
+views. The frozen check of the new base against release 1.0's base
 database, whose build is not on this machine.
