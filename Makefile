@@ -80,12 +80,17 @@ $(BLOCK)/2_3_pdn.odb: $(STAMPS)/pdn.hash
 
 floorplan: $(BLOCK)/2_3_pdn.odb
 
-# global placement, scan stitching, repair, detailed placement
+# global placement, scan stitching, repair, detailed placement. PLACE_SCRIPT may be a script that runs
+# flow/place.tcl and goes on, with its own settings in PLACE_EXTRA_SETTINGS (the highlight's, in mk/highlight.mk).
+PLACE_SCRIPT ?= flow/place.tcl
+PLACE_EXTRA_SETTINGS ?=
+
 $(STAMPS)/global.hash: FORCE $(BLOCK)/2_3_pdn.odb
-	$(call stamp,$(STAMPS)/pdn.hash flow/place.tcl $(FLOW_TCL),$(FLOW_SETTINGS) PLACE_DENSITY PLACE_ROUTABILITY MACRO_HALO)
+	$(call stamp,$(STAMPS)/pdn.hash flow/place.tcl $(filter-out flow/place.tcl,$(PLACE_SCRIPT)) $(FLOW_TCL),$(FLOW_SETTINGS) \
+	    PLACE_DENSITY PLACE_ROUTABILITY MACRO_HALO $(PLACE_EXTRA_SETTINGS))
 
 $(BLOCK)/3_1_global.odb: $(STAMPS)/global.hash
-	$(call openroad,flow/place.tcl,$(BLOCK)/2_3_pdn.odb,$@)
+	$(call openroad,$(PLACE_SCRIPT),$(BLOCK)/2_3_pdn.odb,$@)
 
 $(STAMPS)/stitch.hash: FORCE $(BLOCK)/3_1_global.odb
 	$(call stamp,$(STAMPS)/global.hash flow/scan_stitch.tcl flow/scan.tcl $(FLOW_TCL),$(FLOW_SETTINGS) SCAN_CHAINS)

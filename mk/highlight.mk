@@ -46,6 +46,11 @@ HIGHLIGHT_ECO_ROUNDS := 4
 # back 25% in the highlight.
 HIGHLIGHT_ROUTING_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.25 Metal4 0.15 Metal5 0
 
+# The lighting unit's logic is held in the north band between the settings and the falloff table, where release 1.0's
+# highlight had it (flow/place_cluster.tcl).
+HIGHLIGHT_PLACE := PLACE_SCRIPT=flow/place_cluster.tcl PLACE_CLUSTER=u_light "PLACE_CLUSTER_BOX=1600 775 2380 1150" \
+    "PLACE_EXTRA_SETTINGS=PLACE_CLUSTER PLACE_CLUSTER_BOX"
+
 # any target of the flow on the patched copy, for example make highlight-synth, make highlight-place or make
 # highlight-signoff-revision, with the highlight's sign-off level and settings. Its pins come from flow/pins.tsv as
 # the base's do, so its layout needs nothing of the base's until sign-off.
@@ -53,7 +58,8 @@ highlight-%: $(HIGHLIGHT)/stamps/copy FORCE
 	$(MAKE) BUILD=$(abspath $(BUILD))/highlight RTL_DIR=$(abspath $(BUILD))/highlight/rtl \
 	    TB_DIR=$(abspath $(BUILD))/highlight/tb LEVEL=lsg_highlight SIGNOFF_BUILD=$(BUILD) ECO_ROUNDS=$(HIGHLIGHT_ECO_ROUNDS) \
 	    ECO_SETUP_MARGIN=$(HIGHLIGHT_ECO_SETUP_MARGIN) \
-	    "LAYER_CAPACITANCE=$(LAYER_CAPACITANCE_FITTED)" "ROUTING_LAYER_ADJUSTMENTS=$(HIGHLIGHT_ROUTING_LAYER_ADJUSTMENTS)" $*
+	    "LAYER_CAPACITANCE=$(LAYER_CAPACITANCE_FITTED)" "ROUTING_LAYER_ADJUSTMENTS=$(HIGHLIGHT_ROUTING_LAYER_ADJUSTMENTS)" \
+	    $(HIGHLIGHT_PLACE) $*
 
 # A design file takes no entry of [vars], so design_highlight.json names the patched copy under build/highlight.
 # Another build folder would leave the level reading a stale copy, or none.

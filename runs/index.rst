@@ -307,3 +307,12 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - base 0; highlight 32 at the pads stage, then 0
      - base in detailed route
      - base 71,165 instances at global route
+   * - :doc:`repair-02`
+     - 9a7b34a and the highlight's flow/place_cluster.tcl
+     - the highlight placed again with its lighting unit held in the north band, to detailed route; the base's ECO to its end
+     - highlight -0.544 at global route (flow)
+     - highlight -3.017
+     - highlight +0.040 at fast at global route (flow)
+     - highlight 0 at the pads stage and global route
+     - in progress
+     - highlight 73,689 instances at global route

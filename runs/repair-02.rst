@@ -1,0 +1,42 @@
+repair-02: the highlight's lighting unit held in the north band, and the base's ECO to its end
+==========================================================================================
+
+The RTL of commit 47d422e, as in repair-01, in the build folder of repair-01. The base went on from its routed
+database of repair-01 (``make final NUM_CORES=8``, started at 21:22 UTC): no input of its earlier stages changed, so
+make ran the ECO stage again from its start, with the full global route that commit 6501429 added. The highlight was
+placed again with ``flow/place_cluster.tcl`` and laid out from there (``make highlight-groute NUM_CORES=8``, then
+``make highlight-final NUM_CORES=8``).
+
+Highlight placement
+-------------------
+
+In repair-01 the highlight's lighting registers were placed in the north band, but most of the logic that feeds them
+went to the south band's middle. Experiments on the highlight's database after the power grid (three threads each,
+in a scratch folder; not kept):
+
+- A placement region for the lighting unit's cells (odb region and group, inclusive or suggested): the placer
+  counted every macro as fixed area inside the region (``Utilization: -1.579 %``), its overflow in the region stayed
+  at 1.189 and both runs stopped with GPL-0307 (divergence). Regions are not usable in this placer here.
+- The first pass of flow/place.tcl (pins skipped) leaves the lighting unit's cone of logic (235 registers and 5,787
+  cells back to other registers, macros and ports) in the north band. The second pass, with the pins, starts from a
+  new quadratic placement and moves most of it south. A second pass with ``-skip_initial_place`` keeps it north but
+  also keeps the first pass's arrangement, which ignores the pins (shader and settings in the south band): not used.
+- flow/place.tcl's two passes, then the cone (6,378 cells after the second pass) mapped into the box 1,600 to 2,380
+  um by 775 to 1,150 um, keeping its order in x and y, and a third pass with ``-skip_initial_place``: 6,338 of the
+  cone's cells stay in the north band and the half-perimeter wire length falls from 2.550 to 2.419 m.
+
+The third kind is flow/place_cluster.tcl, which the highlight now uses (mk/highlight.mk); the base keeps
+flow/place.tcl, so its stamps and layout are unchanged. In the highlight's run, 6,097 of the 6,378 cells stand inside
+the box after the third pass, and the stage took 949 s at eight threads (237 s before).
+
+.. image:: repair-02/highlight_groute_units.png
+
+The lighting unit (olive) stands between the settings and the shader in the north band's east end, as in
+r11-highlight. The stages to global route took 25 minutes. The pads stage's global route ended with no overflow
+(Metal2 53.9%, Metal3 47.9%, Metal4 16.4%, Metal5 16.6%), and the global-route stage, 11 minutes, left::
+
+    slow setup WNS -0.544 ns, TNS -3.017 ns, hold WNS 0.116 ns, hold TNS 0.000 ns
+    fast setup WNS 2.218 ns, TNS 0.000 ns, hold WNS 0.040 ns, hold TNS 0.000 ns
+
+against -3.483 ns in repair-01 and -0.870 ns in the base's global-route stage. clk spreads over 0.648 ns at slow
+(repair-01: 1.815 ns). With no overflow and setup within the ECO's reach, the highlight went on to detailed route.
