@@ -337,11 +337,9 @@ remove_fillers
 set places [snapshot]
 set nets [connections]
 
-# The incremental global route routes every net again ahead of the changes, and the detailed router then takes its
-# guides for all of them: without the stages' layer adjustments, Metal3 was crowded and its first pass left 544,651
-# violations.
+# Every net is routed globally again after the changes, and the detailed router then takes its guides for all of
+# them: without the stages' layer adjustments, Metal3 was crowded and its first pass left 544,651 violations.
 global_route_settings
-global_route -start_incremental
 
 strengthen_clock_nets
 delay_early_port_registers
@@ -417,7 +415,7 @@ foreach port {clk aclk} {
     [[$block findBTerm $port] getNet] setNonDefaultRule NULL
 }
 
-# The incremental global route gives every net new guides. Read against old wires that leave them, the detailed
+# The global route gives every net new guides. Read against old wires that leave them, the detailed
 # router's first pass left 544,578 violations, where the route stage's, from guides alone, left 28,521; so every
 # signal net loses its wires and is routed again from the new guides, as in the route stage. That also clears the
 # router's own off-grid SRAM pin stubs, which it cannot read back (DRT-1010).
@@ -443,7 +441,15 @@ puts [format "ECO: %d instances added, moved or resized, %d nets changed, %d net
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-end_incremental_route eco
+# A full global route, as in the global-route stage, since every wire is gone. In the base of run repair-01 the
+# incremental global route stopped on congestion (GRT-0232) and a full route converged; with the incremental router
+# left open by its failure, each antenna round after the detailed route then routed all 71,473 nets again and the
+# detailed router started from 89,333 violations, while the antenna violations grew from 74 to 201 (run repair-02).
+if {[catch {global_route -congestion_report_file $::env(REPORTS)/eco_congestion.rpt -verbose} message]} {
+    write_db $folder/eco_groute_failed.odb
+    puts "global route overflows ($message): see $::env(REPORTS)/eco_congestion.rpt"
+    exit 1
+}
 
 set round [route_in_detail]
 
