@@ -642,8 +642,19 @@ of 10% both global routes of the revision converged with no overflow. The highli
 settings (mk/highlight.mk), and the base keeps its own. Placed for the base's pins, the highlight's first global route
 (the pad stage's) overflowed 15 edges, all in one column of the channel below the falloff table, where the supply vias
 under a TopMetal1 strap at x = 2,410 um leave 17 to 18 horizontal tracks per gcell to the nets between the shader and
-the rest of the band. The highlight therefore holds back 35% of Metal3 and none of Metal5, in place of 40% and 5%, and
-its global route then has no overflow (run trial-06).
+the rest of the band. The highlight therefore holds back less of Metal3 and none of Metal5: 35% overflowed 32 edges
+there on the repaired RTL of commit 47d422e, and 25% routes with no overflow (runs trial-06 and repair-01).
+
+The highlight's lighting unit takes the normal from the south band and the light and half vectors from the settings
+in the north band. Its registers are placed in the north band, but the second placement pass starts from a new
+quadratic placement with the pins and drew most of the logic that feeds them into the south band's middle, across the
+spine from the settings and the shader; repair at global route then ended at -3.483 ns (run repair-01). The
+highlight is therefore placed by ``flow/place_cluster.tcl``: after the two passes, the lighting unit's registers and
+the logic that feeds them (about 6,400 cells) are mapped into the north band's east end, x = 1,600 to 2,380 um and
+y = 775 to 1,150 um, keeping their order, and a third pass starts from there. The lighting unit then stands between
+the settings and the falloff table, and the global-route stage ends at -0.544 ns with no overflow (run repair-02).
+The placer's regions, which would hold the cells by rule, diverged here (GPL-0307), since the placer counted every
+macro as fixed area inside the region.
 
 Power
 -----

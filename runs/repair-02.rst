@@ -40,3 +40,43 @@ r11-highlight. The stages to global route took 25 minutes. The pads stage's glob
 
 against -3.483 ns in repair-01 and -0.870 ns in the base's global-route stage. clk spreads over 0.648 ns at slow
 (repair-01: 1.815 ns). With no overflow and setup within the ECO's reach, the highlight went on to detailed route.
+
+Base
+----
+
+The first ECO run from repair-01's routed database repeated repair-01's first round exactly (extracted -2.070 ns,
+repaired to -0.464 ns with hold met), then routed every net globally in full after the incremental route stopped
+on congestion, as commit 6501429 does. Its first detailed route ended with 0 violations, but each antenna round after
+it routed all 71,473 and then 70,522 nets globally again (``GRT-0009 rerouting 71473 nets``), the detailed router
+started again from 89,333 violations, and the antenna violations grew from 74 to 201. The incremental router that
+the failed route left open marks every net whose wires change. The run was stopped in its third detailed route after
+two and a half hours.
+
+Commit 46dc5ae routes the ECO's first round globally in full from the start, since every wire is taken out anyway.
+From the same routed database, the ECO then took 77 minutes (eight threads, beside the highlight's stages): the
+antenna rounds after its first detailed route rerouted 73 and then 3 nets, and the report reads::
+
+    ECO: 880 instances added, moved or resized, 313 nets changed
+    antenna repair rounds after the detailed route: 2
+    extracted:     slow setup WNS -1.518 ns, TNS -41.995 ns, hold WNS -0.364 ns; fast hold WNS -0.218 ns
+    after repair:  slow setup WNS -0.274 ns, TNS -0.332 ns, hold WNS 0.054 ns; fast hold WNS 0.050 ns
+    repair on the routes: 283 instances added, moved or resized, 703 nets routed again (23 clock nets)
+    antenna repair rounds after the second detailed route: 2
+    detailed route after the ECO: 0 violations, 0 nets that break the antenna rules
+
+The final stage (flow/final.tcl, on its own extraction) gives::
+
+    slow setup WNS -0.361 ns, TNS -3.658 ns, hold WNS 0.036 ns, hold TNS 0.000 ns
+    fast setup WNS 2.023 ns, TNS 0.000 ns, hold WNS 0.032 ns, hold TNS 0.000 ns
+    slew, capacitance and fanout violations: none
+    instances: 173254, of which fill 101329
+
+and the GDS check passed. Setup is missed at slow on 23 endpoints. The worst, -0.368 ns (timed again on the final
+slow SPEF with propagated clocks), is the enable of the active set's frame clock gate ``u_active.u_frame_gate``
+from ``vin_sof``: the input arrives 2.700 ns after the port registers' clock (3.979 ns), while the gate's own clock
+pin, ahead of the 1,000 registers that it clocks, is at 1.512 ns. The path runs from the video pins at the south
+band's west end to the gate in the north band through two sg13g2_buf_16 on 0.178 and 0.224 pF of wire, 1.56 ns in
+all. repair_timing held it at -0.274 ns for over 200 iterations in the repair on the routes. The other misses,
+-0.08 ns and less, are the lighting unit's dot-product sums (``u_light.half_sum_25``, ``light_sum_25``), the normal
+unit's interpolation registers (``u_normal.lerp_block_15``) and the A_MEN pins of ``u_normal.bank0`` and ``bank2``.
+The base's two ECO rounds do not include the third round's useful skew and clock mending that the highlight has.
