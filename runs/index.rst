@@ -308,11 +308,11 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - base in detailed route
      - base 71,165 instances at global route
    * - :doc:`repair-02`
-     - 9a7b34a and the highlight's flow/place_cluster.tcl
-     - the highlight placed again with its lighting unit held in the north band, to detailed route; the base's ECO to its end
-     - highlight -0.544 at global route (flow)
-     - highlight -3.017
-     - highlight +0.040 at fast at global route (flow)
-     - highlight 0 at the pads stage and global route
-     - in progress
-     - highlight 73,689 instances at global route
+     - 46dc5ae (base ECO), 6273ce7 (highlight placement)
+     - the base to sign-off: setup missed at slow and the clock-pin slew and port skew missed at the frame clock gate, every other check passed; the highlight placed again with its lighting unit held in the north band, routed, in its ECO at the stop
+     - base -0.368 (sign-off); highlight -0.544 at global route, +0.140 after its first ECO repair (flow)
+     - base -1.21 (sign-off); highlight -3.017 at global route
+     - base +0.032 at fast (flow, final); highlight +0.050 at fast (flow, ECO)
+     - 0 in both
+     - base clean (sign-off); highlight 0 after detailed route
+     - base 71,925 instances without fill (final)

@@ -76,7 +76,24 @@ slow SPEF with propagated clocks), is the enable of the active set's frame clock
 from ``vin_sof``: the input arrives 2.700 ns after the port registers' clock (3.979 ns), while the gate's own clock
 pin, ahead of the 1,000 registers that it clocks, is at 1.512 ns. The path runs from the video pins at the south
 band's west end to the gate in the north band through two sg13g2_buf_16 on 0.178 and 0.224 pF of wire, 1.56 ns in
-all. repair_timing held it at -0.274 ns for over 200 iterations in the repair on the routes. The other misses,
+all. repair_timing held it at -0.274 ns for over 200 iterations in the repair on the routes. The cells on it stand
+far apart: the input buffer and the NAND beside the pin at (0, 396 um), the second sg13g2_buf_16 at (545, 847), the
+sg13g2_o21ai_1 that forms the enable and its sg13g2_buf_8 at (1,740, 850) in the north band, and the gate itself at
+(1,164, 507) at the south band's top, about 3.1 mm of wire against 1.3 mm from the pin to the gate. The enable also
+feeds the three other clock gates of the active set (shading, light plane, shadow plane) in the north band, at
+x = 908 to 2,116 um, and the o21ai stands between them. A copy of the o21ai and its buffer beside the frame gate
+would take the frame gate's branch straight from the pin; this was not tried in this run.
+
+The frame gate clocks 43 registers in three groups far apart: ``u_active.shadow_gain`` in the south band
+(x = 726 to 889 um, y = 329 to 427 um), ``mesh_last_row`` and ``mesh_last_column`` in the north band's east part
+(x = 1,730 to 1,780 um, y = 805 to 835 um) and ``width`` and ``height`` in its west part (x = 530 to 703 um,
+y = 850 to 926 um). Detailed placement left the gate in the north band at (1,158, 847); the tree stage moved it to
+(1,164, 507), below the spine, between its sinks, as it moved the other three gates of the active set to the middle
+of theirs. The enable path therefore doubles back across the spine, and the leaf net
+``clknet_3_6_0_u_active.frame_clk`` runs from an sg13g2_buf_8 at (1,651, 507) across the spine to five of the
+``mesh_last`` registers, which is where sign-off reads the clock-pin slew of 575.96 ps at typical (below). One gate
+for each group, or the gate kept in the north band, would shorten both.
+ The other misses,
 -0.08 ns and less, are the lighting unit's dot-product sums (``u_light.half_sum_25``, ``light_sum_25``), the normal
 unit's interpolation registers (``u_normal.lerp_block_15``) and the A_MEN pins of ``u_normal.bank0`` and ``bank2``.
 The base's two ECO rounds do not include the third round's useful skew and clock mending that the highlight has.

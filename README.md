@@ -66,18 +66,30 @@ The clock constraint's comment and review row R2-1 state the integration notes' 
 clk pin by the given lead, within 100 ps. `make check-clocks` reports the match from sharp edges at the pins beside
 the judged match with sg13g2_buf_4 drivers.
 
-Run repair-01 (runs/repair-01.rst) laid out both revisions from the repaired RTL. The base routed with no overflow
-and 0 detailed-route violations, and its routed database draws 76.13 mW in the power window, 39.9% below release
-1.0's 126.63 mW. Its ECO stopped on congestion in the incremental global route, which now falls back to a full
-global route (commit 6501429), so the base has no final database from that run yet. The highlight's pads stage
-overflowed 32 edges in the channel below the falloff table, and with Metal3 held back 25% it routed globally but
-ended repair at -3.483 ns, because the placement moved the lighting unit across the spine. The highlight needs a new
-placement before it can be signed.
+Run repair-02 (runs/repair-02.rst) built the base's final database from the repaired RTL with the flow of commit
+46dc5ae (the base's stage inputs are the same at 238ada0 and later) and ran `make signoff-revision` on it: SIGNOFF
+FAIL on two checks, every other check of level lsg passed (DRC as noted in the record).
+
+- slack: setup at slow in func misses by 0.368 ns on 23 of 16,872 endpoints (1.21 ns in all). The worst is the
+  enable of the active set's frame clock gate from `vin_sof`; the others, 0.08 ns and less, are in the lighting and
+  normal units. Hold is met at every corner.
+- clocks: clock-pin slew of 575.96 ps at typical on 11 pins (limit 150 ps) and a port skew of 0.511 ns on clk
+  (limit 0.5 ns). Both come from the frame clock gate, which the tree stage moved below the spine, between its three
+  groups of registers in both bands.
+- power: 76.22 mW at typical in the window, 39.8% below release 1.0's 126.63 mW (goal 94.97 mW), passed.
+
+The highlight was placed again with its lighting unit held in the north band (flow/place_cluster.tcl): its global
+route has no overflow and ends at -0.544 ns, its detailed route ended with 0 violations, and its ECO reached +0.140
+ns at slow with hold met on the extracted routes of its first round; the ECO was still running at the stop, so the
+highlight has no final database or sign-off yet.
 
 Open:
-- sign-off of both revisions on the repaired RTL, with the power goals of release 1.1, and the integration notes'
-  insertion delays, clock figures and power from that run;
-- the highlight's placement (runs/repair-01.rst gives the cause);
+- the base's setup and clock misses: one clock gate for each group of the frame gate's registers (or the gate kept
+  in the north band), and the third and fourth ECO rounds that the highlight has (useful skew and clock mending);
+  runs/repair-02.rst gives the paths;
+- the highlight's ECO, final database and sign-off;
+- one `make signoff` from a clean checkout with SIGNOFF PASS on both levels, and the integration notes' insertion
+  delays, clock figures and power from that run;
 - release 1.1's frozen check of the new base against release 1.0's base database, and `make release`;
 - the IR-drop share of 0.5% for the block in doc/integration.rst is the project's proposal within the 3% per rail,
   not a figure of the specification; chip integration has to accept it;
