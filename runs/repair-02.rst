@@ -97,3 +97,32 @@ for each group, or the gate kept in the north band, would shorten both.
 -0.08 ns and less, are the lighting unit's dot-product sums (``u_light.half_sum_25``, ``light_sum_25``), the normal
 unit's interpolation registers (``u_normal.lerp_block_15``) and the A_MEN pins of ``u_normal.bank0`` and ``bank2``.
 The base's two ECO rounds do not include the third round's useful skew and clock mending that the highlight has.
+
+Base sign-off
+-------------
+
+``make signoff-revision NUM_CORES=6`` on the final database, beside the highlight's ECO::
+
+    FAIL  slack    setup/func/slow_1p08V_125C: -0.36759 ns, vin_sof to u_active.u_frame_gate.gate/GATE;
+                   23 of 16872 endpoints miss, by 1.21 ns in all
+    FAIL  clocks   port_skew/func/slow_1p08V_125C/clk: 0.51125 ns (at most 0.5), vout_g[1] at 3.276, mean 3.787
+                   slew/func and slew/shift at typical: 575.96 ps (at most 150), u_active.mesh_last_row[4]; 11 of 7616 pins
+    FAIL  record   cell_area_um2 1.1173e+06 (recorded 1.0782e+06), power_mw 76.221 (88.188),
+                   setup_slack_ns -0.36759 (0.036209), wire_length_um 3.9471e+06 (3.7044e+06)
+    PASS  drc 3 of 3 (2,444 s, density not checked), lvs 12 of 12, gatesim 24 of 24, equiv, ir, power, goals 5 of 5,
+          electrical, antenna, routing, macros, crossings, sdc, bench, coverage, mutants and the rest
+    SIGNOFF FAIL lsg (not signed off): 27 passed; failed: slack, clocks, record
+
+    figures: cell_area_um2=1.1173e+06 wire_length_um=3.9471e+06 power_mw=76.221 setup_slack_ns=-0.36759
+             hold_slack_ns=0.032075 timed_endpoints=33948
+
+Power at typical in the window, by group (scripts/power_units.py on sign-off's instances.tsv): flip-flops and
+latches 37.48 mW, clock tree 24.24 mW, logic with repair and hold buffers 12.09 mW, SRAM macros 2.34 mW, 76.22 mW in
+all. The own checks that the target runs after sign-off (check-final, check-clocks and the rest) had not all finished
+when the session stopped, and are not reported here.
+
+Not run
+-------
+
+The highlight's ECO to its end (it was in its second round at the stop, after +0.140 ns at slow with hold met on the
+first round's extracted routes), its final database and sign-off; a clean ``make signoff`` of both; the views.

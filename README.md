@@ -68,7 +68,8 @@ the judged match with sg13g2_buf_4 drivers.
 
 Run repair-02 (runs/repair-02.rst) built the base's final database from the repaired RTL with the flow of commit
 46dc5ae (the base's stage inputs are the same at 238ada0 and later) and ran `make signoff-revision` on it: SIGNOFF
-FAIL on two checks, every other check of level lsg passed (DRC as noted in the record).
+FAIL on slack, clocks and record; the other 27 checks of level lsg passed, DRC, LVS, gate-level bench, IR drop and the
+power goals among them. The own checks that follow sign-off in that target had not all finished at the stop.
 
 - slack: setup at slow in func misses by 0.368 ns on 23 of 16,872 endpoints (1.21 ns in all). The worst is the
   enable of the active set's frame clock gate from `vin_sof`; the others, 0.08 ns and less, are in the lighting and
@@ -76,6 +77,9 @@ FAIL on two checks, every other check of level lsg passed (DRC as noted in the r
 - clocks: clock-pin slew of 575.96 ps at typical on 11 pins (limit 150 ps) and a port skew of 0.511 ns on clk
   (limit 0.5 ns). Both come from the frame clock gate, which the tree stage moved below the spine, between its three
   groups of registers in both bands.
+- record: cell area, power, setup slack and wire length differ from the figures recorded for release 1.0's base
+  (1,117,300 um2 against 1,078,200, 76.221 mW against 88.188, -0.368 ns against +0.036, 3.947 m against 3.704); the
+  record is renewed from the layout that is signed.
 - power: 76.22 mW at typical in the window, 39.8% below release 1.0's 126.63 mW (goal 94.97 mW), passed.
 
 The highlight was placed again with its lighting unit held in the north band (flow/place_cluster.tcl): its global
