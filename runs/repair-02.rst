@@ -118,8 +118,16 @@ Base sign-off
 
 Power at typical in the window, by group (scripts/power_units.py on sign-off's instances.tsv): flip-flops and
 latches 37.48 mW, clock tree 24.24 mW, logic with repair and hold buffers 12.09 mW, SRAM macros 2.34 mW, 76.22 mW in
-all. The own checks that the target runs after sign-off (check-final, check-clocks and the rest) had not all finished
-when the session stopped, and are not reported here.
+all. Of the own checks that the target runs after sign-off, check-final failed::
+
+    utilization: 49.8% (71911 cells, 1117253 of 2242308 um2), at most 52%
+    north_band density: 57.3%, at most 55%
+    FAIL: north_band density 57.3% is over 55%
+    south_band density: 50.7%, at most 55%
+
+and its scan flush passed (8 chains). check-clocks passed (aclk - clk +0.030 ns at slow at the 1,908 crossing
+registers with sg13g2_buf_4 drivers; +0.205 ns at slow and +0.157 ns at typical from sharp edges at the pins,
+reported), and so did check-spine, check-pins, xcheck, the power window and every bad case.
 
 Not run
 -------

@@ -69,7 +69,9 @@ the judged match with sg13g2_buf_4 drivers.
 Run repair-02 (runs/repair-02.rst) built the base's final database from the repaired RTL with the flow of commit
 46dc5ae (the base's stage inputs are the same at 238ada0 and later) and ran `make signoff-revision` on it: SIGNOFF
 FAIL on slack, clocks and record; the other 27 checks of level lsg passed, DRC, LVS, gate-level bench, IR drop and the
-power goals among them. The own checks that follow sign-off in that target had not all finished at the stop.
+power goals among them. Of the own checks that follow in that target, check-final failed (north band density 57.3% against at most 55%;
+utilization 49.8%, south band 50.7%) and every other check and bad case passed, check-clocks among them (aclk - clk
++0.030 ns at slow at the crossing registers with drivers; +0.205 ns from sharp edges at the pins).
 
 - slack: setup at slow in func misses by 0.368 ns on 23 of 16,872 endpoints (1.21 ns in all). The worst is the
   enable of the active set's frame clock gate from `vin_sof`; the others, 0.08 ns and less, are in the lighting and
@@ -91,6 +93,7 @@ Open:
 - the base's setup and clock misses: one clock gate for each group of the frame gate's registers (or the gate kept
   in the north band), and the third and fourth ECO rounds that the highlight has (useful skew and clock mending);
   runs/repair-02.rst gives the paths;
+- the base's north band density of 57.3% (at most 55%, make check-final);
 - the highlight's ECO, final database and sign-off;
 - one `make signoff` from a clean checkout with SIGNOFF PASS on both levels, and the integration notes' insertion
   delays, clock figures and power from that run;
