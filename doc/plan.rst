@@ -748,10 +748,10 @@ with the rest locked, and routes again only the nets whose pins or cells changed
 its register was resized, and the nets that keep their wires keep their guides. Read back in a new session, the router's own wires left it 545,589
 violations in its first pass and did not converge, so this second repair cannot be a stage of its own.
 
-Each repair on the routed design keeps ECO_SETUP_MARGIN of setup slack for the detailed route that follows it. The
-base needs none (+0.036 ns at sign-off with none). In the highlight's run clean-05, each of three rounds repaired the
+Each repair on the routed design keeps ECO_SETUP_MARGIN (0.15 ns) of setup slack for the detailed route that follows
+it. In the highlight's run clean-05, each of three rounds repaired the
 shadow unit's step counter to zero slack on the estimates of the nets that it changed, and each detailed route after
-it took back 0.45, 0.08 and 0.13 ns, which left -0.132 ns at sign-off; the highlight's repairs keep 0.15 ns. In
+it took back 0.45, 0.08 and 0.13 ns, which left -0.132 ns at sign-off; so the repairs keep 0.15 ns. In
 route-15 that margin held nothing on the paths that the repair touched: each route took back 0.67, 0.30 and 0.24 ns,
 and the step counter ended at -0.124 ns. A net that the repair changes loses its extracted parasitics, and the
 resizer, with no estimate to fall back on (EST-0027), times it with no wire; estimates from placement beside the
@@ -768,9 +768,20 @@ wires, 0.264 pF at fast; routed again without the sink, the net came to 0.228 pF
 u_shadow.read_address[19] took its clock 0.106 ns earlier, and hold at frame1_bank2's A_ADDR[3] went from +0.081 ns on
 the old wires to -0.031 ns. A placement estimate of the net cannot stand in for those wires: on route-16's database,
 with the round's extracted parasitics read, est::estimate_parasitic_net on that net left the leaf's delay as it was.
-So only the third round mends the clocks, and the highlight takes a fourth round (ECO_ROUNDS 4) that repairs on the
-routes alone, with every clock net timed on its own extracted route; in route-16 the second round, which changes no
-clock net, moved the worst hold at fast by 0.004 ns through its route.
+So only the third round mends the clocks, and a fourth round (ECO_ROUNDS 4) repairs on the routes alone, with every
+clock net timed on its own extracted route; in route-16 the second round, which changes no clock net, moved the worst
+hold at fast by 0.004 ns through its route. Both revisions take four rounds: the base of run repair-02, with two, left
+11 clock pins over sign-off's slew limit.
+
+A clock gate's clock pin stands near the root of its branch, so the gate's enable has the branch's insertion delay
+less time than a path between registers. The tree stage places each gate at the middle of its registers, and in the
+base of run repair-02 it moved the active set's frame gate, whose registers stand in three groups in both bands, below
+the spine; its clock pin arrived 2.5 ns ahead of the register that times vin_sof, and sign-off found the enable from
+vin_sof 0.368 ns short of setup at slow. The branch below the gate began with three of the tree builder's balancing
+delay cells. So the ECO's first round moves the first delay cell of a failing gate's branch ahead of the gate: the
+gate's clock pin then arrives one delay cell later, and its registers as before (delay_gate_clocks in
+flow/late_clocks.tcl). A move stands only when the enable's setup at slow gains and the enable's hold at fast, and the
+gated registers' setup and hold in and out, stay above the repair's margins.
 
 The port budgets count from the register nearest each clock's mean arrival, which the SDC chooses when it is read, so
 every extraction is followed by reading the SDC again. Chosen before the wires were extracted, the reference of

@@ -119,14 +119,18 @@ export GROUTE_CAP_MARGIN = 20
 # repair after the tree, in ns
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
-# the setup slack that each repair on the routed design keeps for the detailed route after it
-export ECO_SETUP_MARGIN = 0.0
+# the setup slack that each repair on the routed design keeps for the detailed route after it: repaired to zero slack
+# on the estimates of the nets that it changed, each detailed route took back 0.45, 0.08 and 0.13 ns (the highlight of
+# run clean-05)
+export ECO_SETUP_MARGIN = 0.15
 # the ECO's second hold repair, on its own extracted routes, after which no clock net is routed again
 export HOLD_ECO_MARGIN = 0.05
 # and the slew and capacitance margin in percent of its repair_design
 export ECO_DESIGN_MARGIN = 10
-# repairs on the routed design, the first included; the third also chooses the aclk pads again and mends the clocks
-export ECO_ROUNDS ?= 2
+# repairs on the routed design, the first included; the third also chooses the aclk pads again and mends the clocks,
+# and the fourth repairs on their routes. With two, the base of run repair-02 left 11 clock pins over sign-off's slew
+# limit and the slow corner 0.361 ns short of setup.
+export ECO_ROUNDS ?= 4
 
 # routing; decap cells break M1.b on this kit, so the fill is plain
 export ANTENNA_DIODE = sg13g2_antennanp
@@ -151,6 +155,8 @@ export CLOCK_BUFFER_LADDER = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_1
 # corner gets this cell on its clock pin, at most CLOCK_PORT_MAX of them. Sign-off holds them within 0.5 ns in func
 # and 0.6 ns in shift, where the reset bypass makes every register with a synchronous reset a port register.
 export CLOCK_PORT_EARLY = 0.58
+# and the bound for the registers on port paths of the functional arcs, which sign-off holds within 0.5 ns at slow
+export CLOCK_PORT_EARLY_FUNC = 0.45
 export CLOCK_PORT_DELAY_CELL = sg13g2_buf_2
 export CLOCK_PORT_MAX = 32
 # ECO: the delay cell between each reset port and its synchronizer's first stage, for hold in shift

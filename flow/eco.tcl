@@ -69,26 +69,34 @@ proc strengthen_clock_nets {} {
 # The SDC's port budgets count from each clock's mean arrival at its registers, and sign-off holds the registers on
 # port paths near that mean. Paths are traced through every arc, case analysis aside, so that the shift mode's reset
 # bypass counts too. Each port register further than CLOCK_PORT_EARLY ns ahead of its clock's mean at the slow corner
-# gets a buffer on its clock pin.
+# gets a buffer on its clock pin, and so does each register on a port path of the functional arcs alone further than
+# CLOCK_PORT_EARLY_FUNC ns ahead, since sign-off holds those within 0.5 ns: in the base of run repair-02 the register
+# of vout_g[1] stood 0.511 ns ahead of the clk mean.
 proc delay_early_port_registers {} {
     # the clocks, and the scan controls that both sign-off modes hold by case analysis, start no port path
     set skipped {clk aclk scan_en scan_mode}
-    set registers {}
-    foreach port [all_inputs] {
-        if {[get_full_name $port] in $skipped} continue
-        foreach cell [get_fanout -from $port -flat -endpoints_only -only_cells -trace_arcs all] {
-            lappend registers [get_full_name $cell]
+    set bound [dict create]
+    foreach {arcs limit} [list all $::env(CLOCK_PORT_EARLY) enabled $::env(CLOCK_PORT_EARLY_FUNC)] {
+        set registers {}
+        foreach port [all_inputs] {
+            if {[get_full_name $port] in $skipped} continue
+            foreach cell [get_fanout -from $port -flat -endpoints_only -only_cells -trace_arcs $arcs] {
+                lappend registers [get_full_name $cell]
+            }
         }
-    }
-    foreach port [all_outputs] {
-        foreach cell [get_fanin -to $port -flat -startpoints_only -only_cells -trace_arcs all] {
-            lappend registers [get_full_name $cell]
+        foreach port [all_outputs] {
+            foreach cell [get_fanin -to $port -flat -startpoints_only -only_cells -trace_arcs $arcs] {
+                lappend registers [get_full_name $cell]
+            }
+        }
+        foreach name $registers {
+            dict set bound $name $limit
         }
     }
     set early_pins {}
     foreach clock {clk aclk} {
         set mean [clock_mean $clock slow]
-        foreach name [lsort -unique $registers] {
+        foreach name [dict keys $bound] {
             set pin [get_pins -quiet $name/CLK]
             if {$pin eq ""} continue
             set vertex [lindex [$pin vertices] 0]
@@ -97,7 +105,7 @@ proc delay_early_port_registers {} {
             set arrivals [::clock_arrival::at_vertex $vertex $edge]
             if {![dict exists $arrivals $clock slow]} continue
             set early [expr {$mean - [sta::time_sta_ui [dict get $arrivals $clock slow]]}]
-            if {$early > $::env(CLOCK_PORT_EARLY)} {
+            if {$early > [dict get $bound $name]} {
                 lappend early_pins $pin
                 puts [format "%s: %.3f ns ahead of the %s mean" $name $early $clock]
             }
@@ -105,8 +113,8 @@ proc delay_early_port_registers {} {
     }
     # a few branches are mended here; many registers that early would mean a tree to build again
     if {[llength $early_pins] > $::env(CLOCK_PORT_MAX)} {
-        error [format "%d port registers are over %s ns early, more than %s" [llength $early_pins] \
-            $::env(CLOCK_PORT_EARLY) $::env(CLOCK_PORT_MAX)]
+        error [format "%d port registers are further ahead of their clock's mean than their bound, more than %s" \
+            [llength $early_pins] $::env(CLOCK_PORT_MAX)]
     }
     foreach pin $early_pins {
         lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
@@ -346,6 +354,7 @@ delay_early_port_registers
 delay_reset_synchronizers
 choose_aclk_pads
 split_long_nets
+delay_gate_clocks
 
 # Nets that cross the spine under a macro row run round its end or through a gap, several times the length that
 # placement saw, and their small drivers fail setup by up to 4.5 ns. Each such driver on a failing path gets a strong

@@ -37,13 +37,15 @@ proc repair_on_routes {stem {late 0}} {
     # A later round chooses the pads one at a time, then two together where every single change overshoots
     # (pad_pairs.tcl). It then mends clock sinks over the slew limit, since the first round's route of every net moved
     # the clock wires after their mending: in route-15 it left u_decimate.key_slot[6] at 158 ps of clock slew at
-    # typical against sign-off's 150. Last, it delays capture leaves for useful skew (late_clocks.tcl). The clock nets
-    # that these change are routed again with the rest.
+    # typical against sign-off's 150. It buffers the clock pins of port registers that the first round's route left
+    # too far ahead of their clock's mean (eco.tcl). Last, it delays capture leaves for useful skew (late_clocks.tcl).
+    # The clock nets that these change are routed again with the rest.
     set mended [dict create]
     if {$late} {
         choose_aclk_pads
         choose_aclk_pad_pairs
         strengthen_clock_nets
+        delay_early_port_registers
         delay_capture_leaves
         dict for {name pins} [connections] {
             if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
