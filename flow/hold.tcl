@@ -54,6 +54,12 @@ proc repair_on_routes {stem {late 0}} {
         }
     }
 
+    # Every round splits the signal nets that its extracted routes put over a slew or capacitance limit (eco.tcl), as
+    # the first does on the route stage's wires. In the highlight of run repair-02 the ECO's first route took one bit
+    # of the normal unit's write data, from a buffer in the north band to bank3 in the spine and bank2 in the south
+    # row, to 1.18 ns of slew at A_DIN[4], and the later rounds' resizing left it at 0.79 ns against 0.60.
+    split_long_nets
+
     # slew and capacitance first, then setup, then hold, each keeping the slack that the one before left. Slew and
     # capacitance keep a margin, since nets that the second detailed route passes by gain coupling: in route-13 an
     # sg13g2_inv_1 came out at the capacitance limit.
