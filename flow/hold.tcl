@@ -20,11 +20,6 @@ proc end_incremental_route {stem} {
 # its first pass and did not converge, and its stubs to the off-grid SRAM pins stopped it (DRT-1010).
 proc repair_on_routes {stem {late 0}} {
     set block [ord::get_db_block]
-    # every net that shares a cell's name was renamed before the first detailed route; a routed net renamed here
-    # would break the detailed router's connectivity (DRT-0206)
-    if {[rename_shadowed_nets]} {
-        error "nets that share a cell's name were left for the repair on the routes"
-    }
     extract_corners $stem
     set routed [timing_report]
 
@@ -109,12 +104,22 @@ proc repair_on_routes {stem {late 0}} {
             }
         }
     }
+    # A net that shares a cell's name is renamed (rename_shadowed_nets), and only while it has no wires: renamed once
+    # routed, in a run of route-13, one stopped the detailed router with a broken connection (DRT-0206). The clock
+    # split and the buffers of a round name their new nets so; in the base of run repair-03 the third round left six
+    # routed under those names, so each such net is routed again under its own name.
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            dict set touched [$net getName] 1
+        }
+    }
     foreach name [dict keys $touched] {
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    rename_shadowed_nets
 
     filler_placement $::env(FILL_CELLS)
     check_placement -verbose
