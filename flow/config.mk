@@ -125,6 +125,8 @@ export HOLD_SLACK_MARGIN = 0.05
 export ECO_SETUP_MARGIN = 0.15
 # the ECO's second hold repair, on its own extracted routes, after which no clock net is routed again
 export HOLD_ECO_MARGIN = 0.05
+# a hold cell leaves the routed design when it would keep HOLD_ECO_MARGIN plus this much hold slack without it
+export HOLD_RECOVER_GUARD = 0.10
 # and the slew and capacitance margin in percent of its repair_design
 export ECO_DESIGN_MARGIN = 10
 # repairs on the routed design, the first included; the third also chooses the aclk pads again and mends the clocks,

@@ -20,6 +20,9 @@ set routed_timing [timing_report]
 set routed_clocks [clock_report]
 puts "routed, before the ECO\n$routed_timing"
 
+# hold cells that the routes no longer need go first (hold.tcl); every wire is routed again below
+set recovered [recover_hold_cells]
+
 # Clock nets that cross the spine carry several times the wire that the tree builder saw, and the slew at their sink
 # clock pins can pass sign-off's limit. Their driver first takes the strongest buffer of the ladder; sinks still over
 # the limit then get a buffer of their own at their centre, which drives them over short wire.
@@ -490,6 +493,7 @@ if {[file exists $::env(REPORTS)/eco_drc.rpt]} {
 set antennas [check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt]
 set report [open $::env(REPORTS)/eco.rpt w]
 puts $report "routed, before the ECO\n$routed_timing\n\n$routed_clocks\n"
+puts $report "$recovered\n"
 puts $report "after repair, on the routed parasitics of unchanged nets\n$repaired_timing\n"
 puts $report "ECO: [llength $changed_insts] instances added, moved or resized, $changed_nets nets changed"
 puts $report "antenna repair rounds after the detailed route: $round"

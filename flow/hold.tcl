@@ -217,3 +217,97 @@ proc strengthen_new_buffers {places} {
     puts "buffers that repair_design added: $swapped weak ones given $::env(HEAVY_NET_BUFFER)"
     return $swapped
 }
+
+# Hold cells that the extracted routes no longer need. The hold repairs of the tree and global-route stages worked on
+# estimated clock wires: in the base of run repair-02 the global route put the clk spread at 1.458 ns at slow against
+# 0.585 ns at the tree stage, and they inserted 1,653 hold cells in the north band, 27,029 um2 or 2.7% of its area,
+# which took the band from 50.7% at placement to 57.3% at the end. On that layout's extracted routes, 1,566 of its
+# 2,283 hold cells held over 0.15 ns of hold slack at both corners with their own delay taken off. A hold cell goes
+# when the hold slack through it, less its own delay, stays HOLD_ECO_MARGIN + HOLD_RECOVER_GUARD ns at both corners;
+# the guard covers the clock arrivals that the later routes move (0.106 ns at fast in route-16). Cells are taken out
+# one at a time, most slack first, each judged again on the timing that the ones before it left; the hold repair that
+# follows puts a cell back wherever one was still needed.
+proc hold_spare {name} {
+    set spare Inf
+    foreach corner {slow fast} {
+        sta::redirect_string_begin
+        report_dcalc -from [get_pins $name/A] -to [get_pins $name/X] -corner $corner -digits 4
+        set text [sta::redirect_string_end]
+        set delays [lmap {- delay} [regexp -all -inline -line {^Delay = ([0-9.eE+-]+)} $text] {set delay}]
+        if {![llength $delays]} {
+            error "hold recovery: no delay through $name at $corner"
+        }
+        sta::redirect_string_begin
+        report_checks -through [get_pins $name/X] -path_delay min -corner $corner -format end -digits 4
+        set text [sta::redirect_string_end]
+        if {![regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $text - slack]} {
+            if {[string match "*No paths found*" $text]} {
+                return ""
+            }
+            error "hold recovery: unparsed hold report through $name at $corner: $text"
+        }
+        set spare [expr {min($spare, $slack - [tcl::mathfunc::min {*}$delays])}]
+    }
+    return $spare
+}
+
+# a buffer taken out: the loads of its output net move to its input net, or the other way where the output net holds
+# a port; a buffer between two ports stays
+proc take_out_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} {
+        return 0
+    }
+    if {[llength [$output getBTerms]]} {
+        if {[llength [$input getBTerms]]} {
+            return 0
+        }
+        lassign [list $output $input] input output
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm [$output getITerms] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+    if {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+    }
+    return 1
+}
+
+proc recover_hold_cells {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set keep [expr {$::env(HOLD_ECO_MARGIN) + $::env(HOLD_RECOVER_GUARD)}]
+    set candidates {}
+    set unconstrained 0
+    set total 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match hold* $name] || [$inst findITerm A] eq "NULL" || [$inst findITerm X] eq "NULL"} continue
+        incr total
+        set spare [hold_spare $name]
+        if {$spare eq ""} {
+            incr unconstrained
+        } elseif {$spare >= $keep} {
+            lappend candidates [list $name $spare]
+        }
+    }
+    set removed 0
+    set area 0.0
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+        set name [lindex $candidate 0]
+        set spare [hold_spare $name]
+        if {$spare eq "" || $spare < $keep} continue
+        set master [[$block findInst $name] getMaster]
+        if {![take_out_buffer [$block findInst $name]]} continue
+        incr removed
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    set summary [format "hold recovery: %d of %d hold cells taken out (%.0f um2); %d had %.2f ns to spare, %d lie on no constrained path" \
+        $removed $total $area [llength $candidates] $keep $unconstrained]
+    puts $summary
+    return $summary
+}
