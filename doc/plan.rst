@@ -783,6 +783,18 @@ gate's clock pin then arrives one delay cell later, and its registers as before 
 flow/late_clocks.tcl). A move stands only when the enable's setup at slow gains and the enable's hold at fast, and the
 gated registers' setup and hold in and out, stay above the repair's margins.
 
+The hold repairs of the tree and global-route stages work on estimated clock wires, and most of the cells that they
+insert are not needed on the routes. In the base of run repair-02 the global route put the clk spread at 1.458 ns at
+slow against 0.585 ns at the tree stage, the two stages left 1,653 hold cells in the north band (27,029 um2, 2.7% of
+its area), and the band went from 50.7% at placement to 57.3% at the end, over its 55%. On that layout's extracted
+routes 1,566 of its 2,283 hold cells held over 0.15 ns of hold slack at both corners with their own delay taken off.
+So the ECO's first round, on the extracted routes and ahead of every other change, takes out each hold cell whose
+path would keep HOLD_ECO_MARGIN plus HOLD_RECOVER_GUARD (0.10 ns) of hold slack at both corners without it, one at a
+time on timing updated after each, most slack first (recover_hold_cells in flow/hold.tcl). The guard covers the clock
+arrivals that the later routes move, by up to 0.106 ns at fast in route-16, and the round's hold repair puts a cell
+back wherever one is still needed: on repair-02's final database the step took out 1,462 cells (23,841 um2) and the
+repair put 24 back.
+
 The port budgets count from the register nearest each clock's mean arrival, which the SDC chooses when it is read, so
 every extraction is followed by reading the SDC again. Chosen before the wires were extracted, the reference of
 route-12's first run was not sign-off's, and its repair added a hold buffer that left an input 0.34 ns short of setup.

@@ -316,3 +316,21 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 0 in both
      - base clean (sign-off); highlight 0 after detailed route
      - base 71,925 instances without fill (final)
+   * - :doc:`repair-03`
+     - 8f6dee6 (highlight ECO), 7e04810 (base ECO)
+     - the highlight to sign-off: SIGNOFF PASS, own check-final failed on its north band (55.8%); the base's ECO stopped twice (nets named after their cells, then its script changed under it)
+     - highlight +0.155 (sign-off); base +0.106 after its third ECO repair (flow)
+     - highlight 0
+     - highlight +0.050 at fast (sign-off)
+     - 0 in both
+     - highlight clean (sign-off); base 0 after its fourth ECO route
+     - highlight 1,152,311 um2, 74,336 cells (check-final)
+   * - :doc:`repair-04`
+     - 5bf72b5
+     - hold cells taken out in the ECO: the highlight signed off with every own check passing (north band 54.8%); the base fails setup and shift port skew at two clock gates, and its north band (56.1%)
+     - highlight +0.033, base -0.439 (sign-off)
+     - highlight 0, base -0.439 (sign-off)
+     - highlight +0.051, base +0.052 at fast (flow, final)
+     - 0 in both
+     - highlight clean (sign-off); base 0 after the ECO's route
+     - highlight 1,142,130 um2, 73,725 cells; base 1,104,202 um2, 71,098 cells (check-final)

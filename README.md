@@ -66,37 +66,44 @@ The clock constraint's comment and review row R2-1 state the integration notes' 
 clk pin by the given lead, within 100 ps. `make check-clocks` reports the match from sharp edges at the pins beside
 the judged match with sg13g2_buf_4 drivers.
 
-Run repair-02 (runs/repair-02.rst) built the base's final database from the repaired RTL with the flow of commit
-46dc5ae (the base's stage inputs are the same at 238ada0 and later) and ran `make signoff-revision` on it: SIGNOFF
-FAIL on slack, clocks and record; the other 27 checks of level lsg passed, DRC, LVS, gate-level bench, IR drop and the
-power goals among them. Of the own checks that follow in that target, check-final failed (north band density 57.3% against at most 55%;
-utilization 49.8%, south band 50.7%) and every other check and bad case passed, check-clocks among them (aclk - clk
-+0.030 ns at slow at the crossing registers with drivers; +0.205 ns from sharp edges at the pins).
+The ECO stage now repairs in four rounds in both revisions, moves a failing clock gate's leading delay cells ahead of
+the gate, holds port registers on functional paths within 0.45 ns of their clock's mean, splits long nets in every
+round, and takes out in its first round the hold cells that the extracted routes no longer need (doc/plan.rst, the
+ECO; commits 41859dc, 8f6dee6, 7e04810 and 5bf72b5).
 
-- slack: setup at slow in func misses by 0.368 ns on 23 of 16,872 endpoints (1.21 ns in all). The worst is the
-  enable of the active set's frame clock gate from `vin_sof`; the others, 0.08 ns and less, are in the lighting and
-  normal units. Hold is met at every corner.
-- clocks: clock-pin slew of 575.96 ps at typical on 11 pins (limit 150 ps) and a port skew of 0.511 ns on clk
-  (limit 0.5 ns). Both come from the frame clock gate, which the tree stage moved below the spine, between its three
-  groups of registers in both bands.
-- record: cell area, power, setup slack and wire length differ from the figures recorded for release 1.0's base
-  (1,117,300 um2 against 1,078,200, 76.221 mW against 88.188, -0.368 ns against +0.036, 3.947 m against 3.704); the
-  record is renewed from the layout that is signed.
-- power: 76.22 mW at typical in the window, 39.8% below release 1.0's 126.63 mW (goal 94.97 mW), passed.
+**Highlight: signed off on the repaired RTL.** Run repair-04 (runs/repair-04.rst) built the highlight's final
+database with the flow of commit 5bf72b5 from its routed database of repair-02, and `signoff run` of level
+lsg_highlight on it gave SIGNOFF PASS (31 checks passed): setup +0.033 ns at slow, hold +0.051 ns at fast, clock-pin
+slew 147.7 ps at typical, DRC (density not checked) and LVS clean, gate-level bench passed, power 77.83 mW at typical
+on its workload. Every own check and bad case of the sign-off target passed, check-final among them (utilization
+50.9%, north band 54.8%, south band 53.2%), and check-clocks gave aclk - clk -0.030 ns at slow at the crossing
+registers with drivers (+0.119 ns from sharp edges at the pins). Its figures are recorded in runs/signoff.csv. The
+setup margin is thin: +0.033 ns on the frame clock gate's enable from vin_valid. Run repair-03 (runs/repair-03.rst)
+had signed the highlight's layout of the flow of commit 8f6dee6 (setup +0.155 ns) while its north band stood at 55.8%
+over 55%, which the hold cells taken out in repair-04 mended.
 
-The highlight was placed again with its lighting unit held in the north band (flow/place_cluster.tcl): its global
-route has no overflow and ends at -0.544 ns, its detailed route ended with 0 violations, and its ECO reached +0.140
-ns at slow with hold met on the extracted routes of its first round; the ECO was still running at the stop, so the
-highlight has no final database or sign-off yet.
+**Base: not signed off.** Run repair-04 built the base's final database with the same flow, and `signoff run` of
+level lsg failed on two checks at the base's clock gates:
+
+- slack: setup at slow in func misses by 0.439 ns on one endpoint, the enable of the key store's `last_gate` from
+  `u_shadow.read_enable`; that gate's branch has no delay cell that the ECO's gate delay could move.
+- clocks: port skew in shift at slow on clk 0.629 ns (at most 0.6), at `u_active.mesh_last_row[1]` under the frame
+  clock gate.
+
+The base's DRC, LVS, gate-level bench, IR drop and power were still running when this status was written. Of its own checks, check-final failed (north band 56.1% against at most 55%; 57.3% in repair-02)
+and every other check and bad case passed, check-clocks among them (aclk - clk -0.037 ns at slow at the crossing
+registers with drivers, +0.150 ns from sharp edges at the pins). The base's figures in runs/signoff.csv are still
+release 1.0's.
 
 Open:
-- the base's setup and clock misses: one clock gate for each group of the frame gate's registers (or the gate kept
-  in the north band), and the third and fourth ECO rounds that the highlight has (useful skew and clock mending);
-  runs/repair-02.rst gives the paths;
-- the base's north band density of 57.3% (at most 55%, make check-final);
-- the highlight's ECO, final database and sign-off;
-- one `make signoff` from a clean checkout with SIGNOFF PASS on both levels, and the integration notes' insertion
-  delays, clock figures and power from that run;
+- the base's setup at the key store's `last_gate` enable and its shift port skew under the frame gate
+  (runs/repair-04.rst); one gate for each group of a gate's registers, or the gate kept beside its enable's logic,
+  is the next fix to try;
+- the base's north band density of 56.1% (at most 55%): its clk tree is built of 1,026 sg13g2_buf_8 in that band
+  alone (24,200 um2); leaf buffers sized to their loads at the tree stage are the next fix, and need a run from the
+  tree stage;
+- one `make signoff` from a clean checkout with SIGNOFF PASS on both levels and every own check passing, and the
+  README's targets table and the integration notes' insertion delays, clock figures and power from that run;
 - release 1.1's frozen check of the new base against release 1.0's base database, and `make release`;
 - the IR-drop share of 0.5% for the block in doc/integration.rst is the project's proposal within the 3% per rail,
   not a figure of the specification; chip integration has to accept it;
@@ -145,7 +152,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants of both revisions (`make ci-highlight` for the highlight's, on the patched copy); the four-state reset check and its bad case; the power window check of both levels and its bad case; the flow through detailed placement; `signoff run --early` on the base's placed database and on the highlight's synthesized netlist; the floorplan and scan check, the GDS layer check and the GDS stream check, each on a bad input |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make pads`, `make groute`, `make route`, `make eco`, `make final` | flow stages; each saves a database under build/lsg. `make floorplan` places the signal pins from flow/pins.tsv, `make place` places the highlight with flow/place_cluster.tcl (a third pass with its lighting unit held in the north band), `make pads` chooses the aclk pads on the global routes of the trees, `make groute` routes globally and repairs on the global-route parasitics, `make route` routes in detail, `make eco` repairs on the extracted routed wires, routes again, and repairs once more on its own new routes with only the touched nets routed again, and `make final` streams the GDS (from the ECO stage's database, or from the routed one with `ECO=0`) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make pads`, `make groute`, `make route`, `make eco`, `make final` | flow stages; each saves a database under build/lsg. `make floorplan` places the signal pins from flow/pins.tsv, `make place` places the highlight with flow/place_cluster.tcl (a third pass with its lighting unit held in the north band), `make pads` chooses the aclk pads on the global routes of the trees, `make groute` routes globally and repairs on the global-route parasitics, `make route` routes in detail, `make eco` takes out the hold cells that the routed wires no longer need, repairs on the extracted routed wires, routes again, and repairs once more on its own new routes with only the touched nets routed again, and `make final` streams the GDS (from the ECO stage's database, or from the routed one with `ECO=0`) |
 | `make place-groute` | a global route of the placed design, for overflow and timing with routed wire estimates ahead of the clock trees |
 | `make signoff` | both revisions: every result of each from the committed files to GDS, the base's and the highlight's layouts side by side from the start, since both take their pins from flow/pins.tsv (each make one stage at a time with `NUM_CORES` threads), then each revision's sign-off and own checks side by side, then `make views`, `make highlight-views`, `make compare-views` and `make compare-views-bad`; every step runs whatever an earlier one found, and the target fails if any did. `BUILD` must name the same folder as build/, since design_highlight.json reads build/highlight |
 | `make signoff-revision` | one revision: its layout, `signoff run` of its level and the own checks with their bad cases (`make highlight-signoff-revision` for the highlight, which needs the base's final database for its `[frozen]` table) |
@@ -161,7 +168,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make early` | `signoff run --early` on the placed database, for the level in `LEVEL` (lsg; `make highlight-early` takes lsg_highlight) |
 | `python3 model/make_cases.py` | regenerates tests/cases from the model |
 
-Stages rerun when the content of their inputs changes. `build/` may be a link to a folder elsewhere.
+Stages rerun when the content of their inputs changes. `build/` may be a link to a folder elsewhere. OpenROAD reads a stage's main script as it runs, so a file in flow/ is not changed while a stage is running.
 
 ## Layout of the repository
 
