@@ -78,6 +78,8 @@ signoff/lsg_highlight.toml -j 6 -D build=build`` beside the base's ECO, and the 
     figures: cell_area_um2=1.1421e+06 wire_length_um=3.9828e+06 power_mw=77.83 setup_slack_ns=0.03251
              hold_slack_ns=0.050621 timed_endpoints=34676 synth_cells=1.2041e+05
 
+Its frozen check (the pins, pin order, outline and ports against the base's final database) read the base's final
+database of repair-02, since the base's ECO of this run was still running; both take their pins from flow/pins.tsv.
 Every own check and bad case passed (own checks status 0), check-final among them::
 
     utilization: 50.9% (73725 cells, 1142130 of 2242308 um2), at most 52%
@@ -109,8 +111,20 @@ layout is not signed)::
                    1 of 16872 endpoints miss
     FAIL  clocks   port_skew/shift/slow_1p08V_125C/clk: 0.62872 ns (at most 0.6), u_active.mesh_last_row[1] at
                    4.508 ns, mean 3.879; 1 of 1114 port registers over
-    PASS  electrical 19 of 19, and lock, design, bench, size, structure, placement, antenna, crossings, coverage,
-          grid, equiv, parasitics, corners, constrained, exceptions, sdc, routing and macros
+    FAIL  record   cell_area_um2 1.1042e+06 (recorded 1.0782e+06), power_mw 76.218 (88.188),
+                   setup_slack_ns -0.43938 (0.036209), wire_length_um 3.9271e+06 (3.7044e+06)
+    PASS  electrical 19 of 19 (worst slew u_normal.bank1.macro/A_DIN[41] 0.5297 ns at slow, at most 0.5952)
+    PASS  drc 3 of 3 (2,096 s, density not checked), lvs 12 of 12, gatesim 24 of 24, ir (VSS 0.159%, VDD 0.160%),
+          power 76.22 mW at typical on test=workload, goals 5 of 5, equiv, rtl, mutants, coverage, bench, routing,
+          macros, crossings, sdc, constrained, exceptions and the rest
+    SIGNOFF FAIL lsg (not signed off): 27 passed; failed: slack, clocks, record
+
+    figures: cell_area_um2=1.1042e+06 wire_length_um=3.9271e+06 power_mw=76.218 setup_slack_ns=-0.43938
+             hold_slack_ns=0.051817 timed_endpoints=33948
+
+.. image:: repair-04/base_final_units.png
+
+The base's final database, coloured as above.
 
 The own checks of the sign-off target (``make <check>`` for each, and the GDS check) ran beside it. check-final
 failed and every other check and bad case passed::
@@ -127,8 +141,20 @@ placement (50.7%) is the 1,026 clock buffers of the clk tree, every one an sg13g
 
 Both misses are at clock gates. The key store's ``last_gate`` missed enable setup by 0.555 ns in the first round
 too, and its branch starts with no delay cell that the gate delay could move; the fourth repair ended at -0.081 ns
-on the estimates of its changed nets, and the extracted final routes give -0.439 ns on this one endpoint. The paths
-were not read further in this run. ``mesh_last_row[1]`` is a register of the active set's frame gate, whose branch the
+on the estimates of its changed nets, and the extracted final routes give -0.439 ns on this one endpoint. Sign-off's
+path (timing/func/slow_1p08V_125C/setup.rpt) is slow in its data, not its clock::
+
+    4.1365 ^ u_shadow.read_enable$_SDFF_PN0_/CLK (sg13g2_sdfrbpq_2)
+    5.3464 ^ u_shadow.read_enable$_SDFF_PN0_/Q        fanout 8, 408.1 fF, slew 1.296 ns, delay 1.210 ns
+    5.9627 ^ place23793/X (sg13g2_buf_1)
+    7.2933 v _198089_/Y (sg13g2_nand2_2)               fanout 3, 396.8 fF, slew 1.943 ns, delay 1.331 ns
+    8.1776 ^ _198159_/Y (sg13g2_nand4_1)                           slew 0.445 ns, delay 0.884 ns
+    8.9388 ^ u_keystore.last_gate.gate/GATE, through wire28127, 28126 and 28125 (sg13g2_buf_8, buf_16, buf_16)
+    8.4994   data required time (the gate's clock pin at 8.820 ns)
+
+Two weak drivers carry about 0.4 pF each and take 2.5 ns between them. The ECO buffers heavy drivers on failing paths
+in its first round only (buffer_heavy_drivers), and the repairs of the later rounds can only resize on the extracted
+wires; a heavy-driver pass in every round, as the long nets now have, is the fix that these figures point to. ``mesh_last_row[1]`` is a register of the active set's frame gate, whose branch the
 first round's gate delay changed; in shift its clock arrives 0.629 ns after clk's mean, over the 0.6 ns limit. The density of the base is in its
 own checks below.
 

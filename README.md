@@ -83,22 +83,24 @@ had signed the highlight's layout of the flow of commit 8f6dee6 (setup +0.155 ns
 over 55%, which the hold cells taken out in repair-04 mended.
 
 **Base: not signed off.** Run repair-04 built the base's final database with the same flow, and `signoff run` of
-level lsg failed on two checks at the base's clock gates:
+level lsg failed on slack and clocks, both at the base's clock gates, and on record:
 
 - slack: setup at slow in func misses by 0.439 ns on one endpoint, the enable of the key store's `last_gate` from
-  `u_shadow.read_enable`; that gate's branch has no delay cell that the ECO's gate delay could move.
+  `u_shadow.read_enable`, through two weak drivers on about 0.4 pF each (1.30 and 1.94 ns of slew) that only the
+  ECO's first round would have buffered; that gate's branch also has no delay cell that the gate delay could move.
 - clocks: port skew in shift at slow on clk 0.629 ns (at most 0.6), at `u_active.mesh_last_row[1]` under the frame
   clock gate.
 
-The base's DRC, LVS, gate-level bench, IR drop and power were still running when this status was written. Of its own checks, check-final failed (north band 56.1% against at most 55%; 57.3% in repair-02)
+The other 27 checks passed, DRC (density not checked), LVS, gate-level bench, IR drop, electrical and the power
+goals among them (76.22 mW at typical); record failed, since the figures in runs/signoff.csv are still release 1.0's
+and are renewed only from a signed layout. Of its own checks, check-final failed (north band 56.1% against at most 55%; 57.3% in repair-02)
 and every other check and bad case passed, check-clocks among them (aclk - clk -0.037 ns at slow at the crossing
-registers with drivers, +0.150 ns from sharp edges at the pins). The base's figures in runs/signoff.csv are still
-release 1.0's.
+registers with drivers, +0.150 ns from sharp edges at the pins).
 
 Open:
 - the base's setup at the key store's `last_gate` enable and its shift port skew under the frame gate
-  (runs/repair-04.rst); one gate for each group of a gate's registers, or the gate kept beside its enable's logic,
-  is the next fix to try;
+  (runs/repair-04.rst): heavy drivers buffered in every ECO round, as long nets are, is the next fix for the first;
+  the second needs the frame gate's branch read;
 - the base's north band density of 56.1% (at most 55%): its clk tree is built of 1,026 sg13g2_buf_8 in that band
   alone (24,200 um2); leaf buffers sized to their loads at the tree stage are the next fix, and need a run from the
   tree stage;
