@@ -87,6 +87,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+# The builder puts the list's strongest buffer at every level, leaves too: in the base of run repair-04, 1,026
+# sg13g2_buf_8 of the clk tree stood in the north band, whose density ended at 56.1%. The leaves take sg13g2_buf_2,
+# which on the base's placement kept the tree's spread at slow (0.580 ns against 0.585) and took 9,200 um2 out of the
+# north band's tree; the ECO strengthens a leaf whose sinks' slew passes CLOCK_SLEW_ECO on its routes (run repair-05).
+export CTS_SINK_BUFFER = sg13g2_buf_2
 
 # aclk root padding: the cells that the chain may use and its longest length, then in ns the mismatch to clk's mean
 # insertion delay at which refinement stops, and the plan's limit at every corner
@@ -142,6 +147,8 @@ export ROUTE_VIOLATIONS_MAX = 20
 # ECO on the routed database: a driver on a failing path whose net carries this load in pF gets a buffer beside it
 export HEAVY_NET_LOAD = 0.08
 export HEAVY_NET_BUFFER = sg13g2_buf_8
+# and 1 to do so in every round on the ECO's own routes as well as in the first
+export HEAVY_NET_EVERY_ROUND = 1
 # buffers that the ECO replaces by HEAVY_NET_BUFFER on a failing path, and drivers that need no buffer beside them
 export HEAVY_WEAK_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export HEAVY_STRONG_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
@@ -167,9 +174,9 @@ export RESET_HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
 # them (maximum capacitance at slow, minimum at fast)
 export RC_CORNER_CAP = slow 1.12 fast 0.88
 # signal wire capacitance by layer in fF/um for the global-route estimates, in place of the platform's; empty keeps the
-# platform's. The fitted figures come from route-11's extracted nets (scripts/fit_layer_capacitance.py, run route-14)
+# platform's. The fitted figures come from route-11's extracted nets (scripts/fit_layer_capacitance.py, run route-14).
 LAYER_CAPACITANCE_FITTED = Metal2 0.148 Metal3 0.153 Metal4 0.164 Metal5 0.163
-export LAYER_CAPACITANCE ?=
+export LAYER_CAPACITANCE ?= $(LAYER_CAPACITANCE_FITTED)
 export ANTENNA_RATIO_MARGIN = 20
 export ANTENNA_ITERATIONS = 5
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

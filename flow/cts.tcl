@@ -31,9 +31,15 @@ foreach inst [$block getInsts] {
 }
 
 # trees for clk and aclk
+# The tree builder takes the strongest buffer of its list for every level. CTS_SINK_BUFFER, where set, is the cell of
+# the leaf level, whose nets carry at most CTS_CLUSTER_SIZE clock pins within CTS_CLUSTER_DIAMETER.
+set sink_buffer {}
+if {[info exists ::env(CTS_SINK_BUFFER)] && $::env(CTS_SINK_BUFFER) ne ""} {
+    set sink_buffer [list -sink_clustering_buffer $::env(CTS_SINK_BUFFER)]
+}
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-    -buf_list $::env(CTS_BUF_LIST) -repair_clock_nets
+    -buf_list $::env(CTS_BUF_LIST) -repair_clock_nets {*}$sink_buffer
 set_propagated_clock [all_clocks]
 detailed_placement
 
@@ -84,12 +90,17 @@ foreach iterm $sram_clocks {
     }
     set parent [[$nearest findITerm A] getNet]
     $iterm connect $parent
+    # the copy takes the leaf's cell, or the tree's strongest where the leaves take CTS_SINK_BUFFER
+    set sram_clock_cell [[$nearest getMaster] getName]
+    if {[llength $sink_buffer]} {
+        set sram_clock_cell [lindex $::env(CTS_BUF_LIST) end]
+    }
 
     set macro [[$iterm getInst] getBBox]
     set offset [expr {$::env(MACRO_HALO) + 4.0}]
     set side [expr {$y < ([$macro yMin] + [$macro yMax]) / 2 ? -1 : 1}]
     set pin [get_pins [[$iterm getInst] getName]/A_CLK]
-    insert_buffer -load_pins $pin -buffer_cell [[$nearest getMaster] getName] -buffer_name sram_clock \
+    insert_buffer -load_pins $pin -buffer_cell $sram_clock_cell -buffer_name sram_clock \
         -net_name sram_clock -location [list [microns $x] [expr {[microns $y] + $side * $offset}]]
     puts [format "%s/A_CLK: copy of %s, %.1f um away" [[$iterm getInst] getName] [$nearest getName] [microns $distance]]
 }

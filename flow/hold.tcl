@@ -54,6 +54,13 @@ proc repair_on_routes {stem {late 0}} {
     # of the normal unit's write data, from a buffer in the north band to bank3 in the spine and bank2 in the south
     # row, to 1.18 ns of slew at A_DIN[4], and the later rounds' resizing left it at 0.79 ns against 0.60.
     split_long_nets
+    # Where HEAVY_NET_EVERY_ROUND is 1, the heavy drivers on failing paths get their buffers here too (eco.tcl). In the
+    # base of run repair-04 the fourth round's extracted routes put 0.41 and 0.40 pF behind an sg13g2_sdfrbpq_2 and an
+    # sg13g2_nand2_2 on the path into the key store's last_gate, whose resizing on estimates reached -0.081 ns and whose
+    # final routes gave -0.439 ns.
+    if {$::env(HEAVY_NET_EVERY_ROUND)} {
+        buffer_heavy_drivers
+    }
 
     # slew and capacitance first, then setup, then hold, each keeping the slack that the one before left. Slew and
     # capacitance keep a margin, since nets that the second detailed route passes by gain coupling: in route-13 an

@@ -29,8 +29,6 @@ $(HIGHLIGHT)/stamps/copy: $(HIGHLIGHT)/stamps/sources.hash
 
 highlight-rtl: $(HIGHLIGHT)/stamps/copy
 
-# The highlight takes the fitted layer capacitances that the base will take at its next whole run.
-
 # Each of the highlight's three ECO rounds repaired the shadow unit's step counter to zero slack on estimates, and each
 # detailed route after it took back 0.45, 0.08 and 0.13 ns, leaving -0.132 ns at sign-off (run clean-05); its repairs
 # on the routed design keep 0.15 ns.
@@ -51,14 +49,21 @@ HIGHLIGHT_ROUTING_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.25 Metal4 0.15 Metal
 HIGHLIGHT_PLACE := PLACE_SCRIPT=flow/place_cluster.tcl PLACE_CLUSTER=u_light "PLACE_CLUSTER_BOX=1600 775 2380 1150" \
     "PLACE_EXTRA_SETTINGS=PLACE_CLUSTER PLACE_CLUSTER_BOX"
 
+# The highlight's layout of run repair-04 passed sign-off and every own check with sg13g2_buf_8 at every level of its
+# clk tree and heavy drivers buffered in the ECO's first round only, and it keeps both; the base takes smaller leaf
+# buffers for its north band and the heavy-driver buffering in every round for its key store's gate (flow/config.mk).
+HIGHLIGHT_CTS_SINK_BUFFER :=
+HIGHLIGHT_HEAVY_NET_EVERY_ROUND := 0
+
 # any target of the flow on the patched copy, for example make highlight-synth, make highlight-place or make
 # highlight-signoff-revision, with the highlight's sign-off level and settings. Its pins come from flow/pins.tsv as
 # the base's do, so its layout needs nothing of the base's until sign-off.
 highlight-%: $(HIGHLIGHT)/stamps/copy FORCE
 	$(MAKE) BUILD=$(abspath $(BUILD))/highlight RTL_DIR=$(abspath $(BUILD))/highlight/rtl \
 	    TB_DIR=$(abspath $(BUILD))/highlight/tb LEVEL=lsg_highlight SIGNOFF_BUILD=$(BUILD) ECO_ROUNDS=$(HIGHLIGHT_ECO_ROUNDS) \
-	    ECO_SETUP_MARGIN=$(HIGHLIGHT_ECO_SETUP_MARGIN) \
-	    "LAYER_CAPACITANCE=$(LAYER_CAPACITANCE_FITTED)" "ROUTING_LAYER_ADJUSTMENTS=$(HIGHLIGHT_ROUTING_LAYER_ADJUSTMENTS)" \
+	    ECO_SETUP_MARGIN=$(HIGHLIGHT_ECO_SETUP_MARGIN) CTS_SINK_BUFFER=$(HIGHLIGHT_CTS_SINK_BUFFER) \
+	    HEAVY_NET_EVERY_ROUND=$(HIGHLIGHT_HEAVY_NET_EVERY_ROUND) \
+	    "ROUTING_LAYER_ADJUSTMENTS=$(HIGHLIGHT_ROUTING_LAYER_ADJUSTMENTS)" \
 	    $(HIGHLIGHT_PLACE) $*
 
 # A design file takes no entry of [vars], so design_highlight.json names the patched copy under build/highlight.
