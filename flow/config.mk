@@ -168,6 +168,8 @@ export CLOCK_PORT_EARLY = 0.58
 export CLOCK_PORT_EARLY_FUNC = 0.45
 export CLOCK_PORT_DELAY_CELL = sg13g2_buf_2
 export CLOCK_PORT_MAX = 32
+# ECO: 1 gives a port register later than its bound after its clock's mean an earlier clock net of its branch
+export CLOCK_PORT_LATE_MOVE = 1
 # ECO: the delay cell between each reset port and its synchronizer's first stage, for hold in shift
 export RESET_HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
 # extraction: capacitance factor of each timing corner against the kit's nominal rules, as sign-off's corners take

@@ -75,7 +75,27 @@ proc strengthen_clock_nets {} {
 # gets a buffer on its clock pin, and so does each register on a port path of the functional arcs alone further than
 # CLOCK_PORT_EARLY_FUNC ns ahead, since sign-off holds those within 0.5 ns: in the base of run repair-02 the register
 # of vout_g[1] stood 0.511 ns ahead of the clk mean.
-proc delay_early_port_registers {} {
+proc port_register_offsets {{bound {}}} {
+    if {![dict size $bound]} {
+        set bound [port_register_bounds]
+    }
+    # {clock pin, its clock, its register's bound, its arrival less the clock's mean at slow}
+    set found {}
+    foreach clock {clk aclk} {
+        set mean [clock_mean $clock slow]
+        foreach name [dict keys $bound] {
+            set pin [get_pins -quiet $name/CLK]
+            if {$pin eq ""} continue
+            set arrival [clock_pin_arrival $pin $clock]
+            if {$arrival eq ""} continue
+            lappend found [list $pin $clock [dict get $bound $name] [expr {$arrival - $mean}]]
+        }
+    }
+    return $found
+}
+
+# the port registers by name, each with its bound in ns
+proc port_register_bounds {} {
     # the clocks, and the scan controls that both sign-off modes hold by case analysis, start no port path
     set skipped {clk aclk scan_en scan_mode}
     set bound [dict create]
@@ -96,22 +116,30 @@ proc delay_early_port_registers {} {
             dict set bound $name $limit
         }
     }
+    return $bound
+}
+
+# a clock pin's arrival of the clock at slow in ns, or "" where that clock does not reach it
+proc clock_pin_arrival {pin clock} {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+        return ""
+    }
+    set arrivals [::clock_arrival::at_vertex $vertex $edge]
+    if {![dict exists $arrivals $clock slow]} {
+        return ""
+    }
+    return [sta::time_sta_ui [dict get $arrivals $clock slow]]
+}
+
+proc delay_early_port_registers {} {
     set early_pins {}
-    foreach clock {clk aclk} {
-        set mean [clock_mean $clock slow]
-        foreach name [dict keys $bound] {
-            set pin [get_pins -quiet $name/CLK]
-            if {$pin eq ""} continue
-            set vertex [lindex [$pin vertices] 0]
-            set edge [::clock_arrival::active_edge $vertex]
-            if {$edge eq ""} continue
-            set arrivals [::clock_arrival::at_vertex $vertex $edge]
-            if {![dict exists $arrivals $clock slow]} continue
-            set early [expr {$mean - [sta::time_sta_ui [dict get $arrivals $clock slow]]}]
-            if {$early > [dict get $bound $name]} {
-                lappend early_pins $pin
-                puts [format "%s: %.3f ns ahead of the %s mean" $name $early $clock]
-            }
+    foreach entry [port_register_offsets] {
+        lassign $entry pin clock limit offset
+        if {-$offset > $limit} {
+            lappend early_pins $pin
+            puts [format "%s: %.3f ns ahead of the %s mean" [get_full_name [$pin instance]] [expr {-$offset}] $clock]
         }
     }
     # a few branches are mended here; many registers that early would mean a tree to build again
@@ -126,6 +154,115 @@ proc delay_early_port_registers {} {
     }
     puts "port registers: [llength $early_pins] clock pins buffered"
     return [llength $early_pins]
+}
+
+# A port register later than its bound after its clock's mean takes its clock from an earlier net of its own branch:
+# the net ahead of its leaf buffer, or further up, the first with fewer loads than the Liberty fanout limit whose
+# arrival leaves the register within its bound on both sides, or else a stronger cell for its leaf buffer. In the base
+# of run repair-04 the active set's mesh_last_row[1], under the frame clock gate, stood 0.629 ns after the clk mean at
+# slow in shift, where sign-off holds port registers within 0.6 ns. The moved pins' nets are timed on placement
+# estimates until the next route. Only where CLOCK_PORT_LATE_MOVE is 1.
+proc hasten_late_port_registers {} {
+    if {!$::env(CLOCK_PORT_LATE_MOVE)} {
+        return 0
+    }
+    set fanout_limit 8
+    set moved 0
+    set late {}
+    set bounds [port_register_bounds]
+    # the worst excess over the bound of any port register, on either side of its clock's mean
+    set excess {{bounds} {
+        set worst -Inf
+        foreach entry [port_register_offsets $bounds] {
+            set worst [expr {max($worst, abs([lindex $entry 3]) - [lindex $entry 2])}]
+        }
+        return $worst
+    }}
+    set before [apply $excess $bounds]
+    foreach entry [port_register_offsets $bounds] {
+        if {[lindex $entry 3] > [lindex $entry 2]} {
+            lappend late $entry
+        }
+    }
+    # a few registers are mended here; a whole branch that late is the tree's
+    if {[llength $late] > $::env(CLOCK_PORT_MAX)} {
+        puts "late port registers: [llength $late], more than $::env(CLOCK_PORT_MAX); none moved"
+        return 0
+    }
+    foreach entry $late {
+        lassign $entry pin clock limit offset
+        set iterm [sta::sta_to_db_pin $pin]
+        set leaf [$iterm getNet]
+        set chosen ""
+        set net $leaf
+        for {set level 0} {$level < 4} {incr level} {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+            set loads 0
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads >= $fanout_limit} continue
+            $iterm disconnect
+            $iterm connect $net
+            est::estimate_parasitic_net [get_nets [$leaf getName]]
+            est::estimate_parasitic_net [get_nets [$net getName]]
+            set mean [clock_mean $clock slow]
+            set now [clock_pin_arrival $pin $clock]
+            if {$now ne "" && abs($now - $mean) <= $limit && [apply $excess $bounds] <= max($before, 0)} {
+                set chosen [$net getName]
+                break
+            }
+            $iterm disconnect
+            $iterm connect $leaf
+            est::estimate_parasitic_net [get_nets [$leaf getName]]
+            est::estimate_parasitic_net [get_nets [$net getName]]
+        }
+        # else its leaf buffer takes the stronger cells of CLOCK_BUFFER_LADDER in turn, which bring its loads earlier
+        set driver ""
+        foreach other [$leaf getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$chosen eq "" && $driver ne ""} {
+            set ladder $::env(CLOCK_BUFFER_LADDER)
+            set kept [[$driver getMaster] getName]
+            set step [lsearch -exact $ladder $kept]
+            while {$step >= 0 && $step < [llength $ladder] - 1} {
+                incr step
+                replace_cell [$driver getName] [lindex $ladder $step]
+                set mean [clock_mean $clock slow]
+                set now [clock_pin_arrival $pin $clock]
+                if {$now ne "" && abs($now - $mean) <= $limit && [apply $excess $bounds] <= max($before, 0)} {
+                    set chosen "[$leaf getName] by [lindex $ladder $step]"
+                    break
+                }
+            }
+            if {$chosen eq ""} {
+                replace_cell [$driver getName] $kept
+            }
+        }
+        if {$chosen eq ""} {
+            puts [format "%s: %.3f ns after the %s mean, no earlier net or stronger leaf of its branch within reach" \
+                [get_full_name [$pin instance]] $offset $clock]
+        } else {
+            puts [format "%s: %.3f ns after the %s mean, clock taken from %s" [get_full_name [$pin instance]] $offset \
+                $clock $chosen]
+            incr moved
+        }
+    }
+    puts [format "late port registers: %d of %d given an earlier clock net or a stronger leaf buffer; worst excess over the bound %.3f to %.3f ns" \
+        $moved [llength $late] $before [apply $excess $bounds]]
+    return $moved
 }
 
 # The reset ports reach the first stage of their synchronizers through one input buffer. Functional timing bounds
@@ -358,6 +495,7 @@ delay_reset_synchronizers
 choose_aclk_pads
 split_long_nets
 delay_gate_clocks
+hasten_late_port_registers
 
 # Nets that cross the spine under a macro row run round its end or through a gap, several times the length that
 # placement saw, and their small drivers fail setup by up to 4.5 ns. Each such driver on a failing path gets a strong

@@ -42,6 +42,7 @@ proc repair_on_routes {stem {late 0}} {
         strengthen_clock_nets
         delay_early_port_registers
         delay_capture_leaves
+        hasten_late_port_registers
         dict for {name pins} [connections] {
             if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
                 dict set mended $name 1

@@ -50,10 +50,12 @@ HIGHLIGHT_PLACE := PLACE_SCRIPT=flow/place_cluster.tcl PLACE_CLUSTER=u_light "PL
     "PLACE_EXTRA_SETTINGS=PLACE_CLUSTER PLACE_CLUSTER_BOX"
 
 # The highlight's layout of run repair-04 passed sign-off and every own check with sg13g2_buf_8 at every level of its
-# clk tree and heavy drivers buffered in the ECO's first round only, and it keeps both; the base takes smaller leaf
-# buffers for its north band and the heavy-driver buffering in every round for its key store's gate (flow/config.mk).
+# clk tree, heavy drivers buffered in the ECO's first round only and no late port register moved, and it keeps all
+# three; the base takes smaller leaf buffers for its north band, the heavy-driver buffering in every round for its key
+# store's gate and the late port registers' move for its frame gate's branch (flow/config.mk, flow/eco.tcl).
 HIGHLIGHT_CTS_SINK_BUFFER :=
 HIGHLIGHT_HEAVY_NET_EVERY_ROUND := 0
+HIGHLIGHT_CLOCK_PORT_LATE_MOVE := 0
 
 # any target of the flow on the patched copy, for example make highlight-synth, make highlight-place or make
 # highlight-signoff-revision, with the highlight's sign-off level and settings. Its pins come from flow/pins.tsv as
@@ -62,7 +64,7 @@ highlight-%: $(HIGHLIGHT)/stamps/copy FORCE
 	$(MAKE) BUILD=$(abspath $(BUILD))/highlight RTL_DIR=$(abspath $(BUILD))/highlight/rtl \
 	    TB_DIR=$(abspath $(BUILD))/highlight/tb LEVEL=lsg_highlight SIGNOFF_BUILD=$(BUILD) ECO_ROUNDS=$(HIGHLIGHT_ECO_ROUNDS) \
 	    ECO_SETUP_MARGIN=$(HIGHLIGHT_ECO_SETUP_MARGIN) CTS_SINK_BUFFER=$(HIGHLIGHT_CTS_SINK_BUFFER) \
-	    HEAVY_NET_EVERY_ROUND=$(HIGHLIGHT_HEAVY_NET_EVERY_ROUND) \
+	    HEAVY_NET_EVERY_ROUND=$(HIGHLIGHT_HEAVY_NET_EVERY_ROUND) CLOCK_PORT_LATE_MOVE=$(HIGHLIGHT_CLOCK_PORT_LATE_MOVE) \
 	    "ROUTING_LAYER_ADJUSTMENTS=$(HIGHLIGHT_ROUTING_LAYER_ADJUSTMENTS)" \
 	    $(HIGHLIGHT_PLACE) $*
 
