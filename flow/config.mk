@@ -88,10 +88,12 @@ export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 # The builder puts the list's strongest buffer at every level, leaves too: in the base of run repair-04, 1,026
-# sg13g2_buf_8 of the clk tree stood in the north band, whose density ended at 56.1%. The leaves take sg13g2_buf_2,
-# which on the base's placement kept the tree's spread at slow (0.580 ns against 0.585) and took 9,200 um2 out of the
-# north band's tree; the ECO strengthens a leaf whose sinks' slew passes CLOCK_SLEW_ECO on its routes (run repair-05).
-export CTS_SINK_BUFFER = sg13g2_buf_2
+# sg13g2_buf_8 of the clk tree stood in the north band, whose density ended at 56.1%. The leaves take sg13g2_buf_4,
+# which on the base's placement kept the tree's spread at slow (0.548 ns against 0.585) and its clock pins' slew (35
+# over 0.15 ns at slow against 38), and took 4,300 um2 out of the north band's tree. Leaves of sg13g2_buf_2 took 9,200
+# um2 out, but on the extracted routes they left 117 port registers up to 0.709 ns ahead of the clk mean at slow,
+# against sign-off's 0.5 and 0.6 ns (run repair-05).
+export CTS_SINK_BUFFER = sg13g2_buf_4
 
 # aclk root padding: the cells that the chain may use and its longest length, then in ns the mismatch to clk's mean
 # insertion delay at which refinement stops, and the plan's limit at every corner
