@@ -727,7 +727,11 @@ Timing is then repaired on the global-route parasitics, which see every net that
 estimates take the capacitance that sign-off's extraction gives that corner: 1.12 times the kit's nominal rules at
 slow and 0.88 times at fast. The nets round the macro rows run long on Metal5, whose capacitance the platform's
 estimate puts at half of what extraction finds there, so repair at global route holds slew 30% and capacitance 20%
-under the Liberty limits. Antenna diodes go in at global route with a 20% margin on the ratio, and again after the
+under the Liberty limits, and the estimates take the signal wire capacitance by layer that a fit to route-11's
+extracted nets gives (LAYER_CAPACITANCE, scripts/fit_layer_capacitance.py, run route-14). The base took the platform's figures
+until run repair-05: its global-route stage of run repair-01 took 139 minutes, most of it in hold repair at about
+1,100 endpoints, and with the fitted figures and the leaves below the stage took 19 minutes and repaired hold at 164
+endpoints. The two changes came in one run, so the share of each is not known. Antenna diodes go in at global route with a 20% margin on the ratio, and again after the
 detailed route where needed. The fill is plain (no decap cells), placed ahead of the detailed route.
 
 An ECO stage on the routed database closes what the estimates missed. It extracts the routed wires for each corner as
@@ -798,6 +802,16 @@ repair put 24 back.
 The port budgets count from the register nearest each clock's mean arrival, which the SDC chooses when it is read, so
 every extraction is followed by reading the SDC again. Chosen before the wires were extracted, the reference of
 route-12's first run was not sign-off's, and its repair added a hold buffer that left an input 0.34 ns short of setup.
+
+In the base, the heaviest drivers on failing paths get their buffers in every round on the ECO's own routes as well
+as in the first (HEAVY_NET_EVERY_ROUND): in run repair-04 the fourth round's extracted routes put 0.41 and 0.40 pF
+behind the sg13g2_sdfrbpq_2 of u_shadow.read_enable and an sg13g2_nand2_2 on the path into the key store's last_gate,
+which that round's resizing took to -0.081 ns on estimates and its route left at -0.439 ns. And a port register that
+stands later than its bound after its clock's mean (0.45 ns on the functional arcs, 0.58 ns on all) takes its clock
+from an earlier net of its own branch with room on it, or else a stronger cell for its leaf buffer, as long as no port
+register's excess over its bound grows (CLOCK_PORT_LATE_MOVE, hasten_late_port_registers in flow/eco.tcl): in
+repair-04 u_active.mesh_last_row[1] under the frame gate stood 0.629 ns after the clk mean at slow in shift, against
+sign-off's 0.6 ns. The highlight's signed layout was built without either, and keeps its settings.
 The driver of a net still over a slew or capacitance limit after repair_design takes an sg13g2_buf_8, since
 repair_design sizes the buffers that it adds for the short wires that placement estimates. On the routes, the nets
 that the second repair makes have no wire in view at all, so every weak buffer that its repair_design adds takes
@@ -841,6 +855,15 @@ pads follow clk's later mean. In route-11, 85 cells ahead of 72 buffers took the
 on the global routes; routed in detail it was 0.685 ns, against 1.335 ns in route-09, and no SRAM read missed. The
 ECO stage routes the clock nets again, and the spread came out at 0.994 ns after it, which the ECO's second repair
 on the new routes allows for.
+The tree builder takes the strongest buffer of its list at every level, leaves too. In the base of run repair-04 the
+clk tree put 1,026 sg13g2_buf_8 in the north band, whose density ended at 56.1% over its 55%, so the base's leaves
+take sg13g2_buf_4 (CTS_SINK_BUFFER), whose leaf nets of at most 8 sinks within 50 um keep the clock pins' slew of
+sg13g2_buf_8 leaves (35 pins over 0.15 ns at slow against 38 on the tree stage's estimates) and save 4,300 um2 in the
+north band. Leaves of sg13g2_buf_2 saved 9,200 um2, but on the extracted routes their registers arrived 0.1 to 0.2 ns
+later than the other branches' and left 117 port registers up to 0.709 ns ahead of the clk mean at slow, and
+sg13g2_buf_4 above the leaves as well saved nothing, since the tree stage's hold repair then put in 190 more hold
+cells there (run repair-05). The highlight keeps sg13g2_buf_8 at every level, the tree of its signed layout.
+
 Paths between the two clocks are timed as synchronous, with the chip's 100 ps pin-to-pin skew
 (:doc:`integration`) added to their uncertainty.
 
