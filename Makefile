@@ -20,7 +20,7 @@ LOGS := $(BLOCK)/logs
 export REPORTS := $(BLOCK)/reports
 export SDC_FILE
 
-.PHONY: all synth floorplan place place-groute cts pads groute route eco final signoff signoff-revision release release-revision check-clocks check-clocks-bad check-clocks-routed check-final ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad check-spine check-spine-bad check-pins check-pins-bad pin-table check-gds-bad check-stream-bad check-power-window check-power-window-bad early clean FORCE
+.PHONY: check-rerouting all synth floorplan place place-groute cts pads groute route eco final signoff signoff-revision release release-revision check-clocks check-clocks-bad check-clocks-routed check-final ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad check-spine check-spine-bad check-pins check-pins-bad pin-table check-gds-bad check-stream-bad check-power-window check-power-window-bad early clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -415,7 +415,12 @@ release: check-highlight-build
 	wait $$highlight_job || { echo "the highlight's release run failed"; status=1; }; \
 	exit $$status
 
-ci: ci-function xcheck xcheck-bad check-power-window check-power-window-bad ci-flow check-floorplan-bad check-gds-bad check-stream-bad early
+ci: ci-function xcheck xcheck-bad check-power-window check-power-window-bad ci-flow check-floorplan-bad check-gds-bad check-stream-bad early \
+    check-rerouting
+
+# the ECO's retry after RSZ-0074 against stand-ins for the router and the repair
+check-rerouting:
+	tclsh scripts/test_rerouting.tcl
 
 clean:
 	rm -rf $(BLOCK) $(ORFS_WORK)

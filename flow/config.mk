@@ -21,8 +21,11 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 # corners for repair; the SRAMs' fast view is characterized at -55 C, the cells' at -40 C
 export CORNERS = slow fast
 
+# threads of each stage. A stage repeats exactly only at the same thread count, and every recorded run used eight,
+# which lets make signoff lay out both revisions side by side on 15 cores.
+export NUM_CORES = 8
+
 # synthesis
-export NUM_CORES = 12
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 6734
 

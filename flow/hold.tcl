@@ -13,6 +13,29 @@ proc end_incremental_route {stem} {
     }
 }
 
+# The incremental router routes the nets that a round changes only at the round's end, and repair_design or
+# repair_timing stops with RSZ-0074 where it buffers such a net along its old route, which misses the net's new pins.
+# The changed nets are then routed again globally and the repair runs again from where it stopped, at most three
+# times. The guides of the nets that keep their wires are saved ahead of the first such route, since the round's end
+# gives them back.
+proc repair_rerouting {stem args} {
+    for {set retry 0} {1} {incr retry} {
+        if {![catch {{*}$args} message options]} {
+            return
+        }
+        if {![string match *RSZ-0074* $message] || $retry >= 3} {
+            return -options $options $message
+        }
+        if {!$::round_rerouted} {
+            set ::round_guides [save_guides]
+        }
+        incr ::round_rerouted
+        puts "RSZ-0074 in [lindex $args 0]: the changed nets routed again globally, then the repair again"
+        end_incremental_route ${stem}_rerouted$::round_rerouted
+        global_route -start_incremental
+    }
+}
+
 # The ECO routes every net again, the clock nets among them, so its repair is made on clock arrivals that then move:
 # in route-11 the clk spread at slow grew from 0.685 to 0.994 ns, and hold missed on 17 endpoints at slow and 26 at
 # fast. A second repair therefore runs on the extracted routes in the same session, and only the nets that it touches
@@ -27,6 +50,7 @@ proc repair_on_routes {stem {late 0}} {
     set places [snapshot]
     set nets [connections]
     global_route -start_incremental
+    set ::round_rerouted 0
 
     # a later round chooses the aclk root pads again on these routes, which the changed pads' nets alone then leave
     # A later round chooses the pads one at a time, then two together where every single change overshoots
@@ -66,11 +90,11 @@ proc repair_on_routes {stem {late 0}} {
     # slew and capacitance first, then setup, then hold, each keeping the slack that the one before left. Slew and
     # capacitance keep a margin, since nets that the second detailed route passes by gain coupling: in route-13 an
     # sg13g2_inv_1 came out at the capacitance limit.
-    repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+    repair_rerouting $stem repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
     strengthen_new_buffers $places
     strengthen_overloaded_drivers $::env(ECO_DESIGN_MARGIN)
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-    repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -verbose
+    repair_rerouting $stem repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    repair_rerouting $stem repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -verbose
     set repaired [timing_report]
 
     # only the new and resized cells move
@@ -132,13 +156,17 @@ proc repair_on_routes {stem {late 0}} {
     filler_placement $::env(FILL_CELLS)
     check_placement -verbose
     global_connect
-    set guides [save_guides]
+    if {$::round_rerouted} {
+        set guides $::round_guides
+    } else {
+        set guides [save_guides]
+    }
     end_incremental_route $stem
 
     # the nets that kept their wires keep their guides
     set regained [restore_guides $guides]
-    set summary [format "repair on the routes: %d instances added, moved or resized, %d nets routed again (%d clock nets), %d kept nets given their guides back" \
-        [llength $changed_insts] [dict size $touched] $clock_nets $regained]
+    set summary [format "repair on the routes: %d instances added, moved or resized, %d nets routed again (%d clock nets), %d kept nets given their guides back, %d global routes after RSZ-0074" \
+        [llength $changed_insts] [dict size $touched] $clock_nets $regained $::round_rerouted]
     puts "on the routes\n$routed\nafter repair, on the routed parasitics of unchanged nets\n$repaired\n$summary"
     return "on the routes\n$routed\n\nafter repair, on the routed parasitics of unchanged nets\n$repaired\n\n$summary"
 }
