@@ -752,6 +752,11 @@ with the rest locked, and routes again only the nets whose pins or cells changed
 its register was resized, and the nets that keep their wires keep their guides. Read back in a new session, the router's own wires left it 545,589
 violations in its first pass and did not converge, so this second repair cannot be a stage of its own.
 
+The incremental global router routes the nets that a round changes only at the round's end, and a repair that buffers
+such a net along its old route stops with RSZ-0074, since that route reaches fewer pins than the net now has. The
+round then routes its changed nets globally and runs the same repair again, at most three times, and the nets that
+keep their wires get back the guides saved ahead of that route.
+
 Each repair on the routed design keeps ECO_SETUP_MARGIN (0.15 ns) of setup slack for the detailed route that follows
 it. In the highlight's run clean-05, each of three rounds repaired the
 shadow unit's step counter to zero slack on the estimates of the nets that it changed, and each detailed route after

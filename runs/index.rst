@@ -334,3 +334,12 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 0 in both
      - highlight clean (sign-off); base 0 after the ECO's route
      - highlight 1,142,130 um2, 73,725 cells; base 1,104,202 um2, 71,098 cells (check-final)
+   * - :doc:`repair-05`
+     - 570e643 to 2199fdb
+     - the highlight built again from synthesis with figures equal to repair-04's at every stage; the base with clk leaves of sg13g2_buf_2 (port registers 0.709 ns ahead, ECO stopped) and of sg13g2_buf_4 (cut off in the ECO's second round)
+     - highlight +0.033 (sign-off); base -0.817 at global route, -0.390 routed, -0.083 after the ECO's first repair
+     - highlight 0 (sign-off); base -19.934 at global route
+     - highlight +0.051 at fast (sign-off); base +0.050 after the ECO's first repair
+     - 0 in both
+     - highlight clean (sign-off); base 0 after the route stage
+     - highlight 1,142,130 um2 (sign-off); base north band 555,352 um2 at global route

@@ -28,7 +28,26 @@ and the GDS check passed. The flow of the main checkout gives the highlight the 
 and the fitted layer capacitances it already had), so its stages run the same commands on the same inputs; that
 claim rests on reading the scripts, and the highlight was not built again with the new flow in this run.
 
-HIGHLIGHT_SIGNOFF
+Sign-off of that final database in the clone (``signoff run signoff/lsg_highlight.toml -j 5 -D build=build``, 42
+minutes, DRC 2,478 s) passed 29 checks with repair-04's figures::
+
+    figures: cell_area_um2=1.1421e+06 wire_length_um=3.9828e+06 power_mw=77.83 setup_slack_ns=0.03251
+             hold_slack_ns=0.050621 timed_endpoints=34676
+    ERROR frozen  frozen.start: there is no file build/lsg/6_final.odb
+    N/A   lock    there is no ../shared/lock, so nothing was compared
+    SIGNOFF FAIL lsg_highlight (not signed off): 29 passed; failed: frozen
+
+The frozen check had no base database to read, since the clone built the base only to its pads stage and the base of
+this run had not reached its final stage; it was not run against any other database. The lock was not compared,
+since the clone stands outside the project's folder; it was compared at repair-04 on the same sign-off files. Every
+own check and bad case of the sign-off target passed in the clone (``make highlight-<check>`` for each, and the GDS
+check; own checks status 0)::
+
+    utilization: 50.9% (73725 cells, 1142130 of 2242308 um2), at most 52%
+    north_band density: 54.8%, at most 55%
+    south_band density: 53.2%, at most 55%
+    spine gap 1 52.6%, gap 2 53.6% of Metal2 and Metal4 tracks (bar 55%)
+    aclk - clk -0.030, +0.013, +0.031 ns at slow, typical and fast at the 1,974 crossing registers (at most 0.100)
 
 Base with sg13g2_buf_2 leaves
 -----------------------------
@@ -91,4 +110,42 @@ TNS from -8.6 to -348 ns on placement estimates. Neither went into the flow.
 Base with sg13g2_buf_4 leaves
 -----------------------------
 
-BASE_BUF4
+With commit 2199fdb make ran the base again from the tree stage (``make final NUM_CORES=8``, from 05:44 UTC). The
+tree stage took 157 s (clk spread 0.548 ns at slow on placement estimates; its hold repair found 1,398 endpoints and
+inserted 917 cells), the pads stage 292 s (clk spread 1.395 ns at slow on the global routes once balanced, aclk - clk
+-0.136 ns at slow and +0.029 ns at fast at the crossing registers), and the global-route stage 19.4 minutes::
+
+    before repair:  slow setup WNS -7.704 ns, TNS -536.760 ns, hold WNS -0.796 ns; fast hold WNS -0.430 ns
+    after repair:   slow setup WNS -0.817 ns, TNS -19.934 ns, hold WNS 0.039 ns; fast hold WNS 0.048 ns
+    clk slow insertion mean 3.925 ns, spread 1.303; aclk - clk +0.028 ns at slow, +0.090 ns at fast (crossing)
+
+Its hold repair found 164 endpoints and inserted 158 cells; in repair-01, with sg13g2_buf_8 leaves and the
+platform's layer capacitances, the same stage took 139 minutes, nearly all in hold repair at about 1,100 endpoints,
+and left -0.870 ns. The north band held 555,352 um2 of standard cells after it (844 hold cells there), against
+564,917 um2 with sg13g2_buf_2 leaves and 557,424 um2 in the highlight, whose final database came to 551,509 um2
+(54.8%). The band's limit of 55% is about 553,500 um2.
+
+.. image:: repair-05/base_groute_units.png
+
+The base's global-route database, coloured by unit as in the README's picture: release 1.0's arrangement.
+
+The detailed route took 35 minutes beside the highlight's sign-off, with 0 violations and one antenna round. The
+ECO's first round then read::
+
+    routed, before the ECO:  slow setup WNS -0.390 ns, TNS -6.134 ns, hold WNS -0.063 ns; fast hold WNS -0.098 ns
+    hold recovery: 517 of 1075 hold cells taken out (8475 um2); 549 had 0.15 ns to spare
+    port registers: 0 clock pins buffered
+    gate delay: u_active.u_frame_gate takes two delay cells ahead of its clock pin, enable setup -0.242 to +0.187 ns
+    gate delay: u_keystore.last_gate misses enable setup by 0.552 ns; its branch starts with no delay cell of its own
+    late port registers: 0
+    heavy nets: 49, 6 and 2 buffered
+    after the first repair:  slow setup WNS -0.083 ns, TNS -0.093 ns, hold WNS 0.050 ns; fast hold WNS 0.050 ns
+    ECO: 712 instances added, moved or resized, 324 nets changed
+
+The routed design started 1.68 ns nearer setup than repair-01's (-2.070 ns). The first round's repair stopped at
+-0.083 ns, short of its 0.15 ns margin, and the key store's last_gate enable, which no delay cell can help, is again
+the path to watch. The first round's detailed route of every net took about 45 minutes.
+
+The session that ran it ended while the ECO was in its second round, which ended the run, so the base with
+sg13g2_buf_4 leaves was not built to its final stage in repair-05 and has no sign-off from it. Run clean-07 builds
+both revisions again from a clean checkout (runs/clean-07.rst).

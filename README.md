@@ -153,10 +153,10 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of both revisions (`make ci-highlight` for the highlight's, on the patched copy); the four-state reset check and its bad case; the power window check of both levels and its bad case; the flow through detailed placement; `signoff run --early` on the base's placed database and on the highlight's synthesized netlist; the floorplan and scan check, the GDS layer check and the GDS stream check, each on a bad input |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both revisions (`make ci-highlight` for the highlight's, on the patched copy); the four-state reset check and its bad case; the power window check of both levels and its bad case; the flow through detailed placement; `signoff run --early` on the base's placed database and on the highlight's synthesized netlist; the floorplan and scan check, the GDS layer check and the GDS stream check, each on a bad input; the ECO's retry after RSZ-0074 against stand-ins for the router and the repair (`make check-rerouting`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make pads`, `make groute`, `make route`, `make eco`, `make final` | flow stages; each saves a database under build/lsg. `make floorplan` places the signal pins from flow/pins.tsv, `make place` places the highlight with flow/place_cluster.tcl (a third pass with its lighting unit held in the north band), `make pads` chooses the aclk pads on the global routes of the trees, `make groute` routes globally and repairs on the global-route parasitics, `make route` routes in detail, `make eco` takes out the hold cells that the routed wires no longer need, repairs on the extracted routed wires, routes again, and repairs once more on its own new routes with only the touched nets routed again, and `make final` streams the GDS (from the ECO stage's database, or from the routed one with `ECO=0`) |
 | `make place-groute` | a global route of the placed design, for overflow and timing with routed wire estimates ahead of the clock trees |
-| `make signoff` | both revisions: every result of each from the committed files to GDS, the base's and the highlight's layouts side by side from the start, since both take their pins from flow/pins.tsv (each make one stage at a time with `NUM_CORES` threads), then each revision's sign-off and own checks side by side, then `make views`, `make highlight-views`, `make compare-views` and `make compare-views-bad`; every step runs whatever an earlier one found, and the target fails if any did. `BUILD` must name the same folder as build/, since design_highlight.json reads build/highlight |
+| `make signoff` | both revisions: every result of each from the committed files to GDS, the base's and the highlight's layouts side by side from the start, since both take their pins from flow/pins.tsv (each make one stage at a time with `NUM_CORES` threads, 8 unless set, the count of every recorded run, since a stage repeats exactly only at the same count), then each revision's sign-off and own checks side by side, then `make views`, `make highlight-views`, `make compare-views` and `make compare-views-bad`; every step runs whatever an earlier one found, and the target fails if any did. `BUILD` must name the same folder as build/, since design_highlight.json reads build/highlight |
 | `make signoff-revision` | one revision: its layout, `signoff run` of its level and the own checks with their bad cases (`make highlight-signoff-revision` for the highlight, which needs the base's final database for its `[frozen]` table) |
 | `make release` | `signoff run --release` on both levels side by side, in build/signoff/lsg.release and build/signoff/lsg_highlight.release |
 | `make check-pins`, `make check-pins-bad` | the signal pins of the final database (or of `PINS_ODB`) against flow/pins.tsv, shape for shape with layer and placement status, and the check failing with `clk` moved by one track, with no table and with a cut row |
