@@ -25,7 +25,8 @@ waiting read, three ``aclk`` cycles for a register access). A watchdog ends a ru
      - shadow mapping over the whole key image on a flat mesh (DR-5), across the right and bottom edges (DR-9), with a
        negative denominator over half the frame and a zero denominator, and a commit that widens RASTER from 32 to
        64 after two narrow frames, whose first frame must read 0 for the samples the narrow frame did not write
-       (pixel (33, 0) gives 941)
+       (pixel (33, 0) gives 941), then two frames whose shadow plane reads entry 30 of the reciprocal table
+       (Reciprocal table entries)
    * - keystore
      - a key image of 18 by 4 samples (raster 288 by 64), in which every key store bank of both frames holds samples
        in words 0, 1, 7 and 8 and every sample changes from frame to frame. Of four frames, the last three read store
@@ -343,6 +344,91 @@ The workload never leaves a carry unresolved in a plane unit's line accumulator,
 holds between line starts. Random side-by-side runs of the plane unit against the release 1.0 RTL (2 million
 cycles, outside the bench) showed no difference. A key-write transport gate that opens one cycle early passes
 ``workload`` and fails ``shadow``.
+
+Of the 130 changes by one LSB of an entry of the plane unit's reciprocal table, 38 show in no run (Reciprocal table
+entries).
+
+Reciprocal table entries
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Entry 30 of the reciprocal table (``reciprocal_entry`` in ``lsg_plane``) holds 44620, which is 2^22 / 94 = 44620.26
+rounded down. A copy of the RTL with 44621 there, and one with 44619, were built outside the repository. On the bench
+before the entry frames below, all twelve runs of both revisions passed on each copy.
+
+The cases before the entry frames read entry 30 in 108 pixels, all in ``frames``, in the frame whose light plane has
+the perspective -0.3 and the shift (1.5, -0.75). Its denominator falls from 2^20 by 4,915 per pixel, so columns 56,
+57 and 58 of its 36 lines read index 30 at fraction 411 and index 29, whose slope ends at entry 30, at fractions 820
+and 206. An entry one larger changes the reciprocal in column 57 alone. At index 30 the slope grows with the entry,
+and (471 * 411) >> 10 = 189 against (470 * 411) >> 10 = 188 takes the added one back. At index 29, (479 * 206) >> 10
+equals (480 * 206) >> 10. In column 57 the reciprocal becomes 44717 instead of 44716, which adds the numerator
+31,931,634 to the product. Its position starts at bit 27, so that is 0.24 of a position step, and none of the 36
+products lies that close under a step. Its u of 10,638 also lies beyond the mesh's last column (8,192), so the unit
+clamps it, and the light plane's outside flag reaches no output.
+
+The same reasoning holds for any entry. The interpolation changes the reciprocal r by one or by nothing, depending on
+the fraction. One more in r adds the numerator to its product, which is about u / r of a position step, so it crosses
+a step in about that share of the pixels, under 3% for positions within a key image four columns wide. A crossed step
+is lost again where the position is clamped, where the neighbouring key samples or normals are equal, and in the
+truncation after the shadow or normal interpolation. The other planes of the cases read indices 0 to 25 and 51 to 63:
+the reset plane's denominator 1, denominators near 2^20 with a slight perspective either way, and the small
+denominators of ``frames``. Indices 26 to 50 are read by the frame of ``frames`` above, by three frames of ``shadow``
+whose denominator falls by 2^15 or 2^16 per pixel or by 58,254 per line, which read only multiples of 4 or 7 there,
+and by the carry frame of ``highlight_unity`` at index 48.
+
+``model/make_cases.py`` therefore appends two frames to ``shadow`` on a raster of 64 by 32 (key image 4 by 2). The
+first fills the key store with samples 0 and 128 in key row 0 and 127 and 255 in row 1, alternating by column. In the
+second the shadow plane has the denominator 94 * 2^20, which reads entry 30 at fraction 0, so the reciprocal is the
+entry itself. With s = floor(2^34 / 44620) = 385,026, s * 44620 lies 9,064 under 2^34 and (s + 1) * 44620 lies 35,556
+over it. The u numerator is 12 s x and the v numerator 8 (s + 1) y, so every u product lies under a position step by
+less than its numerator and every v product over one by less than its numerator. An entry one larger therefore moves
+u up by one step in every pixel but the first of each line, and an entry one smaller moves v down by one step in
+every line but the first. With these samples a step of u or of v changes the shadow key by 2 at SHADOW_GAIN 1024. The
+generator requires the denominator to read entry 30 at fraction 0, the frame to read a whole key image, and in every
+pixel each move and its change of the shadow key. Those checks were seen to fail in scratch copies of the generator
+with v numerators of 8 s y, with one sample value throughout and with the denominator 95 * 2^20. On the model, an
+entry one larger changes 2,016 of the frame's 2,048 pixels, and one smaller 1,984. ``shadow`` now holds 29,920
+stimulus words and 28,672 pixels, and every other case is written byte for byte as before.
+
+.. list-table:: Entry 30 on the bench with the entry frames
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - RTL
+     - Base
+     - Highlight
+   * - as committed
+     - 12 of 12 runs pass
+     - 12 of 12 runs pass
+   * - entry 30 at 44621
+     - ``shadow`` fails at frame 13, pixel 1 (shadow 24 where 22 is expected, cycle 39,379)
+     - the same failure
+   * - entry 30 at 44619
+     - ``shadow`` fails at frame 13, pixel 64 (shadow 13 where 15 is expected, cycle 39,442)
+     - the same failure
+
+Each copy was run with ``signoff run --only design,bench``, the highlight on the copy's own ``build/highlight`` made
+by ``make highlight-rtl``. The committed RTL's base was run in the repository with ``lock`` as well, and ``lock``
+passes for both levels. In every failing bench the other eleven runs pass. Frame 13 is the second entry frame, and
+its pixels 1 and 64 are (1, 0) and (0, 1), where the model puts the first difference. Each bench check took 27 to
+33 s with 4 threads, and the simulation 12 to 19 s, on a machine loaded by a layout run. The ``shadow`` run itself
+took 0.5 to 0.7 s before and after the entry frames, in three runs of each on one build.
+
+The other entries were changed by one either way on the model alone, for the plane positions only, and the expected
+pixels of every case were compared with the committed ones. The RTL holds the model's table entry for entry and gave
+the model's pixels for entry 30, but it was not run for these. Before the entry frames, 40 of the 130 changes showed
+in no run. The entry frames remove the two of entry 30, and the others below remain. Entries 22, 23, 25, 29, 33 and
+41 show in neither direction, and another 35 changes show in at most two pixels of any run.
+
+.. list-table:: Reciprocal table changes that no run shows
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Change
+     - Entries
+   * - one larger
+     - 22, 23, 25, 29, 33, 37, 39, 41, 42, 43, 45, 46, 47, 53, 54, 55, 57
+   * - one smaller
+     - 19, 22, 23, 24, 25, 26, 27, 29, 31, 32, 33, 34, 35, 36, 41, 50, 51, 52, 56, 62, 64
 
 Highlight revision
 ------------------

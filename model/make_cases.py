@@ -788,7 +788,57 @@ def case_shadow():
     case.frame(width, height, picture(case.random, width, height, 9))
     case.blank()
     enlarged_raster(case)
+    entry_frames(case)
     case.save()
+
+
+def entry_frames(case):
+    """A shadow plane whose reciprocal is table entry 30 itself, with every u product just under a position step and
+    every v product just over one, so that an entry one larger moves u and an entry one smaller moves v."""
+    width, height = 64, 32
+    columns, rows = width // 16, height // 16
+
+    # samples 0 and 128 in row 0, 127 and 255 in row 1, so that a step of u or v changes every interpolated key
+    program(case, dict(raster=(width, height), shadow_plane=[0] * 9))
+    case.blank()
+    colors = picture(case.random, width, height, 12)
+
+    def ramps(x, y):
+        sample = 128 * (x >> 4 & 1) + 127 * (y >> 4)
+        return colors(x, y)[:3] + (4 * sample,)
+    case.frame(width, height, ramps)
+    case.blank()
+
+    # 94 * 2^20 reads entry 30 at fraction 0. Whole multiples of step lie under a step of the product by less than
+    # themselves, and whole multiples of step + 1 lie over one by less than themselves.
+    denominator = 94 << 20
+    reciprocal, shift = model.reciprocal(denominator)
+    step = (1 << (8 + shift)) // reciprocal
+    plane = [12 * step, 0, 0, 0, 8 * (step + 1), 0, 0, 0, denominator]
+    program(case, dict(shadow_plane=plane, shadow_gain=1024))
+    case.blank()
+    case.frame(width, height, ramps)
+    case.blank()
+
+    if denominator << (30 - shift) >> 14 & 0xFFFF != 30 << 10:
+        raise CaseError(f"{case.name}: the denominator reads no entry 30 at fraction 0")
+    if not case.models[0].key_valid:
+        raise CaseError(f"{case.name}: the entry frame reads no key image")
+
+    # a reciprocal one larger must move u alone, in every pixel but the first of each line, and one smaller must move
+    # v alone, in every line but the first, and each move must change the shadow key
+    state = case.models[0]
+    pixels = case.frames[-1].pixels[0]
+    for y in range(height):
+        for x in range(width):
+            u, v, outside = model.plane_position(plane, x, y, columns - 1, rows - 1)
+            numerators = (plane[0] * x, plane[4] * y)
+            for change, expected in ((1, (u + (x > 0), v)), (-1, (u, v - (y > 0)))):
+                moved = tuple((n * (reciprocal + change)) >> (8 + shift) for n in numerators)
+                if outside or moved != expected:
+                    raise CaseError(f"{case.name}: pixel ({x}, {y}) moves to {moved} with {change:+} on the entry")
+                if moved != (u, v) and state.shadow(*moved, False) == pixels[y * width + x][4]:
+                    raise CaseError(f"{case.name}: the move of pixel ({x}, {y}) does not change its shadow key")
 
 
 def enlarged_raster(case):
