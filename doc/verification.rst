@@ -25,8 +25,8 @@ waiting read, three ``aclk`` cycles for a register access). A watchdog ends a ru
      - shadow mapping over the whole key image on a flat mesh (DR-5), across the right and bottom edges (DR-9), with a
        negative denominator over half the frame and a zero denominator, and a commit that widens RASTER from 32 to
        64 after two narrow frames, whose first frame must read 0 for the samples the narrow frame did not write
-       (pixel (33, 0) gives 941), then two frames whose shadow plane reads entry 30 of the reciprocal table
-       (Reciprocal table entries)
+       (pixel (33, 0) gives 941), then four frames on a raster of 32 by 17 whose shadow plane reads every entry of
+       the reciprocal table (Reciprocal table entries)
    * - keystore
      - a key image of 18 by 4 samples (raster 288 by 64), in which every key store bank of both frames holds samples
        in words 0, 1, 7 and 8 and every sample changes from frame to frame. Of four frames, the last three read store
@@ -345,90 +345,163 @@ holds between line starts. Random side-by-side runs of the plane unit against th
 cycles, outside the bench) showed no difference. A key-write transport gate that opens one cycle early passes
 ``workload`` and fails ``shadow``.
 
-Of the 130 changes by one LSB of an entry of the plane unit's reciprocal table, 38 show in no run (Reciprocal table
-entries).
-
 Reciprocal table entries
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Entry 30 of the reciprocal table (``reciprocal_entry`` in ``lsg_plane``) holds 44620, which is 2^22 / 94 = 44620.26
-rounded down. A copy of the RTL with 44621 there, and one with 44619, were built outside the repository. On the bench
-before the entry frames below, all twelve runs of both revisions passed on each copy.
+The reciprocal table (``reciprocal_entry`` in ``lsg_plane``) holds floor(2^22 / (64 + k)) for k = 0 to 64, and both
+plane units read it. A change of one LSB in an entry seldom reaches an output by chance. The interpolation changes the
+reciprocal r by one or by nothing, depending on the fraction, and one more in r adds the numerator to its product,
+which is about u / r of a position step. A change therefore crosses a step in under 3% of the pixels for positions
+within a key image four columns wide, and a crossed step is lost again where the position is clamped, where the
+neighbouring key samples or normals are equal, and in the truncation after the interpolation. Before the frames
+below, which replace two frames that read entry 30 alone, 38 of the 130 changes showed in no run on the model, and 35
+more in at most two pixels.
 
-The cases before the entry frames read entry 30 in 108 pixels, all in ``frames``, in the frame whose light plane has
-the perspective -0.3 and the shift (1.5, -0.75). Its denominator falls from 2^20 by 4,915 per pixel, so columns 56,
-57 and 58 of its 36 lines read index 30 at fraction 411 and index 29, whose slope ends at entry 30, at fractions 820
-and 206. An entry one larger changes the reciprocal in column 57 alone. At index 30 the slope grows with the entry,
-and (471 * 411) >> 10 = 189 against (470 * 411) >> 10 = 188 takes the added one back. At index 29, (479 * 206) >> 10
-equals (480 * 206) >> 10. In column 57 the reciprocal becomes 44717 instead of 44716, which adds the numerator
-31,931,634 to the product. Its position starts at bit 27, so that is 0.24 of a position step, and none of the 36
-products lies that close under a step. Its u of 10,638 also lies beyond the mesh's last column (8,192), so the unit
-clamps it, and the light plane's outside flag reaches no output.
+``model/make_cases.py`` therefore ends ``shadow`` with four entry frames on a raster of 32 by 17, whose key image is 2
+by 2 samples with a last block row one line high. The first fills the key store with samples 0 and 128 in key row 0
+and 127 and 255 in row 1, alternating by column, while the shadow plane is outside everywhere. The other three carry
+the same key, so each reads the image that the frame before it filled. With these samples a step of u changes the
+shadow key by 2, and a step of v by 1 or 2, at SHADOW_GAIN 1024. The testbench counts frames from 0, so the three
+frames that read the table are frames 13 to 15.
 
-The same reasoning holds for any entry. The interpolation changes the reciprocal r by one or by nothing, depending on
-the fraction. One more in r adds the numerator to its product, which is about u / r of a position step, so it crosses
-a step in about that share of the pixels, under 3% for positions within a key image four columns wide. A crossed step
-is lost again where the position is clamped, where the neighbouring key samples or normals are equal, and in the
-truncation after the shadow or normal interpolation. The other planes of the cases read indices 0 to 25 and 51 to 63:
-the reset plane's denominator 1, denominators near 2^20 with a slight perspective either way, and the small
-denominators of ``frames``. Indices 26 to 50 are read by the frame of ``frames`` above, by three frames of ``shadow``
-whose denominator falls by 2^15 or 2^16 per pixel or by 58,254 per line, which read only multiples of 4 or 7 there,
-and by the carry frame of ``highlight_unity`` at index 48.
-
-``model/make_cases.py`` therefore appends two frames to ``shadow`` on a raster of 64 by 32 (key image 4 by 2). The
-first fills the key store with samples 0 and 128 in key row 0 and 127 and 255 in row 1, alternating by column. In the
-second the shadow plane has the denominator 94 * 2^20, which reads entry 30 at fraction 0, so the reciprocal is the
-entry itself. With s = floor(2^34 / 44620) = 385,026, s * 44620 lies 9,064 under 2^34 and (s + 1) * 44620 lies 35,556
-over it. The u numerator is 12 s x and the v numerator 8 (s + 1) y, so every u product lies under a position step by
-less than its numerator and every v product over one by less than its numerator. An entry one larger therefore moves
-u up by one step in every pixel but the first of each line, and an entry one smaller moves v down by one step in
-every line but the first. With these samples a step of u or of v changes the shadow key by 2 at SHADOW_GAIN 1024. The
-generator requires the denominator to read entry 30 at fraction 0, the frame to read a whole key image, and in every
-pixel each move and its change of the shadow key. Those checks were seen to fail in scratch copies of the generator
-with v numerators of 8 s y, with one sample value throughout and with the denominator 95 * 2^20. On the model, an
-entry one larger changes 2,016 of the frame's 2,048 pixels, and one smaller 1,984. ``shadow`` now holds 29,920
-stimulus words and 28,672 pixels, and every other case is written byte for byte as before.
-
-.. list-table:: Entry 30 on the bench with the entry frames
+.. list-table:: Table reads of the entry frames
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 10 40 50
 
-   * - RTL
-     - Base
-     - Highlight
-   * - as committed
-     - 12 of 12 runs pass
-     - 12 of 12 runs pass
-   * - entry 30 at 44621
-     - ``shadow`` fails at frame 13, pixel 1 (shadow 24 where 22 is expected, cycle 39,379)
-     - the same failure
-   * - entry 30 at 44619
-     - ``shadow`` fails at frame 13, pixel 64 (shadow 13 where 15 is expected, cycle 39,442)
-     - the same failure
+   * - Frame
+     - Shadow plane denominator at pixel x
+     - Table read
+   * - 13
+     - (64 + x) * 2^20
+     - entry x at fraction 0
+   * - 14
+     - (96 + x) * 2^20
+     - entry 32 + x at fraction 0
+   * - 15
+     - (127 * 2^10 + 601) * 2^10
+     - index 63 at fraction 601, whose slope ends at entry 64
 
-Each copy was run with ``signoff run --only design,bench``, the highlight on the copy's own ``build/highlight`` made
-by ``make highlight-rtl``. The committed RTL's base was run in the repository with ``lock`` as well, and ``lock``
-passes for both levels. In every failing bench the other eleven runs pass. Frame 13 is the second entry frame, and
-its pixels 1 and 64 are (1, 0) and (0, 1), where the model puts the first difference. Each bench check took 27 to
-33 s with 4 threads, and the simulation 12 to 19 s, on a machine loaded by a layout run. The ``shadow`` run itself
-took 0.5 to 0.7 s before and after the entry frames, in three runs of each on one build.
+At fraction 0 the reciprocal is the entry itself. Entry 64 is read only as the upper end of index 63's slope, so the
+generator takes the first fraction of index 63 at which both of its changes move the interpolated reciprocal. At
+fraction 601 the reciprocal is 32875, and entry 64 one larger or one smaller makes it 32876 or 32874.
 
-The other entries were changed by one either way on the model alone, for the plane positions only, and the expected
-pixels of every case were compared with the committed ones. The RTL holds the model's table entry for entry and gave
-the model's pixels for entry 30, but it was not run for these. Before the entry frames, 40 of the 130 changes showed
-in no run. The entry frames remove the two of entry 30, and the others below remain. Entries 22, 23, 25, 29, 33 and
-41 show in neither direction, and another 35 changes show in at most two pixels of any run.
+The numerators are half the denominator, so each product lies near the step at 128/256 of a sample, off it by the
+rounding of its entry. Line y takes 1 + 128 y off the u numerator and adds 128 y to the v numerator. In some lines of
+every entry the u product then lies under a step by less than the numerator, and an entry one larger moves u up by
+one step. In other lines the v product lies at or over a step by less than the numerator, and an entry one smaller
+moves v down by one step. In line 0 the v product of most entries also lies just under the step, so an entry one
+larger moves both there and changes the shadow key by 4.
 
-.. list-table:: Reciprocal table changes that no run shows
+The generator requires each pixel of frames 13 to 15 to read its entry at fraction 0, or index 63 at the chosen
+fraction, each of these frames to read a whole key image, and each of the 130 changes, made in the model's table, to
+change the shadow key of at least one pixel of its frame. Each check was seen to fail once in a scratch copy of the
+generator: with the fraction searched only below 600, with every denominator 2^10 higher (fraction 1), with the fill
+frame one line short, without the v offsets (entry 1 one smaller), without the u offsets (entry 64 one larger) and
+with one sample value throughout (entry 0 one larger). ``shadow`` now holds 28,024 stimulus words and 26,752 pixels
+in 16 frames, against 29,920 words and 28,672 pixels with the two entry 30 frames that these replace. Every other case
+is written byte for byte as before.
+
+On the model, the stimulus of ``shadow`` was replayed with each of the 130 changes in the table, so in both plane
+units, and the pixels were compared with the committed ones. With the table unchanged the replay gives exactly the
+committed pixels. Every change alters pixels of the entry frames: each change of entries 0 to 63 in 3 to 16 pixels,
+and entry 64 in 64 pixels one larger and 480 one smaller. The fewest are entries 3 and 13 one larger, with 3 pixels
+each. No change is left that no run shows, and none shows in fewer than three pixels. The other runs were not
+replayed for these changes.
+
+On the RTL a sample of the changes was run. For each of entries 0, 19, 22, 29, 41, 50, 63 and 64, a copy of the
+committed RTL with the entry one larger and one with it one smaller were built outside the repository with the new
+cases, and each was run with ``signoff run --only design,bench`` on 4 threads on both revisions, the highlight on the
+copy's own ``build/highlight`` made by ``make highlight-rtl``. ``shadow`` fails on every copy of both revisions, at
+the pixel where the model puts the first difference and with the same values on both revisions. The unchanged RTL
+with the new cases passes all twelve runs of both revisions.
+
+.. list-table:: Changed table entries on the bench, identical on both revisions
    :header-rows: 1
-   :widths: 20 80
+   :widths: 10 14 46 30
 
-   * - Change
-     - Entries
-   * - one larger
-     - 22, 23, 25, 29, 33, 37, 39, 41, 42, 43, 45, 46, 47, 53, 54, 55, 57
-   * - one smaller
-     - 19, 22, 23, 24, 25, 26, 27, 29, 31, 32, 33, 34, 35, 36, 41, 50, 51, 52, 56, 62, 64
+   * - Entry
+     - Change
+     - First failure of ``shadow`` (frame, pixel, shadow key where expected)
+     - Other failing runs
+   * - 0
+     - 65537
+     - 1, 42, 143 where 156
+     - nine
+   * - 0
+     - 65535
+     - 2, 0, 504 where 506
+     - eight
+   * - 19
+     - 50534
+     - 13, 19, 510 where 506
+     - ``frames``
+   * - 19
+     - 50532
+     - 13, 211, 506 where 508
+     - none
+   * - 22
+     - 48771
+     - 13, 22, 510 where 506
+     - none
+   * - 22
+     - 48769
+     - 13, 278, 506 where 508
+     - none
+   * - 29
+     - 45101
+     - 13, 29, 510 where 506
+     - none
+   * - 29
+     - 45099
+     - 13, 61, 506 where 508
+     - none
+   * - 41
+     - 39946
+     - 14, 9, 510 where 506
+     - none
+   * - 41
+     - 39944
+     - 14, 297, 506 where 508
+     - none
+   * - 50
+     - 36793
+     - 14, 18, 510 where 506
+     - ``frames``
+   * - 50
+     - 36791
+     - 14, 82, 506 where 508
+     - none
+   * - 63
+     - 33027
+     - 14, 31, 510 where 506
+     - ``frames``
+   * - 63
+     - 33025
+     - 14, 63, 506 where 508
+     - ``frames``
+   * - 64
+     - 32769
+     - 15, 480, 510 where 508
+     - ``frames``
+   * - 64
+     - 32767
+     - 15, 0, 506 where 510
+     - none
+
+Changes of entry 0 also show in the earlier frames of ``shadow`` and in most other runs, so they fail there first. In
+the entry frames they change 4 and 5 pixels on the model.
+
+The ``shadow`` run now simulates 271 us (40,192 ``clk`` cycles), against 279 us (41,472) with the entry 30 frames. In
+three runs of each on one build of each revision, on a machine loaded by a layout run, it took 0.39 to 0.85 s of wall
+time before and 0.46 to 0.84 s after on the base, and 0.59 to 0.87 s before and 0.40 to 0.66 s after on the
+highlight. The whole bench check on 4 threads took 28.0 s before and 31.4 s after on the base, and 29.9 s and 31.3 s
+on the highlight.
+
+``signoff run signoff/lsg.toml -j 4 --only lock,design,bench,coverage,mutants`` on the repository's RTL with these
+cases passed every check in 7.7 minutes on the same loaded machine. Coverage reached 829 of 831 lines (99.8%) and 358
+of 361 branches (99.2%), and the default draw of mutants caught 28 of 30 over all modules and 17 of 20 in control
+logic. The five survivors are those listed under Surviving mutants. Coverage and mutants of the highlight level were
+not run with these cases.
 
 Highlight revision
 ------------------

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Generate the testbench's case files in tests/cases from the reference model, from fixed seeds."""
 
+import contextlib
 import copy
 import math
 import pathlib
@@ -792,14 +793,29 @@ def case_shadow():
     case.save()
 
 
+def table_place(denominator):
+    """The index and fraction of the reciprocal table that a positive denominator reads."""
+    normal = denominator << (30 - model.msb(denominator))
+    return normal >> 24 & 63, normal >> 14 & 1023
+
+
+@contextlib.contextmanager
+def changed_entry(entry, change):
+    model.RECIPROCAL[entry] += change
+    try:
+        yield
+    finally:
+        model.RECIPROCAL[entry] -= change
+
+
 def entry_frames(case):
-    """A shadow plane whose reciprocal is table entry 30 itself, with every u product just under a position step and
-    every v product just over one, so that an entry one larger moves u and an entry one smaller moves v."""
-    width, height = 64, 32
-    columns, rows = width // 16, height // 16
+    """Frames whose shadow plane reads every entry of the reciprocal table, with u products just under a position
+    step and v products just over one, so that an entry one larger moves u and an entry one smaller moves v."""
+    width, height = 32, 17
+    columns, rows = width // 16, (height + 15) // 16
 
     # samples 0 and 128 in row 0, 127 and 255 in row 1, so that a step of u or v changes every interpolated key
-    program(case, dict(raster=(width, height), shadow_plane=[0] * 9))
+    program(case, dict(raster=(width, height), shadow_plane=[0] * 9, shadow_gain=1024))
     case.blank()
     colors = picture(case.random, width, height, 12)
 
@@ -809,36 +825,50 @@ def entry_frames(case):
     case.frame(width, height, ramps)
     case.blank()
 
-    # 94 * 2^20 reads entry 30 at fraction 0. Whole multiples of step lie under a step of the product by less than
-    # themselves, and whole multiples of step + 1 lie over one by less than themselves.
-    denominator = 94 << 20
-    reciprocal, shift = model.reciprocal(denominator)
-    step = (1 << (8 + shift)) // reciprocal
-    plane = [12 * step, 0, 0, 0, 8 * (step + 1), 0, 0, 0, denominator]
-    program(case, dict(shadow_plane=plane, shadow_gain=1024))
-    case.blank()
-    case.frame(width, height, ramps)
-    case.blank()
+    # entry 64 is read only as the end of index 63's slope, so its frame takes the first fraction of index 63 at
+    # which both of its changes move the reciprocal
+    def shows_entry_64(fraction):
+        denominator = (127 << 10 | fraction) << 10
+        reciprocal = model.reciprocal(denominator)
+        moved = []
+        for change in (1, -1):
+            with changed_entry(64, change):
+                moved.append(model.reciprocal(denominator) != reciprocal)
+        return all(moved)
 
-    if denominator << (30 - shift) >> 14 & 0xFFFF != 30 << 10:
-        raise CaseError(f"{case.name}: the denominator reads no entry 30 at fraction 0")
-    if not case.models[0].key_valid:
-        raise CaseError(f"{case.name}: the entry frame reads no key image")
+    fraction = next((f for f in range(1024) if shows_entry_64(f)), None)
+    if fraction is None:
+        raise CaseError(f"{case.name}: no fraction of index 63 shows both changes of entry 64")
 
-    # a reciprocal one larger must move u alone, in every pixel but the first of each line, and one smaller must move
-    # v alone, in every line but the first, and each move must change the shadow key
-    state = case.models[0]
-    pixels = case.frames[-1].pixels[0]
-    for y in range(height):
-        for x in range(width):
-            u, v, outside = model.plane_position(plane, x, y, columns - 1, rows - 1)
-            numerators = (plane[0] * x, plane[4] * y)
-            for change, expected in ((1, (u + (x > 0), v)), (-1, (u, v - (y > 0)))):
-                moved = tuple((n * (reciprocal + change)) >> (8 + shift) for n in numerators)
-                if outside or moved != expected:
-                    raise CaseError(f"{case.name}: pixel ({x}, {y}) moves to {moved} with {change:+} on the entry")
-                if moved != (u, v) and state.shadow(*moved, False) == pixels[y * width + x][4]:
-                    raise CaseError(f"{case.name}: the move of pixel ({x}, {y}) does not change its shadow key")
+    # pixel x of the first two frames reads entry first + x at fraction 0, where the reciprocal is the entry itself
+    denominators = [((64 + first) << 20, 1 << 20, range(first, first + width), [(first + x, 0) for x in range(width)])
+                    for first in (0, 32)]
+    denominators.append(((127 << 10 | fraction) << 10, 0, [64], [(63, fraction)] * width))
+    for start, slope, entries, places in denominators:
+        # The numerators are half the denominator, so each product lies off the step at half a sample by the
+        # rounding of its entry. Line y takes 1 + 128 y off the u numerator and adds 128 y to the v numerator, which
+        # brings some line of every entry under (u) or over (v) that step by less than the numerator.
+        plane = [slope // 2, -128, start // 2 - 1, slope // 2, 128, start // 2, slope, 0, start]
+        program(case, dict(shadow_plane=plane))
+        case.blank()
+        case.frame(width, height, ramps)
+        case.blank()
+
+        if [table_place(start + slope * x) for x in range(width)] != places:
+            raise CaseError(f"{case.name}: the entry frame at {start:#x} reads the table off its entries")
+        if not case.models[0].key_valid:
+            raise CaseError(f"{case.name}: the entry frame at {start:#x} reads no key image")
+
+        # each change of each entry must change the shadow key of some pixel
+        state = case.models[0]
+        pixels = case.frames[-1].pixels[0]
+        for entry in entries:
+            for change in (1, -1):
+                with changed_entry(entry, change):
+                    shown = sum(state.shadow(*model.plane_position(plane, x, y, columns - 1, rows - 1))
+                                != pixels[y * width + x][4] for y in range(height) for x in range(width))
+                if not shown:
+                    raise CaseError(f"{case.name}: entry {entry} {change:+} changes no shadow key")
 
 
 def enlarged_raster(case):
