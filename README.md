@@ -62,6 +62,12 @@ Each repair has a case in an existing bench run that fails on the RTL before it 
 (the key store's address compare stuck at 1) has a case that catches it. eco/rtl.patch applies with neither fuzz
 nor offset. CI runs the early sign-off of both levels. The interface and the plan state the outcomes.
 
+The bench's `shadow` run ends with three frames whose shadow plane reads each entry of the plane units' reciprocal
+table at fraction 0 (entry 64 through index 63's slope), with positions set just under and just over a step, so that
+any entry one LSB larger or smaller changes the shadow key. On the model all 130 such changes show; on the RTL a
+sample of 16 fails `shadow` on both levels, entry 30 at 44621 among them, and the committed RTL passes every run
+(doc/verification.rst, Reciprocal table entries).
+
 The clock constraint's comment and review row R2-1 state the integration notes' requirement: the aclk pin leads the
 clk pin by the given lead, within 100 ps. `make check-clocks` reports the match from sharp edges at the pins beside
 the judged match with sg13g2_buf_4 drivers.
@@ -69,7 +75,17 @@ the judged match with sg13g2_buf_4 drivers.
 The ECO stage now repairs in four rounds in both revisions, moves a failing clock gate's leading delay cells ahead of
 the gate, holds port registers on functional paths within 0.45 ns of their clock's mean, splits long nets in every
 round, and takes out in its first round the hold cells that the extracted routes no longer need (doc/plan.rst, the
-ECO; commits 41859dc, 8f6dee6, 7e04810 and 5bf72b5).
+ECO; commits 41859dc, 8f6dee6, 7e04810 and 5bf72b5). A repair of a round that stops with RSZ-0074, on a net that the
+round changed before the incremental router routed it again, has the changed nets routed globally and runs again, at
+most three times (commit 17e917b, `make check-rerouting`). Every stage runs at eight threads unless `NUM_CORES` is
+set, the count of every recorded run.
+
+**make signoff from a clean checkout: run clean-07, not ended.** `make signoff` with no settings on a clean checkout
+of commit 17e917b (runs/clean-07.rst) repeated the eight-thread layouts of repair-05 and the highlight's ECO rounds of
+repair-04 to the figure. When this status was written both revisions were still in their ECO stage (the base after its
+second repair at -0.098 ns of setup at slow and +0.050 ns of hold at fast, the highlight after its third at +0.042 ns
+and +0.050 ns), no repair had stopped with RSZ-0074, and the make had run no sign-off, own check or view. The
+session's end stopped it there.
 
 **Highlight: signed off on the repaired RTL.** Run repair-04 (runs/repair-04.rst) built the highlight's final
 database with the flow of commit 5bf72b5 from its routed database of repair-02, and `signoff run` of level
@@ -105,7 +121,10 @@ Open:
   alone (24,200 um2); leaf buffers sized to their loads at the tree stage are the next fix, and need a run from the
   tree stage;
 - one `make signoff` from a clean checkout with SIGNOFF PASS on both levels and every own check passing, and the
-  README's targets table and the integration notes' insertion delays, clock figures and power from that run;
+  README's targets table and the integration notes' insertion delays, clock figures and power from that run
+  (run clean-07 had not ended when this status was written);
+- a recovery from RSZ-0074 in a real ECO round: the retry is tested only against stand-ins, since no run at eight
+  threads has stopped so, and the twelve-thread layout that did was not built again;
 - release 1.1's frozen check of the new base against release 1.0's base database, and `make release`;
 - the IR-drop share of 0.5% for the block in doc/integration.rst is the project's proposal within the 3% per rail,
   not a figure of the specification; chip integration has to accept it;
