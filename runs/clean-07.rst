@@ -54,13 +54,18 @@ and fast, in ns):
      - +0.042, +0.073, +0.050
      - 96 instances, 198 nets routed again (9 clock nets)
      - 0
+   * - highlight, 4
+     - +0.032, +0.020, -0.052
+     - +0.032, +0.074, +0.051
+     - 17 instances, 42 nets routed again (no clock net)
+     - 0
 
 The highlight's rounds are repair-04's to the figure. No repair of either revision stopped with RSZ-0074, so the
 retry did not run. Each detailed route of the ECO was followed by antenna rounds, each a further pass of the router
-of 7 to 12 minutes: the base's first route found 92, 8, 1, 1 and 0 nets over the antenna rules, its second 15, 2 and
-1 so far, and the highlight's 107, 4 and 0, then 15, 2 and 0, then 1 so far. With both revisions at eight threads on 15 cores, the
-ECO stages had run for three hours when this record was written (about 01:45 UTC), the base in its second round's
-antenna rounds and the highlight in its third round's antenna rounds.
+of 7 to 12 minutes: the base's first route found 92, 8, 1, 1 and 0 nets over the antenna rules, its second 15, 2, 1
+and 0, and the highlight's 107, 4 and 0, then 15, 2 and 0, then 1 and 0. With both revisions at eight threads on 15 cores, the
+ECO stages had run for three hours when this record was written (about 01:55 UTC), the base in its third round and
+the highlight in its fourth round's detailed route.
 
 The session's end stopped the make there, so this run has no final database, sign-off, own check or view yet. Its
 build folder keeps every stage up to the routed databases, and ``make signoff`` in the same checkout starts again

@@ -345,10 +345,10 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - highlight 1,142,130 um2 (sign-off); base north band 555,352 um2 at global route
    * - :doc:`clean-07`
      - 17e917b (sign-off steps at 58dfd4d)
-     - make signoff from a clean checkout at the default of eight threads, stopped by the session's end in the ECO stage of both revisions (base in round 2, highlight in round 3), with no RSZ-0074
-     - base -0.098, highlight +0.042 (flow, after the last repair reached)
+     - make signoff from a clean checkout at the default of eight threads, stopped by the session's end in the ECO stage of both revisions (base in round 3, highlight in round 4's route), with no RSZ-0074
+     - base -0.098, highlight +0.032 (flow, after the last repair reached)
      - base -0.098, highlight 0 (flow)
-     - base +0.050, highlight +0.050 at fast (flow)
+     - base +0.050, highlight +0.051 at fast (flow)
      - 0 in both
      - not reached
      - not reached

@@ -83,8 +83,8 @@ set, the count of every recorded run.
 **make signoff from a clean checkout: run clean-07, not ended.** `make signoff` with no settings on a clean checkout
 of commit 17e917b (runs/clean-07.rst) repeated the eight-thread layouts of repair-05 and the highlight's ECO rounds of
 repair-04 to the figure. When this status was written both revisions were still in their ECO stage (the base after its
-second repair at -0.098 ns of setup at slow and +0.050 ns of hold at fast, the highlight after its third at +0.042 ns
-and +0.050 ns), no repair had stopped with RSZ-0074, and the make had run no sign-off, own check or view. The
+second repair at -0.098 ns of setup at slow and +0.050 ns of hold at fast, the highlight after its fourth and last at +0.032 ns
+and +0.051 ns, as in repair-04), no repair had stopped with RSZ-0074, and the make had run no sign-off, own check or view. The
 session's end stopped it there.
 
 **Highlight: signed off on the repaired RTL.** Run repair-04 (runs/repair-04.rst) built the highlight's final
