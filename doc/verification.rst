@@ -353,9 +353,7 @@ plane units read it. A change of one LSB in an entry seldom reaches an output by
 reciprocal r by one or by nothing, depending on the fraction, and one more in r adds the numerator to its product,
 which is about u / r of a position step. A change therefore crosses a step in under 3% of the pixels for positions
 within a key image four columns wide, and a crossed step is lost again where the position is clamped, where the
-neighbouring key samples or normals are equal, and in the truncation after the interpolation. Before the frames
-below, which replace two frames that read entry 30 alone, 38 of the 130 changes showed in no run on the model, and 35
-more in at most two pixels.
+neighbouring key samples or normals are equal, and in the truncation after the interpolation.
 
 ``model/make_cases.py`` therefore ends ``shadow`` with four entry frames on a raster of 32 by 17, whose key image is 2
 by 2 samples with a last block row one line high. The first fills the key store with samples 0 and 128 in key row 0
@@ -394,12 +392,8 @@ larger moves both there and changes the shadow key by 4.
 
 The generator requires each pixel of frames 13 to 15 to read its entry at fraction 0, or index 63 at the chosen
 fraction, each of these frames to read a whole key image, and each of the 130 changes, made in the model's table, to
-change the shadow key of at least one pixel of its frame. Each check was seen to fail once in a scratch copy of the
-generator: with the fraction searched only below 600, with every denominator 2^10 higher (fraction 1), with the fill
-frame one line short, without the v offsets (entry 1 one smaller), without the u offsets (entry 64 one larger) and
-with one sample value throughout (entry 0 one larger). ``shadow`` now holds 28,024 stimulus words and 26,752 pixels
-in 16 frames, against 29,920 words and 28,672 pixels with the two entry 30 frames that these replace. Every other case
-is written byte for byte as before.
+change the shadow key of at least one pixel of its frame. ``shadow`` holds 28,024 stimulus words and 26,752 pixels
+in 16 frames, and simulates 271 us (40,192 ``clk`` cycles).
 
 On the model, the stimulus of ``shadow`` was replayed with each of the 130 changes in the table, so in both plane
 units, and the pixels were compared with the committed ones. With the table unchanged the replay gives exactly the
@@ -408,12 +402,12 @@ and entry 64 in 64 pixels one larger and 480 one smaller. The fewest are entries
 each. No change is left that no run shows, and none shows in fewer than three pixels. The other runs were not
 replayed for these changes.
 
-On the RTL a sample of the changes was run. For each of entries 0, 19, 22, 29, 41, 50, 63 and 64, a copy of the
-committed RTL with the entry one larger and one with it one smaller were built outside the repository with the new
-cases, and each was run with ``signoff run --only design,bench`` on 4 threads on both revisions, the highlight on the
+On the RTL a sample of the changes was run. For each of entries 0, 19, 22, 29, 30, 41, 50, 63 and 64, a copy of the
+committed RTL with the entry one larger and one with it one smaller were built outside the repository with the
+committed cases, and each was run with ``signoff run --only design,bench`` on 4 threads on both revisions, the highlight on the
 copy's own ``build/highlight`` made by ``make highlight-rtl``. ``shadow`` fails on every copy of both revisions, at
-the pixel where the model puts the first difference and with the same values on both revisions. The unchanged RTL
-with the new cases passes all twelve runs of both revisions.
+the pixel where the model puts the first difference and with the same values on both revisions. The committed RTL
+passes all twelve runs of both revisions.
 
 .. list-table:: Changed table entries on the bench, identical on both revisions
    :header-rows: 1
@@ -455,6 +449,14 @@ with the new cases passes all twelve runs of both revisions.
      - 45099
      - 13, 61, 506 where 508
      - none
+   * - 30
+     - 44621
+     - 13, 30, 510 where 506
+     - none
+   * - 30
+     - 44619
+     - 13, 126, 506 where 508
+     - none
    * - 41
      - 39946
      - 14, 9, 510 where 506
@@ -491,17 +493,10 @@ with the new cases passes all twelve runs of both revisions.
 Changes of entry 0 also show in the earlier frames of ``shadow`` and in most other runs, so they fail there first. In
 the entry frames they change 4 and 5 pixels on the model.
 
-The ``shadow`` run now simulates 271 us (40,192 ``clk`` cycles), against 279 us (41,472) with the entry 30 frames. In
-three runs of each on one build of each revision, on a machine loaded by a layout run, it took 0.39 to 0.85 s of wall
-time before and 0.46 to 0.84 s after on the base, and 0.59 to 0.87 s before and 0.40 to 0.66 s after on the
-highlight. The whole bench check on 4 threads took 28.0 s before and 31.4 s after on the base, and 29.9 s and 31.3 s
-on the highlight.
-
 ``signoff run signoff/lsg.toml -j 4 --only lock,design,bench,coverage,mutants`` on the repository's RTL with these
-cases passed every check in 7.7 minutes on the same loaded machine. Coverage reached 829 of 831 lines (99.8%) and 358
-of 361 branches (99.2%), and the default draw of mutants caught 28 of 30 over all modules and 17 of 20 in control
-logic. The five survivors are those listed under Surviving mutants. Coverage and mutants of the highlight level were
-not run with these cases.
+cases passed every check. Coverage reached 829 of 831 lines (99.8%) and 358 of 361 branches (99.2%), and the default
+draw of mutants caught 28 of 30 over all modules and 17 of 20 in control logic. The five survivors are those listed under Surviving mutants. ``make ci`` runs the same checks on the
+highlight level, and passed with these cases.
 
 Highlight revision
 ------------------

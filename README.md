@@ -64,9 +64,9 @@ nor offset. CI runs the early sign-off of both levels. The interface and the pla
 
 The bench's `shadow` run ends with three frames whose shadow plane reads each entry of the plane units' reciprocal
 table at fraction 0 (entry 64 through index 63's slope), with positions set just under and just over a step, so that
-any entry one LSB larger or smaller changes the shadow key. On the model all 130 such changes show; on the RTL a
-sample of 16 fails `shadow` on both levels, entry 30 at 44621 among them, and the committed RTL passes every run
-(doc/verification.rst, Reciprocal table entries).
+any entry one LSB larger or smaller changes the shadow key. On the model all 130 such changes show; on the RTL each
+copy with a change from the sample that the verification notes list fails `shadow` on both levels, and the committed
+RTL passes every run (doc/verification.rst, Reciprocal table entries).
 
 The clock constraint's comment and review row R2-1 state the integration notes' requirement: the aclk pin leads the
 clk pin by the given lead, within 100 ps. `make check-clocks` reports the match from sharp edges at the pins beside
