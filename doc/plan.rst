@@ -753,9 +753,15 @@ its register was resized, and the nets that keep their wires keep their guides. 
 violations in its first pass and did not converge, so this second repair cannot be a stage of its own.
 
 The incremental global router routes the nets that a round changes only at the round's end, and a repair that buffers
-such a net along its old route stops with RSZ-0074, since that route reaches fewer pins than the net now has. The
-round then routes its changed nets globally and runs the same repair again, at most three times, and the nets that
-keep their wires get back the guides saved ahead of that route.
+such a net along its old route stops with RSZ-0074, since that route reaches fewer pins than the net now has. The error
+also comes back on a net that the round's route leaves as it was: in the base of run clean-07 the fourth round's setup
+repair stopped on store_read_enable (the shadow unit's read enable, into the key store) three times, each after the
+changed nets had been routed again, and the ECO stopped. A round therefore, on each such stop, routes its changed nets
+globally, holds the net that the error names from the repair (dont_touch, which the resizer's buffering move
+honours), and runs the same repair again, at most three times. The held nets are let go when the repair returns, the
+round's summary names them, and the nets that keep their wires get back the guides saved ahead of the first route.
+``make check-rerouting`` tests this against stand-ins for the router, the nets and the repair; no ECO round has yet
+run it on a real stop.
 
 Each repair on the routed design keeps ECO_SETUP_MARGIN (0.15 ns) of setup slack for the detailed route that follows
 it. In the highlight's run clean-05, each of three rounds repaired the

@@ -15,16 +15,39 @@ proc end_incremental_route {stem} {
 
 # The incremental router routes the nets that a round changes only at the round's end, and repair_design or
 # repair_timing stops with RSZ-0074 where it buffers such a net along its old route, which misses the net's new pins.
-# The changed nets are then routed again globally and the repair runs again from where it stopped, at most three
-# times. The guides of the nets that keep their wires are saved ahead of the first such route, since the round's end
-# gives them back.
+# The error also comes back on a net whose route the round's route leaves as it was: in the base of run clean-07 the
+# fourth round's setup repair stopped three times on store_read_enable, each time after the changed nets were routed
+# again. So each stop routes the changed nets globally and holds the net that the error names from the repair
+# (dont_touch), and the repair runs again from where it stopped, at most three times. The error's text names the net
+# only in the log, so the repair's messages are copied into ::repair_output as they are printed. The held nets are let
+# go when the repair returns, and the round's summary names them. The guides of the nets that keep their wires are
+# saved ahead of the first such route, since the round's end gives them back.
 proc repair_rerouting {stem args} {
+    set held {}
     for {set retry 0} {1} {incr retry} {
-        if {![catch {{*}$args} message options]} {
+        set ::repair_output ""
+        set failed [catch {tee -variable ::repair_output $args} message options]
+        if {!$failed || ![string match *RSZ-0074* $message] || $retry >= 3} {
+            foreach net $held {
+                $net setDoNotTouch 0
+            }
+            if {$failed} {
+                return -options $options $message
+            }
             return
         }
-        if {![string match *RSZ-0074* $message] || $retry >= 3} {
-            return -options $options $message
+        set name ""
+        set net NULL
+        if {[regexp {RSZ-0074\][^\n]* and net '([^']+)'} $::repair_output -> name]} {
+            set net [[ord::get_db_block] findNet $name]
+        }
+        if {$net eq "NULL"} {
+            puts "RSZ-0074 in [lindex $args 0] names no net of the design ('$name'): no net held"
+        } elseif {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+            lappend ::round_held $name
+            puts "RSZ-0074 in [lindex $args 0] on $name: $name held from the repair"
         }
         if {!$::round_rerouted} {
             set ::round_guides [save_guides]
@@ -51,6 +74,7 @@ proc repair_on_routes {stem {late 0}} {
     set nets [connections]
     global_route -start_incremental
     set ::round_rerouted 0
+    set ::round_held {}
 
     # a later round chooses the aclk root pads again on these routes, which the changed pads' nets alone then leave
     # A later round chooses the pads one at a time, then two together where every single change overshoots
@@ -165,8 +189,9 @@ proc repair_on_routes {stem {late 0}} {
 
     # the nets that kept their wires keep their guides
     set regained [restore_guides $guides]
-    set summary [format "repair on the routes: %d instances added, moved or resized, %d nets routed again (%d clock nets), %d kept nets given their guides back, %d global routes after RSZ-0074" \
-        [llength $changed_insts] [dict size $touched] $clock_nets $regained $::round_rerouted]
+    set summary [format "repair on the routes: %d instances added, moved or resized, %d nets routed again (%d clock nets), %d kept nets given their guides back, %d global routes after RSZ-0074, nets held from a repair: %s" \
+        [llength $changed_insts] [dict size $touched] $clock_nets $regained $::round_rerouted \
+        [expr {[llength $::round_held] ? [join $::round_held ", "] : "none"}]]
     puts "on the routes\n$routed\nafter repair, on the routed parasitics of unchanged nets\n$repaired\n$summary"
     return "on the routes\n$routed\n\nafter repair, on the routed parasitics of unchanged nets\n$repaired\n\n$summary"
 }

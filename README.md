@@ -75,9 +75,9 @@ the judged match with sg13g2_buf_4 drivers.
 The ECO stage now repairs in four rounds in both revisions, moves a failing clock gate's leading delay cells ahead of
 the gate, holds port registers on functional paths within 0.45 ns of their clock's mean, splits long nets in every
 round, and takes out in its first round the hold cells that the extracted routes no longer need (doc/plan.rst, the
-ECO; commits 41859dc, 8f6dee6, 7e04810 and 5bf72b5). A repair of a round that stops with RSZ-0074, on a net that the
-round changed before the incremental router routed it again, has the changed nets routed globally and runs again, at
-most three times (commit 17e917b, `make check-rerouting`). Every stage runs at eight threads unless `NUM_CORES` is
+ECO; commits 41859dc, 8f6dee6, 7e04810 and 5bf72b5). A repair of a round that stops with RSZ-0074 has the changed nets
+routed globally and the net that the error names held from the repair (dont_touch), and runs again, at most three
+times; the held nets are let go when it returns (flow/hold.tcl, `make check-rerouting`). Every stage runs at eight threads unless `NUM_CORES` is
 set, the count of every recorded run.
 
 **make signoff from a clean checkout: run clean-07, not ended.** `make signoff` with no settings on a clean checkout
@@ -123,8 +123,9 @@ Open:
 - one `make signoff` from a clean checkout with SIGNOFF PASS on both levels and every own check passing, and the
   README's targets table and the integration notes' insertion delays, clock figures and power from that run
   (run clean-07 had not ended when this status was written);
-- a recovery from RSZ-0074 in a real ECO round: the retry is tested only against stand-ins, since no run at eight
-  threads has stopped so, and the twelve-thread layout that did was not built again;
+- a recovery from RSZ-0074 in a real ECO round: in run clean-07 the base's fourth round stopped three times on
+  store_read_enable, and routing the changed nets again did not clear it, so the ECO failed. Holding the named net
+  from the repair is tested only against stand-ins and has not run on a real stop;
 - release 1.1's frozen check of the new base against release 1.0's base database, and `make release`;
 - the IR-drop share of 0.5% for the block in doc/integration.rst is the project's proposal within the 3% per rail,
   not a figure of the specification; chip integration has to accept it;
