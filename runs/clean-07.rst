@@ -67,6 +67,75 @@ and 0, and the highlight's 107, 4 and 0, then 15, 2 and 0, then 1 and 0. With bo
 ECO stages had run for three hours when this record was written (about 01:55 UTC), the base in its third round and
 the highlight in its fourth round's detailed route.
 
-The session's end stopped the make there, so this run has no final database, sign-off, own check or view yet. Its
-build folder keeps every stage up to the routed databases, and ``make signoff`` in the same checkout starts again
-from the ECO stage of each revision.
+The session's end stopped the make there. Its build folder kept every stage up to the routed databases.
+
+Resumed from the ECO stage
+--------------------------
+
+On 2027-01-01 at 02:36 UTC a new clone of commit cdfd3bb (whose changes after 58dfd4d are this record, its picture,
+the run index and the README) was given the same build folder, and ``make signoff`` with no setting found every
+stage's hash unchanged up to the routed databases and started the ECO stage of both revisions again, from the start,
+at eight threads each. The rounds repeated the figures above, and went on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, round
+     - On the routes
+     - After its repair
+     - Changed
+     - Global routes after RSZ-0074
+   * - base, 3
+     - -0.231, +0.061, (fast not printed)
+     - +0.082, +0.061, (fast not printed)
+     - 138 instances, 288 nets routed again (9 clock nets)
+     - 0
+   * - base, 4
+     - -0.148 (slow setup, before the repair)
+     - none: the setup repair stopped
+     - none
+     - 3, and the repair stopped a fourth time
+
+The ECO report prints the fast corner's hold only in the stage's final summary, which the base did not reach.
+
+**The base's ECO failed.** In its fourth round, repair_design changed nothing, and ``repair_timing -setup`` (5
+endpoints under the 0.15 ns margin, the worst u_keystore.last_gate.gate/GATE) stopped with::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_shadow.read_enable$_SDFF_PN0_/Q' and net
+    'store_read_enable' at grid (652050, 859950): found route to 7 pins, expected 8
+
+the net, driver and grid of the twelve-thread failure that commit 17e917b answered. The retry routed the changed
+nets globally and ran the repair again three times; each stopped the same way, and the fourth stop ended the stage
+(``Error: eco.tcl, 625 RSZ-0074``) after 14,775 s. So routing the changed nets again does not clear a stop on this
+net, whose route the round does not change. The make then wrote no base final database, ran no sign-off of either
+revision (the highlight's reads the base's), and failed ``views`` (no base final database) and ``compare-views`` and
+``compare-views-bad`` (no base LEF), as they should on a missing input. ``make signoff`` exited with 2 at 06:47 UTC.
+Commit 803c669 changes the retry to hold the named net from the repair; no ECO round has run it yet.
+
+**The highlight** ended its four rounds as in repair-04 (+0.032 ns of setup, +0.074 ns and +0.051 ns of hold at slow
+and fast on the flow's timer), wrote its final database and GDS at 06:26 UTC, and ``make highlight-views`` in the
+make wrote its LEF, netlist, three SPEFs, three Liberty models and two SDCs. From flow/final.tcl's report
+(reports/final.rpt):
+
+.. code-block:: text
+
+    slow setup WNS 0.032 ns, TNS 0.000 ns, hold WNS 0.073 ns, hold TNS 0.000 ns
+    fast setup WNS 2.272 ns, TNS 0.000 ns, hold WNS 0.051 ns, hold TNS 0.000 ns
+    clk   slow  insertion mean 3.985 ns, min 3.523, max 4.431, spread 0.907
+    aclk  slow  insertion mean 4.118 ns, min 3.975, max 4.206, spread 0.231
+    aclk - clk at slow: -0.030 ns at the crossing registers, +0.133 ns over every register
+    aclk - clk at fast: +0.031 ns at the crossing registers, +0.032 ns over every register
+
+.. image:: clean-07/highlight_final_units.png
+
+The picture is the highlight's final database of this run, coloured by unit as above.
+
+Since the make could not sign the highlight without the base, its layout checks were run apart from the make, in a
+folder of their own: ``signoff run signoff/lsg_highlight.toml -j 4 -D build=build --out
+build/signoff/lsg_highlight.preview --only`` with every check but the function checks (which CI runs), ``frozen``
+and ``levels`` (which read the base), ``goals``, ``faults``, ``rebuilt`` and ``record``. When this record was written (08:00 UTC), 22 of those 23 checks
+had passed: placement, structure, size, antenna, grid, crossings, equiv, parasitics, electrical, slack (30 of 30
+items), corners (12 of 12), routing, macros, power, lvs, exceptions, constrained, clocks (16 of 16), sdc, ir, gatesim
+(24 of 24) and rtl. ``drc`` had not ended: one of its decks had run for 61 minutes beside CI. The session's end stops
+it, so the highlight's DRC of this database is not judged here. None of this is a sign-off: only a whole run of the
+level, with ``frozen`` against the base, is.

@@ -344,11 +344,11 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - highlight clean (sign-off); base 0 after the route stage
      - highlight 1,142,130 um2 (sign-off); base north band 555,352 um2 at global route
    * - :doc:`clean-07`
-     - 17e917b (sign-off steps at 58dfd4d)
-     - make signoff from a clean checkout at the default of eight threads, stopped by the session's end in the ECO stage of both revisions (base in round 3, highlight in round 4's route), with no RSZ-0074
-     - base -0.098, highlight +0.032 (flow, after the last repair reached)
-     - base -0.098, highlight 0 (flow)
-     - base +0.050, highlight +0.051 at fast (flow)
+     - 17e917b (sign-off steps at 58dfd4d; resumed at the ECO in a clone of cdfd3bb)
+     - make signoff from a clean checkout at the default of eight threads, stopped by a session's end in the ECO stage and resumed there: the base's fourth ECO round stopped with RSZ-0074 on store_read_enable three times and failed the make (exit 2); the highlight wrote its final database and views, and its layout checks passed apart from the make
+     - base +0.082 after its third repair, -0.148 on its fourth round's routes; highlight +0.032 (flow, final)
+     - base 0 after its third repair; highlight 0 (flow, final)
+     - base +0.061 at slow after its third repair; highlight +0.051 at fast (flow, final)
      - 0 in both
-     - not reached
+     - highlight not ended (sign-off DRC run apart from the make); base not reached
      - not reached

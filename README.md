@@ -80,12 +80,16 @@ routed globally and the net that the error names held from the repair (dont_touc
 times; the held nets are let go when it returns (flow/hold.tcl, `make check-rerouting`). Every stage runs at eight threads unless `NUM_CORES` is
 set, the count of every recorded run.
 
-**make signoff from a clean checkout: run clean-07, not ended.** `make signoff` with no settings on a clean checkout
-of commit 17e917b (runs/clean-07.rst) repeated the eight-thread layouts of repair-05 and the highlight's ECO rounds of
-repair-04 to the figure. When this status was written both revisions were still in their ECO stage (the base after its
-second repair at -0.098 ns of setup at slow and +0.050 ns of hold at fast, the highlight after its fourth and last at +0.032 ns
-and +0.051 ns, as in repair-04), no repair had stopped with RSZ-0074, and the make had run no sign-off, own check or view. The
-session's end stopped it there.
+**make signoff from a clean checkout: run clean-07 failed in the base's ECO.** `make signoff` with no settings on a
+clean checkout of commit 17e917b (runs/clean-07.rst), resumed at the ECO stage in a new clone of cdfd3bb with the
+same build folder, repeated the eight-thread layouts of repair-05 and the highlight's ECO rounds of repair-04 to the
+figure. The base's fourth ECO round stopped with RSZ-0074 on store_read_enable, the net of the twelve-thread failure,
+and the retry of commit 17e917b (the changed nets routed again, three times) did not clear it, so the base has no
+final database and the make exited with 2: no sign-off of either level (the highlight's reads the base's) and
+compare-views failing on the missing base LEF. The highlight's final database and views were written (+0.032 ns of
+setup at slow and +0.051 ns of hold at fast on the flow's timer), and its layout checks, run apart from the make,
+passed 22 of 23 checks (DRC had not ended when this was written). Commit 803c669 holds the named net from the repair
+on such a stop; no ECO round has run it yet.
 
 **Highlight: signed off on the repaired RTL.** Run repair-04 (runs/repair-04.rst) built the highlight's final
 database with the flow of commit 5bf72b5 from its routed database of repair-02, and `signoff run` of level
@@ -122,7 +126,8 @@ Open:
   tree stage;
 - one `make signoff` from a clean checkout with SIGNOFF PASS on both levels and every own check passing, and the
   README's targets table and the integration notes' insertion delays, clock figures and power from that run
-  (run clean-07 had not ended when this status was written);
+  (run clean-07 failed in the base's fourth ECO round with RSZ-0074; a full make signoff takes longer than about six
+  hours here, so it is resumed from saved stages);
 - a recovery from RSZ-0074 in a real ECO round: in run clean-07 the base's fourth round stopped three times on
   store_read_enable, and routing the changed nets again did not clear it, so the ECO failed. Holding the named net
   from the repair is tested only against stand-ins and has not run on a real stop;
