@@ -20,7 +20,7 @@ LOGS := $(BLOCK)/logs
 export REPORTS := $(BLOCK)/reports
 export SDC_FILE
 
-.PHONY: check-rerouting all synth floorplan place place-groute cts pads groute route eco final signoff signoff-revision release release-revision check-clocks check-clocks-bad check-clocks-routed check-final ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad check-spine check-spine-bad check-pins check-pins-bad pin-table check-gds-bad check-stream-bad check-power-window check-power-window-bad early clean FORCE
+.PHONY: check-rerouting probe-rerouting probe-rerouting-bad all synth floorplan place place-groute cts pads groute route eco final signoff signoff-revision release release-revision check-clocks check-clocks-bad check-clocks-routed check-final ci ci-function xcheck xcheck-bad scan-flush scan-flush-bad ci-flow check-floorplan check-floorplan-bad check-spine check-spine-bad check-pins check-pins-bad pin-table check-gds-bad check-stream-bad check-power-window check-power-window-bad early clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -416,11 +416,40 @@ release: check-highlight-build
 	exit $$status
 
 ci: ci-function xcheck xcheck-bad check-power-window check-power-window-bad ci-flow check-floorplan-bad check-gds-bad check-stream-bad early \
-    check-rerouting
+    check-rerouting probe-rerouting probe-rerouting-bad
 
 # the ECO's retry after RSZ-0074 against stand-ins for the router and the repair
 check-rerouting:
 	tclsh scripts/test_rerouting.tcl
+
+# The retry on the real router and resizer (scripts/probe_rerouting.tcl): ORFS's example design gcd, laid out by the
+# flow in $(FLOW_HOME) with its own settings alone (env -i) at four threads in a folder of its own, up to its routed
+# database. probe-rerouting-bad runs the probe on a copy of flow/hold.tcl that takes no load off, and must fail.
+PROBE := $(abspath $(BUILD))/probe
+PROBE_RESULTS := $(PROBE)/results/ihp-sg13g2/gcd/base
+PROBE_RUN = PROBE_ODB=$(PROBE_RESULTS)/5_2_route.odb PROBE_SDC=$(PROBE_RESULTS)/4_cts.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+    RCX_RULES=$(RCX_RULES) REPORTS=$(PROBE)/reports OUTPUT_ODB=$(PROBE)/probe.odb
+
+$(PROBE_RESULTS)/5_2_route.odb:
+	rm -rf $(PROBE)
+	mkdir -p $(PROBE)
+	env -i PATH="$$PATH" HOME="$(PROBE)" TMPDIR=/tmp $(MAKE) --no-print-directory -C $(PROBE) -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(FLOW_HOME)/designs/ihp-sg13g2/gcd/config.mk WORK_HOME=$(PROBE) NUM_CORES=4 route > $(PROBE)/orfs.log 2>&1 \
+	    || { tail -n 40 $(PROBE)/orfs.log; exit 1; }
+
+probe-rerouting: $(PROBE_RESULTS)/5_2_route.odb
+	@mkdir -p $(PROBE)/reports
+	set -o pipefail; $(PROBE_RUN) $(OPENROAD) -exit -no_init -threads 4 scripts/probe_rerouting.tcl 2>&1 \
+	    | tee $(PROBE)/probe.log
+	grep -q '^probe: PASS$$' $(PROBE)/probe.log
+
+probe-rerouting-bad: $(PROBE_RESULTS)/5_2_route.odb
+	@mkdir -p $(PROBE)/bad/reports
+	sed 's/^    \$$load disconnect$$/    # no load taken off/' flow/hold.tcl > $(PROBE)/bad/hold.tcl
+	if cmp -s flow/hold.tcl $(PROBE)/bad/hold.tcl; then echo "the bad copy of flow/hold.tcl is unchanged"; exit 1; fi
+	if $(PROBE_RUN) REPORTS=$(PROBE)/bad/reports HOLD_TCL=$(PROBE)/bad/hold.tcl $(OPENROAD) -exit -no_init -threads 4 \
+	    scripts/probe_rerouting.tcl > $(PROBE)/bad/probe.log 2>&1; then echo "the probe passed a retry that takes no load off"; exit 1; fi
+	grep '^probe: FAIL' $(PROBE)/bad/probe.log
 
 clean:
 	rm -rf $(BLOCK) $(ORFS_WORK)

@@ -752,16 +752,23 @@ with the rest locked, and routes again only the nets whose pins or cells changed
 its register was resized, and the nets that keep their wires keep their guides. Read back in a new session, the router's own wires left it 545,589
 violations in its first pass and did not converge, so this second repair cannot be a stage of its own.
 
-The incremental global router routes the nets that a round changes only at the round's end, and a repair that buffers
-such a net along its old route stops with RSZ-0074, since that route reaches fewer pins than the net now has. The error
-also comes back on a net that the round's route leaves as it was: in the base of run clean-07 the fourth round's setup
-repair stopped on store_read_enable (the shadow unit's read enable, into the key store) three times, each after the
-changed nets had been routed again, and the ECO stopped. A round therefore, on each such stop, routes its changed nets
-globally, holds the net that the error names from the repair (dont_touch, which the resizer's buffering move
-honours), and runs the same repair again, at most three times. The held nets are let go when the repair returns, the
-round's summary names them, and the nets that keep their wires get back the guides saved ahead of the first route.
-``make check-rerouting`` tests this against stand-ins for the router, the nets and the repair; no ECO round has yet
-run it on a real stop.
+The resizer buffers a net along its global route, and stops with RSZ-0074 where that route does not reach every pin of
+the net as the global router now places them. On a routed design the two part ways: each start of an incremental
+global route reads every pin's grid cell again from the detailed router's access points, which each detailed route
+may move, while a net keeps the route that it was given until a change to its own cells moves one of those grid cells.
+So a net that no round touches can keep a route that misses a pin: in the base of run clean-07 the fourth round's
+setup repair stopped so on store_read_enable (the shadow unit's read enable, into the key store) four times, each
+after the changed nets had been routed again, and the ECO stopped. A repair that stops so has the named net routed
+again: one of its loads (a pin off its route where the router's files show one) is taken off, which the router reads
+as a change of the net's pins, the changed nets are routed, the load is put back and they are routed again, and the
+repair runs again. A second stop on a net so routed holds the net from the repair (dont_touch, which the resizer's
+buffering move honours), since its route was then not the cause; at most eight such runs follow a repair. The held
+nets are let go when the repair returns, the round's summary names the nets routed again and the nets held, and the
+nets that keep their wires get back the guides saved ahead of the first route. ``make check-rerouting`` tests this
+against stand-ins for the router, the nets and the repair. ``make probe-rerouting`` runs it on the real router and
+resizer: on ORFS's example design gcd, routed in full, one load moves 30 um while the router is not listening, the
+resizer's buffering of that net stops with RSZ-0074, the retry reports the moved load off the route, routes the net
+again and the buffering then returns; on a copy that takes no load off, the probe fails.
 
 Each repair on the routed design keeps ECO_SETUP_MARGIN (0.15 ns) of setup slack for the detailed route that follows
 it. In the highlight's run clean-05, each of three rounds repaired the

@@ -13,21 +13,28 @@ proc end_incremental_route {stem} {
     }
 }
 
-# The incremental router routes the nets that a round changes only at the round's end, and repair_design or
-# repair_timing stops with RSZ-0074 where it buffers such a net along its old route, which misses the net's new pins.
-# The error also comes back on a net whose route the round's route leaves as it was: in the base of run clean-07 the
-# fourth round's setup repair stopped three times on store_read_enable, each time after the changed nets were routed
-# again. So each stop routes the changed nets globally and holds the net that the error names from the repair
-# (dont_touch), and the repair runs again from where it stopped, at most three times. The error's text names the net
-# only in the log, so the repair's messages are copied into ::repair_output as they are printed. The held nets are let
-# go when the repair returns, and the round's summary names them. The guides of the nets that keep their wires are
+# The pins of the global router's nets and their routes part ways on a routed design. Each start of an incremental
+# route reads every pin's grid cell again from the detailed router's access points, which each detailed route may
+# move, while the route of a net stays as it was made until a change to the net's own cells moves one of those grid
+# cells against the ones that the change found. So a net that no round touches can keep a route that misses a pin,
+# and repair_design or repair_timing stops with RSZ-0074 when it buffers that net along its route; in the base of run
+# clean-07 the fourth round's setup repair stopped so on store_read_enable four times, each time after the changed
+# nets were routed again, since that net was never among them. A repair that stops so on a net has the net routed
+# again: one of its loads is taken off, which the router reads as a change of the net's pins, the changed nets are
+# routed, the load is put back and they are routed again, and the repair runs again from where it stopped. A second
+# stop on a net whose route was made so holds the net from the repair (dont_touch), since its route was then not the
+# cause. At most ::rerouting_runs such runs follow a repair. The error's text names the net only in the log, so the repair's
+# messages are copied into ::repair_output as they are printed. Held nets are let go when the repair returns, and the
+# round's summary names the nets routed again and the nets held. The guides of the nets that keep their wires are
 # saved ahead of the first such route, since the round's end gives them back.
+set ::rerouting_runs 8
 proc repair_rerouting {stem args} {
     set held {}
+    set renewed {}
     for {set retry 0} {1} {incr retry} {
         set ::repair_output ""
         set failed [catch {tee -variable ::repair_output $args} message options]
-        if {!$failed || ![string match *RSZ-0074* $message] || $retry >= 3} {
+        if {!$failed || ![string match *RSZ-0074* $message] || $retry >= $::rerouting_runs} {
             foreach net $held {
                 $net setDoNotTouch 0
             }
@@ -36,27 +43,133 @@ proc repair_rerouting {stem args} {
             }
             return
         }
+        if {!$::round_rerouted} {
+            set ::round_guides [save_guides]
+        }
+        incr ::round_rerouted
+        set run ${stem}_rerouted$::round_rerouted
         set name ""
         set net NULL
         if {[regexp {RSZ-0074\][^\n]* and net '([^']+)'} $::repair_output -> name]} {
             set net [[ord::get_db_block] findNet $name]
         }
         if {$net eq "NULL"} {
-            puts "RSZ-0074 in [lindex $args 0] names no net of the design ('$name'): no net held"
+            rerouting_note "RSZ-0074 in [lindex $args 0] names no net of the design ('$name'): the changed nets routed again"
+        } elseif {[lsearch -exact $renewed $name] < 0} {
+            set missed [route_gaps $net $run]
+            rerouting_note "RSZ-0074 in [lindex $args 0] on $name: pins off its global route: [join_or_none $missed]"
+            set load [renew_route $net $missed $run]
+            lappend renewed $name
+            lappend ::round_renewed $name
+            rerouting_note "RSZ-0074 in [lindex $args 0] on $name: routed again with $load taken off and put back"
         } elseif {![$net isDoNotTouch]} {
             $net setDoNotTouch 1
             lappend held $net
             lappend ::round_held $name
-            puts "RSZ-0074 in [lindex $args 0] on $name: $name held from the repair"
+            rerouting_note "RSZ-0074 in [lindex $args 0] on $name again after its new route: $name held from the repair"
         }
-        if {!$::round_rerouted} {
-            set ::round_guides [save_guides]
-        }
-        incr ::round_rerouted
-        puts "RSZ-0074 in [lindex $args 0]: the changed nets routed again globally, then the repair again"
-        end_incremental_route ${stem}_rerouted$::round_rerouted
+        end_incremental_route $run
         global_route -start_incremental
+        if {$net ne "NULL" && [lsearch -exact $renewed $name] >= 0} {
+            rerouting_note "$name after the route: pins off its global route: [join_or_none [route_gaps $net ${run}_after]]"
+        }
     }
+}
+
+# what the retry did, printed and kept in ::rerouting_notes
+proc rerouting_note {text} {
+    puts $text
+    lappend ::rerouting_notes $text
+}
+
+proc join_or_none {items} {
+    return [expr {[llength $items] ? [join $items ", "] : "none"}]
+}
+
+# The pins of NET that no segment of its global route ends at, as the router holds them now: the router writes every
+# net's pins (grid cell centres) and route segments to files under the reports, named after STEM, and this reads the
+# net's own. A pin between two segments' ends is off the route too, since the resizer builds its tree from the ends.
+# A net with no segment misses every pin when its pins lie in more than one grid cell. A line that does not read as a
+# segment or a pin stops the ECO.
+proc route_gaps {net stem} {
+    set name [$net getName]
+    set base $::env(REPORTS)/[file tail $stem]
+    grt::write_segments $base.segments
+    grt::write_pin_locations $base.pins
+    set ends [dict create]
+    set file [open $base.segments r]
+    while {[gets $file line] >= 0} {
+        if {[string map {\\ {}} $line] ne [string map {\\ {}} $name]} continue
+        if {[gets $file line] < 0 || $line ne "("} {
+            close $file
+            error "route_gaps: $base.segments has no segment list after $name"
+        }
+        while {[gets $file line] >= 0 && $line ne ")"} {
+            if {![regexp {^(-?\d+) (-?\d+) (\S+) (-?\d+) (-?\d+) (\S+)$} $line -> x0 y0 - x1 y1 -]} {
+                close $file
+                error "route_gaps: unparsed segment of $name in $base.segments: $line"
+            }
+            dict set ends "$x0 $y0" 1
+            dict set ends "$x1 $y1" 1
+        }
+        break
+    }
+    close $file
+    set missed {}
+    set places {}
+    set count -1
+    set file [open $base.pins r]
+    while {[gets $file line] >= 0} {
+        if {$count < 0} {
+            if {[regexp {^(\S+) (\d+)$} $line -> net_name pins] &&
+                [string map {\\ {}} $net_name] eq [string map {\\ {}} $name]} {
+                set count $pins
+            }
+            continue
+        }
+        if {$count == 0} break
+        if {![regexp {^(.+) (-?\d+) (-?\d+)$} $line -> pin x y]} {
+            close $file
+            error "route_gaps: unparsed pin of $name in $base.pins: $line"
+        }
+        set pin [string map {\\ {}} $pin]
+        lappend places [list $pin "$x $y"]
+        if {[dict size $ends] && ![dict exists $ends "$x $y"]} {
+            lappend missed $pin
+        }
+        incr count -1
+    }
+    close $file
+    if {$count != 0} {
+        error "route_gaps: $name has [expr {$count < 0 ? "no" : "too few"}] pins in $base.pins"
+    }
+    if {![dict size $ends] && [llength [lsort -unique [lmap place $places {lindex $place 1}]]] > 1} {
+        set missed [lmap place $places {lindex $place 0}]
+    }
+    return $missed
+}
+
+# NET is routed again at the next end of the incremental route: one of its loads, a pin off its route where there is
+# one, is taken off and its changed pins routed, then the load is put back. Returns the load's name.
+proc renew_route {net missed stem} {
+    set load NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$load eq "NULL" || [lsearch -exact $missed $pin] >= 0} {
+            set load $iterm
+            set load_name $pin
+            if {[lsearch -exact $missed $pin] >= 0} break
+        }
+    }
+    if {$load eq "NULL"} {
+        error "renew_route: [$net getName] has no load to take off"
+    }
+    $load disconnect
+    end_incremental_route ${stem}_renewed
+    global_route -start_incremental
+    $load connect $net
+    return $load_name
 }
 
 # The ECO routes every net again, the clock nets among them, so its repair is made on clock arrivals that then move:
@@ -74,6 +187,7 @@ proc repair_on_routes {stem {late 0}} {
     set nets [connections]
     global_route -start_incremental
     set ::round_rerouted 0
+    set ::round_renewed {}
     set ::round_held {}
 
     # a later round chooses the aclk root pads again on these routes, which the changed pads' nets alone then leave
@@ -189,9 +303,9 @@ proc repair_on_routes {stem {late 0}} {
 
     # the nets that kept their wires keep their guides
     set regained [restore_guides $guides]
-    set summary [format "repair on the routes: %d instances added, moved or resized, %d nets routed again (%d clock nets), %d kept nets given their guides back, %d global routes after RSZ-0074, nets held from a repair: %s" \
+    set summary [format "repair on the routes: %d instances added, moved or resized, %d nets routed again (%d clock nets), %d kept nets given their guides back, %d global routes after RSZ-0074, nets given a new global route after RSZ-0074: %s, nets held from a repair: %s" \
         [llength $changed_insts] [dict size $touched] $clock_nets $regained $::round_rerouted \
-        [expr {[llength $::round_held] ? [join $::round_held ", "] : "none"}]]
+        [join_or_none $::round_renewed] [join_or_none $::round_held]]
     puts "on the routes\n$routed\nafter repair, on the routed parasitics of unchanged nets\n$repaired\n$summary"
     return "on the routes\n$routed\n\nafter repair, on the routed parasitics of unchanged nets\n$repaired\n\n$summary"
 }

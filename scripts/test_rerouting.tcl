@@ -1,8 +1,11 @@
 # repair_rerouting against stand-ins for the router, OpenROAD's tee, the database's nets and a repair that stops with
 # RSZ-0074 a given number of times; exits 1 on the first result that differs from what is expected. The script to test
-# is flow/hold.tcl, or the file given as the first argument.
+# is flow/hold.tcl, or the file given as the first argument. The real router and resizer are probed by
+# scripts/probe_rerouting.tcl (make probe-rerouting).
 source [expr {$argc ? [lindex $argv 0] : "flow/hold.tcl"}]
-set env(REPORTS) /tmp
+set env(REPORTS) [file normalize [file join [expr {[info exists env(TMPDIR)] ? $env(TMPDIR) : "/tmp"}] \
+    test_rerouting_[pid]]]
+file mkdir $env(REPORTS)
 
 set calls {}
 proc global_route {args} {
@@ -21,7 +24,30 @@ proc tee {flag variable command} {
         set $variable $::printed
     }
 }
-# nets of the stand-in database: a command for each, whose dont_touch flag is in ::dont_touch
+# The router's files: net_a's route ends at (0 0) and (10 0), and its load u2/A stands at (20 0), off the route;
+# net_b's route reaches both its pins. ::segment_line replaces net_a's second segment where it is set.
+namespace eval grt {}
+proc grt::write_segments {file} {
+    lappend ::calls "write_segments [file tail $file]"
+    set second [expr {[info exists ::segment_line] ? $::segment_line : "0 0 Metal2 10 0 Metal2"}]
+    set out [open $file w]
+    puts $out "net_b\n(\n0 0 Metal1 0 0 Metal2\n0 0 Metal2 30 0 Metal2\n30 0 Metal2 30 0 Metal1\n)"
+    puts $out "net_a\n(\n0 0 Metal1 0 0 Metal2\n$second\n10 0 Metal2 10 0 Metal1\n)"
+    close $out
+}
+proc grt::write_pin_locations {file} {
+    lappend ::calls "write_pin_locations [file tail $file]"
+    set out [open $file w]
+    puts $out "net_b 2\nu3/X 0 0\nu4/A 30 0\n"
+    if {$::renewed_route} {
+        puts $out "net_a 3\nu1/X 0 0\nu5/A 10 0\nu2/A 10 0\n"
+    } else {
+        puts $out "net_a 3\nu1/X 0 0\nu5/A 10 0\nu2/A 20 0\n"
+    }
+    close $out
+}
+# nets of the stand-in database: a command for each, whose dont_touch flag is in ::dont_touch; their terminals are
+# commands too, and taking net_a's off-route load off and putting it back gives net_a a route to it
 namespace eval ord {}
 proc ord::get_db_block {} {
     return stand_in_block
@@ -32,9 +58,32 @@ proc stand_in_block {method name} {
     }
     return $name
 }
-foreach name {net_a net_b} {
-    proc $name {method args} [string map [list NAME $name] {
+set terms {net_a {u1 X 1 u5 A 0 u2 A 0} net_b {u3 X 1 u4 A 0}}
+dict for {name pins} $terms {
+    set iterms {}
+    foreach {inst pin output} $pins {
+        proc $inst {method} [list return $inst]
+        proc mterm_$pin {method} [list return $pin]
+        proc iterm_${inst}_$pin {method args} [string map [list INST $inst PIN $pin OUTPUT $output NET $name] {
+            switch $method {
+                isOutputSignal { return OUTPUT }
+                getInst { return INST }
+                getMTerm { return mterm_PIN }
+                disconnect { lappend ::calls "INST/PIN disconnect"; set ::taken_off INST/PIN }
+                connect {
+                    lappend ::calls "INST/PIN connect [lindex $args 0]"
+                    if {"INST/PIN" eq "u2/A" && $::taken_off eq "u2/A" && [lindex $args 0] eq "NET"} {
+                        set ::renewed_route 1
+                    }
+                }
+            }
+        }]
+        lappend iterms iterm_${inst}_$pin
+    }
+    proc $name {method args} [string map [list NAME $name ITERMS $iterms] {
         switch $method {
+            getName { return NAME }
+            getITerms { return {ITERMS} }
             isDoNotTouch { return [dict get $::dont_touch NAME] }
             setDoNotTouch { lappend ::calls "NAME setDoNotTouch $args"; dict set ::dont_touch NAME [lindex $args 0] }
         }
@@ -57,22 +106,33 @@ proc expect {name condition} {
     if {![uplevel 1 [list expr $condition]]} {
         puts "FAIL: $name"
         puts "calls: [join $::calls \n]"
+        puts "notes: [join $::rerouting_notes \n]"
         exit 1
     }
     puts "pass: $name"
 }
-proc attempt {stops {message RSZ-0074} {failing_nets {net_a net_a net_a net_a}} {dont_touch {net_a 0 net_b 0}}} {
+proc attempt {stops {message RSZ-0074} {failing_nets {}} {dont_touch {net_a 0 net_b 0}}} {
+    if {![llength $failing_nets]} {
+        set failing_nets [lrepeat [expr {$::rerouting_runs + 1}] net_a]
+    }
     set ::calls {}
     set ::touch_seen {}
     set ::stops $stops
     set ::message $message
     set ::failing_nets $failing_nets
     set ::dont_touch $dont_touch
+    set ::renewed_route 0
+    set ::taken_off ""
     set ::round_rerouted 0
+    set ::round_renewed {}
     set ::round_held {}
     set ::round_guides {}
+    set ::rerouting_notes {}
     set failed [catch {repair_rerouting build/round3 repair_stand_in -setup -verbose} result]
     return [list $failed $result]
+}
+proc position {pattern} {
+    return [lsearch $::calls $pattern]
 }
 
 # no stop: one repair, no route
@@ -80,43 +140,71 @@ lassign [attempt 0] failed result
 expect "a repair without RSZ-0074 runs once" {!$failed && [llength $calls] == 1}
 expect "its arguments pass through" {[lindex $calls 0] eq "repair -setup -verbose"}
 
-# two stops: each is followed by the incremental route's end and a new start, then the repair again
-lassign [attempt 2] failed result
-expect "two stops are recovered" {!$failed && $::round_rerouted == 2}
+# one stop: the named net is routed again, with its load off the route taken off and put back, then the repair again
+lassign [attempt 1] failed result
+expect "one stop is recovered" {!$failed && $::round_rerouted == 1 && [llength [lsearch -all $calls "repair *"]] == 2}
 expect "the guides are saved once, ahead of the first route" \
-    {[llength [lsearch -all $calls save_guides]] == 1 &&
-     [lsearch $calls save_guides] < [lsearch $calls "global_route*"] && $::round_guides eq {net {guide}}}
-expect "each stop ends the incremental route and starts it again" \
-    {[llength [lsearch -all $calls "global_route -end_incremental*"]] == 2 &&
-     [llength [lsearch -all $calls "global_route -start_incremental"]] == 2}
-expect "the repair runs three times" {[llength [lsearch -all $calls "repair *"]] == 3}
-expect "the named net is held from the repair after its first stop" \
-    {[lindex $::touch_seen 0] eq {net_a 0 net_b 0} && [lindex $::touch_seen 1] eq {net_a 1 net_b 0} &&
-     [lindex $::touch_seen 2] eq {net_a 1 net_b 0}}
-expect "it is held once and let go when the repair returns" \
-    {[lsearch -all $calls "net_a setDoNotTouch *"] eq {1 9} && [lindex $calls 9] eq "net_a setDoNotTouch 0" &&
-     $::dont_touch eq {net_a 0 net_b 0} && $::round_held eq {net_a}}
+    {[llength [lsearch -all $calls save_guides]] == 1 && [position save_guides] < [position "global_route*"] &&
+     $::round_guides eq {net {guide}}}
+expect "the pin off the route is reported" \
+    {[lindex $::rerouting_notes 0] eq "RSZ-0074 in repair_stand_in on net_a: pins off its global route: u2/A"}
+expect "that load is taken off, the changed nets are routed, the load is put back and they are routed again" \
+    {[position "u2/A disconnect"] > [position "write_pin_locations *"] &&
+     [position "global_route -end_incremental*round3_rerouted1_renewed*"] > [position "u2/A disconnect"] &&
+     [position "u2/A connect net_a"] > [position "global_route -end_incremental*round3_rerouted1_renewed*"] &&
+     [position "global_route -end_incremental*round3_rerouted1_congestion*"] > [position "u2/A connect net_a"] &&
+     [llength [lsearch -all $calls "global_route -end_incremental*"]] == 2 &&
+     [llength [lsearch -all $calls "global_route -start_incremental"]] == 2 &&
+     [lindex $calls end] eq "repair -setup -verbose" &&
+     [position "write_pin_locations round3_rerouted1_after.pins"] > [position "u2/A connect net_a"]}
+expect "the new route is read and reaches every pin" \
+    {[lindex $::rerouting_notes 1] eq "RSZ-0074 in repair_stand_in on net_a: routed again with u2/A taken off and put back" &&
+     [lindex $::rerouting_notes 2] eq "net_a after the route: pins off its global route: none" &&
+     $::round_renewed eq {net_a} && $::round_held eq {}}
+expect "nothing is held" {[position "*setDoNotTouch*"] < 0 && [lindex $::touch_seen 1] eq {net_a 0 net_b 0}}
 
-# two stops on two nets: both are held, and both let go
+# a second stop on the net that was routed again: it is held from the repair, and let go when the repair returns
+lassign [attempt 2] failed result
+expect "two stops are recovered" {!$failed && $::round_rerouted == 2 && [llength [lsearch -all $calls "repair *"]] == 3}
+expect "the net is routed again once" {[llength [lsearch -all $calls "u2/A disconnect"]] == 1 && $::round_renewed eq {net_a}}
+expect "the named net is held after its second stop" \
+    {[lindex $::touch_seen 1] eq {net_a 0 net_b 0} && [lindex $::touch_seen 2] eq {net_a 1 net_b 0} &&
+     $::round_held eq {net_a}}
+expect "and let go when the repair returns" \
+    {[lsearch -all $calls "net_a setDoNotTouch *"] eq [list [position "net_a setDoNotTouch 1"] [expr {[llength $calls] - 1}]] &&
+     [lindex $calls end] eq "net_a setDoNotTouch 0" && $::dont_touch eq {net_a 0 net_b 0}}
+
+# stops on two nets: each is routed again, nothing is held; net_b has no pin off its route, and its first load goes
 lassign [attempt 2 RSZ-0074 {net_a net_b}] failed result
-expect "two nets are held" {!$failed && [lindex $::touch_seen 2] eq {net_a 1 net_b 1} && $::round_held eq {net_a net_b}}
-expect "and let go" {$::dont_touch eq {net_a 0 net_b 0}}
+expect "two nets are routed again" {!$failed && $::round_renewed eq {net_a net_b} && $::round_held eq {}}
+expect "net_b's first load is taken off and put back" \
+    {[position "u4/A disconnect"] > 0 && [position "u4/A connect net_b"] > [position "u4/A disconnect"] &&
+     [lsearch $::rerouting_notes "RSZ-0074 in repair_stand_in on net_b: pins off its global route: none"] >= 0}
 
 # a net that was dont_touch before keeps the flag
-lassign [attempt 1 RSZ-0074 {net_b} {net_a 0 net_b 1}] failed result
+lassign [attempt 2 RSZ-0074 {net_b net_b} {net_a 0 net_b 1}] failed result
 expect "a net held before is not let go" {!$failed && $::dont_touch eq {net_a 0 net_b 1} && $::round_held eq {}}
 
-# a net that the design does not have: the changed nets are routed again, and nothing is held
+# a net that the design does not have: the changed nets are routed again, and nothing is routed again or held
 lassign [attempt 1 RSZ-0074 {net_c}] failed result
 expect "an unknown net holds nothing" {!$failed && $::round_rerouted == 1 && $::round_held eq {} &&
-    [lsearch $calls "*setDoNotTouch*"] < 0}
+    $::round_renewed eq {} && [position "*setDoNotTouch*"] < 0 && [position "*disconnect"] < 0}
 
-# four stops: the fourth ends the repair with its error
-lassign [attempt 4] failed result
-expect "a fourth stop fails" {$failed && $result eq "RSZ-0074" && $::round_rerouted == 3}
+# one stop more than ::rerouting_runs ends the repair with its error
+lassign [attempt [expr {$::rerouting_runs + 1}]] failed result
+expect "a stop after $::rerouting_runs runs again fails" \
+    {$::rerouting_runs == 8 && $failed && $result eq "RSZ-0074" && $::round_rerouted == $::rerouting_runs}
 expect "and lets its held net go" {$::dont_touch eq {net_a 0 net_b 0}}
 
 # any other error passes through with no route
 lassign [attempt 1 "RSZ-0062"] failed result
 expect "another error is not retried" {$failed && $result eq "RSZ-0062" && $::round_rerouted == 0}
+
+# a segment that does not read as one stops the retry
+set ::segment_line "0 0 Metal2 10"
+lassign [attempt 1] failed result
+unset ::segment_line
+expect "an unparsed segment fails" {$failed && [string match "route_gaps: unparsed segment of net_a*" $result]}
+
+file delete -force $env(REPORTS)
 puts "repair_rerouting: every case passed"
