@@ -764,11 +764,13 @@ as a change of the net's pins, the changed nets are routed, the load is put back
 repair runs again. A second stop on a net so routed holds the net from the repair (dont_touch, which the resizer's
 buffering move honours), since its route was then not the cause; at most eight such runs follow a repair. The held
 nets are let go when the repair returns, the round's summary names the nets routed again and the nets held, and the
-nets that keep their wires get back the guides saved ahead of the first route. ``make check-rerouting`` tests this
-against stand-ins for the router, the nets and the repair. ``make probe-rerouting`` runs it on the real router and
+nets that keep their wires get back the guides saved ahead of the first route. Each round from the second on also counts, at its start, the nets whose global route misses a pin
+(flow/hold.tcl, stale_routes; the list is in the round's report), so that the rounds show how often the two part ways.
+``make check-rerouting`` tests this against stand-ins for the router, the nets and the repair. ``make probe-rerouting`` runs it on the real router and
 resizer: on ORFS's example design gcd, routed in full, one load moves 30 um while the router is not listening, the
-resizer's buffering of that net stops with RSZ-0074, the retry reports the moved load off the route, routes the net
-again and the buffering then returns; on a copy that takes no load off, the probe fails.
+resizer's buffering of that net stops with RSZ-0074, the round's count names the moved cell's three nets and no other, the retry reports the
+moved load off the route, routes the net again and the buffering then returns; on a copy that takes no load off, the
+probe fails.
 
 Each repair on the routed design keeps ECO_SETUP_MARGIN (0.15 ns) of setup slack for the detailed route that follows
 it. In the highlight's run clean-05, each of three rounds repaired the

@@ -88,65 +88,126 @@ proc join_or_none {items} {
 
 # The pins of NET that no segment of its global route ends at, as the router holds them now: the router writes every
 # net's pins (grid cell centres) and route segments to files under the reports, named after STEM, and this reads the
-# net's own. A pin between two segments' ends is off the route too, since the resizer builds its tree from the ends.
-# A net with no segment misses every pin when its pins lie in more than one grid cell. A line that does not read as a
-# segment or a pin stops the ECO.
+# net's own (read_route_gaps).
 proc route_gaps {net stem} {
     set name [$net getName]
     set base $::env(REPORTS)/[file tail $stem]
     grt::write_segments $base.segments
     grt::write_pin_locations $base.pins
+    set gaps [read_route_gaps $base [list $name]]
+    set key [string map {\\ {}} $name]
+    if {![dict exists $gaps $key]} {
+        error "route_gaps: $name has no pins in $base.pins"
+    }
+    return [dict get $gaps $key]
+}
+
+# The nets whose global route misses a pin at the start of a round's incremental route, as a dictionary of net and
+# pins off its route; each is listed in STEM_stale_routes.rpt under the reports. The router's files are deleted once
+# read.
+proc stale_routes {stem} {
+    set base $::env(REPORTS)/[file tail $stem]_routes
+    grt::write_segments $base.segments
+    grt::write_pin_locations $base.pins
+    set stale [dict filter [read_route_gaps $base] value ?*]
+    file delete $base.segments $base.pins
+    set report [open $::env(REPORTS)/[file tail $stem]_stale_routes.rpt w]
+    puts $report "nets whose global route misses a pin at the round's start: [dict size $stale]"
+    dict for {name pins} $stale {
+        puts $report "$name: [join $pins {, }]"
+    }
+    close $report
+    return $stale
+}
+
+# Reads the router's files BASE.segments and BASE.pins, for the nets in NAMES or for every net where NAMES is empty,
+# and returns a dictionary of each such net that has pins and the pins that no segment of its route ends at. A pin
+# between two segments' ends is off the route too, since the resizer builds its tree from the ends. A net with no
+# segment misses every pin when its pins lie in more than one grid cell. Names are compared without backslashes. A
+# line that reads as neither a segment nor a pin stops the ECO.
+proc read_route_gaps {base {names {}}} {
+    set every [expr {![llength $names]}]
+    set wanted [dict create]
+    foreach name $names {
+        dict set wanted [string map {\\ {}} $name] 1
+    }
     set ends [dict create]
     set file [open $base.segments r]
+    set net ""
+    set pending ""
+    set inside 0
     while {[gets $file line] >= 0} {
-        if {[string map {\\ {}} $line] ne [string map {\\ {}} $name]} continue
-        if {[gets $file line] < 0 || $line ne "("} {
-            close $file
-            error "route_gaps: $base.segments has no segment list after $name"
-        }
-        while {[gets $file line] >= 0 && $line ne ")"} {
-            if {![regexp {^(-?\d+) (-?\d+) (\S+) (-?\d+) (-?\d+) (\S+)$} $line -> x0 y0 - x1 y1 -]} {
-                close $file
-                error "route_gaps: unparsed segment of $name in $base.segments: $line"
+        if {$inside} {
+            if {$line eq ")"} {
+                set inside 0
+            } elseif {$net ne ""} {
+                if {![regexp {^(-?\d+) (-?\d+) \S+ (-?\d+) (-?\d+) \S+$} $line -> x0 y0 x1 y1]} {
+                    close $file
+                    error "route_gaps: unparsed segment of $net in $base.segments: $line"
+                }
+                dict set ends $net "$x0 $y0" 1
+                dict set ends $net "$x1 $y1" 1
             }
-            dict set ends "$x0 $y0" 1
-            dict set ends "$x1 $y1" 1
+        } elseif {$line eq "("} {
+            if {$pending eq ""} {
+                close $file
+                error "route_gaps: a segment list with no net in $base.segments"
+            }
+            set inside 1
+            set net [expr {$every || [dict exists $wanted $pending] ? $pending : ""}]
+            set pending ""
+        } elseif {$line ne ""} {
+            set pending [string map {\\ {}} $line]
         }
-        break
     }
     close $file
-    set missed {}
-    set places {}
-    set count -1
+
+    set gaps [dict create]
     set file [open $base.pins r]
+    set count 0
+    set net ""
     while {[gets $file line] >= 0} {
-        if {$count < 0} {
-            if {[regexp {^(\S+) (\d+)$} $line -> net_name pins] &&
-                [string map {\\ {}} $net_name] eq [string map {\\ {}} $name]} {
-                set count $pins
+        if {$count == 0} {
+            if {$line eq ""} continue
+            if {![regexp {^(\S+) (\d+)$} $line -> name count]} {
+                close $file
+                error "route_gaps: unparsed net in $base.pins: $line"
+            }
+            set name [string map {\\ {}} $name]
+            set net [expr {$every || [dict exists $wanted $name] ? $name : ""}]
+            set places {}
+            set pins_read {}
+            set missed {}
+            set net_ends [expr {$net ne "" && [dict exists $ends $net] ? [dict get $ends $net] : {}}]
+            if {$count == 0 && $net ne ""} {
+                dict set gaps $net {}
             }
             continue
         }
-        if {$count == 0} break
         if {![regexp {^(.+) (-?\d+) (-?\d+)$} $line -> pin x y]} {
             close $file
-            error "route_gaps: unparsed pin of $name in $base.pins: $line"
-        }
-        set pin [string map {\\ {}} $pin]
-        lappend places [list $pin "$x $y"]
-        if {[dict size $ends] && ![dict exists $ends "$x $y"]} {
-            lappend missed $pin
+            error "route_gaps: unparsed pin in $base.pins: $line"
         }
         incr count -1
+        if {$net eq ""} continue
+        set pin [string map {\\ {}} $pin]
+        lappend places "$x $y"
+        lappend pins_read $pin
+        if {[dict size $net_ends] && ![dict exists $net_ends "$x $y"]} {
+            lappend missed $pin
+        }
+        if {$count == 0} {
+            if {![dict size $net_ends] && [llength [lsort -unique $places]] > 1} {
+                set missed $pins_read
+            }
+            dict set gaps $net $missed
+        }
     }
     close $file
     if {$count != 0} {
-        error "route_gaps: $name has [expr {$count < 0 ? "no" : "too few"}] pins in $base.pins"
+        error "route_gaps: $base.pins ends inside the pins of $net"
     }
-    if {![dict size $ends] && [llength [lsort -unique [lmap place $places {lindex $place 1}]]] > 1} {
-        set missed [lmap place $places {lindex $place 0}]
-    }
-    return $missed
+    return $gaps
 }
 
 # NET is routed again at the next end of the incremental route: one of its loads, a pin off its route where there is
@@ -186,6 +247,9 @@ proc repair_on_routes {stem {late 0}} {
     set places [snapshot]
     set nets [connections]
     global_route -start_incremental
+    set stale [stale_routes $stem]
+    puts "nets whose global route misses a pin at the round's start: [dict size $stale]\
+ ([file tail $stem]_stale_routes.rpt): [join_or_none [lrange [dict keys $stale] 0 9]][expr {[dict size $stale] > 10 ? ", ..." : ""}]"
     set ::round_rerouted 0
     set ::round_renewed {}
     set ::round_held {}
@@ -303,8 +367,8 @@ proc repair_on_routes {stem {late 0}} {
 
     # the nets that kept their wires keep their guides
     set regained [restore_guides $guides]
-    set summary [format "repair on the routes: %d instances added, moved or resized, %d nets routed again (%d clock nets), %d kept nets given their guides back, %d global routes after RSZ-0074, nets given a new global route after RSZ-0074: %s, nets held from a repair: %s" \
-        [llength $changed_insts] [dict size $touched] $clock_nets $regained $::round_rerouted \
+    set summary [format "repair on the routes: %d nets whose global route missed a pin at the start, %d instances added, moved or resized, %d nets routed again (%d clock nets), %d kept nets given their guides back, %d global routes after RSZ-0074, nets given a new global route after RSZ-0074: %s, nets held from a repair: %s" \
+        [dict size $stale] [llength $changed_insts] [dict size $touched] $clock_nets $regained $::round_rerouted \
         [join_or_none $::round_renewed] [join_or_none $::round_held]]
     puts "on the routes\n$routed\nafter repair, on the routed parasitics of unchanged nets\n$repaired\n$summary"
     return "on the routes\n$routed\n\nafter repair, on the routed parasitics of unchanged nets\n$repaired\n\n$summary"

@@ -4,7 +4,8 @@
 # is not listening, so that the next incremental start reads the load's new grid cell and keeps the net's old route.
 # The repair is the resizer's rebuffering of that net's driver, which builds its tree from the global route. Prints
 # "probe: PASS" when the first rebuffering stops with RSZ-0074 naming the net, repair_rerouting reports the moved load
-# off the route, routes the net again and the rebuffering then returns; anything else prints "probe: FAIL" and exits 1.
+# off the route, routes the net again and the rebuffering then returns, and when the round's report of stale routes
+# (stale_routes) names the moved load and only nets of the moved cell; anything else prints "probe: FAIL" and exits 1.
 proc fail {text} {
     puts "probe: FAIL: $text"
     exit 1
@@ -61,6 +62,22 @@ global_route -start_incremental
 repair_design
 # as repair_timing sets it on a routed design, so that rebuffering reads the global routes
 est::set_parasitics_src detailed_routing
+
+# the round's report of stale routes names the moved load's net, and only nets of the moved cell
+set stale [stale_routes $::env(REPORTS)/probe]
+set moved_nets [lmap iterm [$moved getITerms] {
+    expr {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" ? [continue] : [[$iterm getNet] getName]}
+}]
+puts "probe: stale routes: $stale"
+if {![dict exists $stale [$net getName]] || [lsearch -exact [dict get $stale [$net getName]] $moved_pin] < 0} {
+    fail "the stale routes do not name $moved_pin on [$net getName]"
+}
+foreach name [dict keys $stale] {
+    if {[lsearch -exact $moved_nets $name] < 0} {
+        fail "the stale routes name $name, which is no net of the moved cell"
+    }
+}
+puts "probe: the stale routes name the moved load, and only nets of the moved cell"
 
 set ::round_rerouted 0
 set ::round_renewed {}

@@ -206,5 +206,26 @@ lassign [attempt 1] failed result
 unset ::segment_line
 expect "an unparsed segment fails" {$failed && [string match "route_gaps: unparsed segment of net_a*" $result]}
 
+# the round's report of stale routes reads every net: net_a misses u2/A, net_b misses nothing
+set ::renewed_route 0
+set ::calls {}
+set stale [stale_routes build/round3]
+set report [exec cat $env(REPORTS)/round3_stale_routes.rpt]
+expect "the stale routes are net_a's alone" {$stale eq {net_a u2/A}}
+expect "and reported" {$report eq "nets whose global route misses a pin at the round's start: 1\nnet_a: u2/A"}
+expect "the router's files are deleted" {![file exists $env(REPORTS)/round3_routes.segments] &&
+    ![file exists $env(REPORTS)/round3_routes.pins]}
+set ::renewed_route 1
+expect "a route through every pin is not stale" {[stale_routes build/round3] eq {}}
+# a pin line that does not read as one stops it
+set file [open $env(REPORTS)/bad.pins w]
+puts $file "net_a 2\nu1/X 0 0\nu5/A 10\n"
+close $file
+set file [open $env(REPORTS)/bad.segments w]
+puts $file "net_a\n(\n0 0 Metal2 10 0 Metal2\n)"
+close $file
+expect "an unparsed pin fails" {[catch {read_route_gaps $env(REPORTS)/bad} message] &&
+    [string match "route_gaps: unparsed pin in *" $message]}
+
 file delete -force $env(REPORTS)
 puts "repair_rerouting: every case passed"
