@@ -424,7 +424,7 @@ check-rerouting:
 
 # The retry on the real router and resizer (scripts/probe_rerouting.tcl): ORFS's example design gcd, laid out by the
 # flow in $(FLOW_HOME) with its own settings alone (env -i) at four threads in a folder of its own, up to its routed
-# database. probe-rerouting-bad runs the probe on a copy of flow/hold.tcl that takes no load off, and must fail.
+# database. probe-rerouting-bad runs the probe on a copy of flow/hold.tcl that moves no cell away, and must fail.
 PROBE := $(abspath $(BUILD))/probe
 PROBE_RESULTS := $(PROBE)/results/ihp-sg13g2/gcd/base
 PROBE_RUN = PROBE_ODB=$(PROBE_RESULTS)/5_2_route.odb PROBE_SDC=$(PROBE_RESULTS)/4_cts.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -445,10 +445,10 @@ probe-rerouting: $(PROBE_RESULTS)/5_2_route.odb
 
 probe-rerouting-bad: $(PROBE_RESULTS)/5_2_route.odb
 	@mkdir -p $(PROBE)/bad/reports
-	sed 's/^    \$$load disconnect$$/    # no load taken off/' flow/hold.tcl > $(PROBE)/bad/hold.tcl
+	sed 's/^    \$$inst setLocation \[expr {\$$x + \$$step}\] \$$y$$/    # no move away/' flow/hold.tcl > $(PROBE)/bad/hold.tcl
 	if cmp -s flow/hold.tcl $(PROBE)/bad/hold.tcl; then echo "the bad copy of flow/hold.tcl is unchanged"; exit 1; fi
 	if $(PROBE_RUN) REPORTS=$(PROBE)/bad/reports HOLD_TCL=$(PROBE)/bad/hold.tcl $(OPENROAD) -exit -no_init -threads 4 \
-	    scripts/probe_rerouting.tcl > $(PROBE)/bad/probe.log 2>&1; then echo "the probe passed a retry that takes no load off"; exit 1; fi
+	    scripts/probe_rerouting.tcl > $(PROBE)/bad/probe.log 2>&1; then echo "the probe passed a retry that moves no cell away"; exit 1; fi
 	grep '^probe: FAIL' $(PROBE)/bad/probe.log
 
 clean:

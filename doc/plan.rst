@@ -753,24 +753,27 @@ its register was resized, and the nets that keep their wires keep their guides. 
 violations in its first pass and did not converge, so this second repair cannot be a stage of its own.
 
 The resizer buffers a net along its global route, and stops with RSZ-0074 where that route does not reach every pin of
-the net as the global router now places them. On a routed design the two part ways: each start of an incremental
-global route reads every pin's grid cell again from the detailed router's access points, which each detailed route
-may move, while a net keeps the route that it was given until a change to its own cells moves one of those grid cells.
-So a net that no round touches can keep a route that misses a pin: in the base of run clean-07 the fourth round's
-setup repair stopped so on store_read_enable (the shadow unit's read enable, into the key store) four times, each
-after the changed nets had been routed again, and the ECO stopped. A repair that stops so has the named net routed
-again: one of its loads (a pin off its route where the router's files show one) is taken off, which the router reads
-as a change of the net's pins, the changed nets are routed, the load is put back and they are routed again, and the
-repair runs again. A second stop on a net so routed holds the net from the repair (dont_touch, which the resizer's
-buffering move honours), since its route was then not the cause; at most eight such runs follow a repair. The held
-nets are let go when the repair returns, the round's summary names the nets routed again and the nets held, and the
-nets that keep their wires get back the guides saved ahead of the first route. Each round from the second on also counts, at its start, the nets whose global route misses a pin
-(flow/hold.tcl, stale_routes; the list is in the round's report), so that the rounds show how often the two part ways.
-``make check-rerouting`` tests this against stand-ins for the router, the nets and the repair. ``make probe-rerouting`` runs it on the real router and
-resizer: on ORFS's example design gcd, routed in full, one load moves 30 um while the router is not listening, the
-resizer's buffering of that net stops with RSZ-0074, the round's count names the moved cell's three nets and no other, the retry reports the
-moved load off the route, routes the net again and the buffering then returns; on a copy that takes no load off, the
-probe fails.
+the net as the global router now places them. On a routed design the two part ways: each start of an incremental global
+route reads every pin's grid cell again from the detailed router's access points, which each detailed route may move,
+while a net keeps the route that it was given until a change to its own cells moves one of those grid cells. So a net
+that no round touches can keep a route that misses a pin: in the base of run clean-07 the fourth round's setup repair
+stopped so on store_read_enable (the shadow unit's read enable, into the key store) four times, each after the changed
+nets had been routed again, and the ECO stopped. A repair that stops so has the named net routed again: a standard cell
+on it (the load of a pin off its route where the router's files show one) moves 20 um towards the middle of the die,
+which the router reads as a change of the net's pins, the changed nets are routed, the cell moves back and they are
+routed again, and the repair runs again. The timer keeps the net's extracted parasitics through the moves; taking a load
+off the net and putting it back, which also gives a new route, left the net partially annotated and its load 29 ps early
+on gcd. A second stop on a net so routed holds the net from the repair (dont_touch, which the resizer's buffering move
+honours), since its route was then not the cause; at most eight such runs follow a repair. The held nets are let go when
+the repair returns, the round's summary names the nets routed again and the nets held, and the nets that keep their
+wires get back the guides saved ahead of the first route. Each round from the second on also counts, at its start, the
+nets whose global route misses a pin (flow/hold.tcl, stale_routes; the list is in the round's report), so that the
+rounds show how often the two part ways. ``make check-rerouting`` tests this against stand-ins for the router, the nets
+and the repair. ``make probe-rerouting`` runs it on the real router and resizer: on ORFS's example design gcd, routed in
+full, one load moves 40 um beyond the net's other cells while the router is not listening, the resizer's buffering of
+that net stops with RSZ-0074, the round's count names the moved cell's nets and no other, the retry reports the moved
+load off the route and routes the net again, the net keeps the arrival and slew at each load, and the buffering then
+returns; on a copy that moves no cell away, the probe fails.
 
 Each repair on the routed design keeps ECO_SETUP_MARGIN (0.15 ns) of setup slack for the detailed route that follows
 it. In the highlight's run clean-05, each of three rounds repaired the

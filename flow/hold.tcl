@@ -20,8 +20,8 @@ proc end_incremental_route {stem} {
 # and repair_design or repair_timing stops with RSZ-0074 when it buffers that net along its route; in the base of run
 # clean-07 the fourth round's setup repair stopped so on store_read_enable four times, each time after the changed
 # nets were routed again, since that net was never among them. A repair that stops so on a net has the net routed
-# again: one of its loads is taken off, which the router reads as a change of the net's pins, the changed nets are
-# routed, the load is put back and they are routed again, and the repair runs again from where it stopped. A second
+# again: a cell on it moves away, which the router reads as a change of the net's pins, the changed nets are routed,
+# the cell moves back and they are routed again (renew_route), and the repair runs again from where it stopped. A second
 # stop on a net whose route was made so holds the net from the repair (dont_touch), since its route was then not the
 # cause. At most ::rerouting_runs such runs follow a repair. The error's text names the net only in the log, so the repair's
 # messages are copied into ::repair_output as they are printed. Held nets are let go when the repair returns, and the
@@ -61,7 +61,7 @@ proc repair_rerouting {stem args} {
             set load [renew_route $net $missed $run]
             lappend renewed $name
             lappend ::round_renewed $name
-            rerouting_note "RSZ-0074 in [lindex $args 0] on $name: routed again with $load taken off and put back"
+            rerouting_note "RSZ-0074 in [lindex $args 0] on $name: routed again with the cell of $load moved away and back"
         } elseif {![$net isDoNotTouch]} {
             $net setDoNotTouch 1
             lappend held $net
@@ -210,27 +210,45 @@ proc read_route_gaps {base {names {}}} {
     return $gaps
 }
 
-# NET is routed again at the next end of the incremental route: one of its loads, a pin off its route where there is
-# one, is taken off and its changed pins routed, then the load is put back. Returns the load's name.
+# NET is routed again at the next end of the incremental route: a standard cell on it moves 20 um towards the middle
+# of the die, the changed nets are routed, and it moves back. The router reads each move as a change of the net's
+# pins; the timer keeps the extracted parasitics, which taking a load off the net and putting it back would cut (on
+# gcd that left the net partially annotated and its load 29 ps early). The cell is the load of a pin off the route
+# where there is one, else another load, else the driver; a macro never moves. Returns the cell's pin.
 proc renew_route {net missed stem} {
-    set load NULL
+    set chosen ""
+    set rank 3
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set pin [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {$load eq "NULL" || [lsearch -exact $missed $pin] >= 0} {
-            set load $iterm
-            set load_name $pin
-            if {[lsearch -exact $missed $pin] >= 0} break
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set pin [string map {\\ {}} [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[$iterm isOutputSignal]} {
+            set this 2
+        } elseif {[lsearch -exact $missed $pin] >= 0} {
+            set this 0
+        } else {
+            set this 1
+        }
+        if {$this < $rank} {
+            set rank $this
+            set chosen [list $inst $pin]
         }
     }
-    if {$load eq "NULL"} {
-        error "renew_route: [$net getName] has no load to take off"
+    if {$chosen eq ""} {
+        error "renew_route: [$net getName] has no standard cell to move"
     }
-    $load disconnect
+    lassign $chosen inst pin
+    set block [ord::get_db_block]
+    lassign [$inst getLocation] x y
+    set step [expr {20 * [$block getDbUnitsPerMicron]}]
+    if {$x > [[$block getDieArea] xCenter]} {
+        set step [expr {-$step}]
+    }
+    $inst setLocation [expr {$x + $step}] $y
     end_incremental_route ${stem}_renewed
     global_route -start_incremental
-    $load connect $net
-    return $load_name
+    $inst setLocation $x $y
+    return $pin
 }
 
 # The ECO routes every net again, the clock nets among them, so its repair is made on clock arrivals that then move:

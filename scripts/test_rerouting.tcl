@@ -25,7 +25,8 @@ proc tee {flag variable command} {
     }
 }
 # The router's files: net_a's route ends at (0 0) and (10 0), and its load u2/A stands at (20 0), off the route;
-# net_b's route reaches both its pins. ::segment_line replaces net_a's second segment where it is set.
+# net_b's route reaches both its pins. ::segment_line replaces net_a's second segment where it is set. A move of u2
+# away from (100 0) and back, as renew_route makes it, gives net_a a route to u2/A.
 namespace eval grt {}
 proc grt::write_segments {file} {
     lappend ::calls "write_segments [file tail $file]"
@@ -52,30 +53,43 @@ namespace eval ord {}
 proc ord::get_db_block {} {
     return stand_in_block
 }
-proc stand_in_block {method name} {
-    if {$method ne "findNet" || $name ni {net_a net_b}} {
-        return NULL
+proc stand_in_block {method {name ""}} {
+    switch $method {
+        getDbUnitsPerMicron { return 1 }
+        getDieArea { return stand_in_die }
+        findNet { return [expr {$name in {net_a net_b} ? $name : "NULL"}] }
     }
-    return $name
+}
+proc stand_in_die {method} {
+    return 50
+}
+proc stand_in_master {method} {
+    return 0
 }
 set terms {net_a {u1 X 1 u5 A 0 u2 A 0} net_b {u3 X 1 u4 A 0}}
 dict for {name pins} $terms {
     set iterms {}
     foreach {inst pin output} $pins {
-        proc $inst {method} [list return $inst]
+        proc $inst {method args} [string map [list INST $inst] {
+            switch $method {
+                getName { return INST }
+                getMaster { return stand_in_master }
+                getLocation { return [dict get $::locations INST] }
+                setLocation {
+                    lappend ::calls "INST setLocation $args"
+                    if {"INST" eq "u2" && [dict get $::locations u2] ne $args && $args eq {100 0}} {
+                        set ::renewed_route 1
+                    }
+                    dict set ::locations INST $args
+                }
+            }
+        }]
         proc mterm_$pin {method} [list return $pin]
         proc iterm_${inst}_$pin {method args} [string map [list INST $inst PIN $pin OUTPUT $output NET $name] {
             switch $method {
                 isOutputSignal { return OUTPUT }
                 getInst { return INST }
                 getMTerm { return mterm_PIN }
-                disconnect { lappend ::calls "INST/PIN disconnect"; set ::taken_off INST/PIN }
-                connect {
-                    lappend ::calls "INST/PIN connect [lindex $args 0]"
-                    if {"INST/PIN" eq "u2/A" && $::taken_off eq "u2/A" && [lindex $args 0] eq "NET"} {
-                        set ::renewed_route 1
-                    }
-                }
             }
         }]
         lappend iterms iterm_${inst}_$pin
@@ -122,7 +136,7 @@ proc attempt {stops {message RSZ-0074} {failing_nets {}} {dont_touch {net_a 0 ne
     set ::failing_nets $failing_nets
     set ::dont_touch $dont_touch
     set ::renewed_route 0
-    set ::taken_off ""
+    set ::locations {u1 {0 0} u5 {10 0} u2 {100 0} u3 {0 0} u4 {70 0}}
     set ::round_rerouted 0
     set ::round_renewed {}
     set ::round_held {}
@@ -140,7 +154,8 @@ lassign [attempt 0] failed result
 expect "a repair without RSZ-0074 runs once" {!$failed && [llength $calls] == 1}
 expect "its arguments pass through" {[lindex $calls 0] eq "repair -setup -verbose"}
 
-# one stop: the named net is routed again, with its load off the route taken off and put back, then the repair again
+# one stop: the named net is routed again, with the cell of its load off the route moved away and back, then the
+# repair again
 lassign [attempt 1] failed result
 expect "one stop is recovered" {!$failed && $::round_rerouted == 1 && [llength [lsearch -all $calls "repair *"]] == 2}
 expect "the guides are saved once, ahead of the first route" \
@@ -148,17 +163,18 @@ expect "the guides are saved once, ahead of the first route" \
      $::round_guides eq {net {guide}}}
 expect "the pin off the route is reported" \
     {[lindex $::rerouting_notes 0] eq "RSZ-0074 in repair_stand_in on net_a: pins off its global route: u2/A"}
-expect "that load is taken off, the changed nets are routed, the load is put back and they are routed again" \
-    {[position "u2/A disconnect"] > [position "write_pin_locations *"] &&
-     [position "global_route -end_incremental*round3_rerouted1_renewed*"] > [position "u2/A disconnect"] &&
-     [position "u2/A connect net_a"] > [position "global_route -end_incremental*round3_rerouted1_renewed*"] &&
-     [position "global_route -end_incremental*round3_rerouted1_congestion*"] > [position "u2/A connect net_a"] &&
+expect "that load's cell moves away towards the middle, the changed nets are routed, it moves back and they are routed again" \
+    {[position "u2 setLocation 80 0"] > [position "write_pin_locations *"] &&
+     [position "global_route -end_incremental*round3_rerouted1_renewed*"] > [position "u2 setLocation 80 0"] &&
+     [position "u2 setLocation 100 0"] > [position "global_route -end_incremental*round3_rerouted1_renewed*"] &&
+     [position "global_route -end_incremental*round3_rerouted1_congestion*"] > [position "u2 setLocation 100 0"] &&
      [llength [lsearch -all $calls "global_route -end_incremental*"]] == 2 &&
      [llength [lsearch -all $calls "global_route -start_incremental"]] == 2 &&
      [lindex $calls end] eq "repair -setup -verbose" &&
-     [position "write_pin_locations round3_rerouted1_after.pins"] > [position "u2/A connect net_a"]}
+     [position "write_pin_locations round3_rerouted1_after.pins"] > [position "u2 setLocation 100 0"] &&
+     [dict get $::locations u2] eq {100 0}}
 expect "the new route is read and reaches every pin" \
-    {[lindex $::rerouting_notes 1] eq "RSZ-0074 in repair_stand_in on net_a: routed again with u2/A taken off and put back" &&
+    {[lindex $::rerouting_notes 1] eq "RSZ-0074 in repair_stand_in on net_a: routed again with the cell of u2/A moved away and back" &&
      [lindex $::rerouting_notes 2] eq "net_a after the route: pins off its global route: none" &&
      $::round_renewed eq {net_a} && $::round_held eq {}}
 expect "nothing is held" {[position "*setDoNotTouch*"] < 0 && [lindex $::touch_seen 1] eq {net_a 0 net_b 0}}
@@ -166,7 +182,7 @@ expect "nothing is held" {[position "*setDoNotTouch*"] < 0 && [lindex $::touch_s
 # a second stop on the net that was routed again: it is held from the repair, and let go when the repair returns
 lassign [attempt 2] failed result
 expect "two stops are recovered" {!$failed && $::round_rerouted == 2 && [llength [lsearch -all $calls "repair *"]] == 3}
-expect "the net is routed again once" {[llength [lsearch -all $calls "u2/A disconnect"]] == 1 && $::round_renewed eq {net_a}}
+expect "the net is routed again once" {[llength [lsearch -all $calls "u2 setLocation 80 0"]] == 1 && $::round_renewed eq {net_a}}
 expect "the named net is held after its second stop" \
     {[lindex $::touch_seen 1] eq {net_a 0 net_b 0} && [lindex $::touch_seen 2] eq {net_a 1 net_b 0} &&
      $::round_held eq {net_a}}
@@ -174,11 +190,12 @@ expect "and let go when the repair returns" \
     {[lsearch -all $calls "net_a setDoNotTouch *"] eq [list [position "net_a setDoNotTouch 1"] [expr {[llength $calls] - 1}]] &&
      [lindex $calls end] eq "net_a setDoNotTouch 0" && $::dont_touch eq {net_a 0 net_b 0}}
 
-# stops on two nets: each is routed again, nothing is held; net_b has no pin off its route, and its first load goes
+# stops on two nets: each is routed again, nothing is held; net_b has no pin off its route, and its load's cell moves
+# towards the middle of the die (it stands right of the middle, so it moves left)
 lassign [attempt 2 RSZ-0074 {net_a net_b}] failed result
 expect "two nets are routed again" {!$failed && $::round_renewed eq {net_a net_b} && $::round_held eq {}}
-expect "net_b's first load is taken off and put back" \
-    {[position "u4/A disconnect"] > 0 && [position "u4/A connect net_b"] > [position "u4/A disconnect"] &&
+expect "net_b's load moves away and back" \
+    {[position "u4 setLocation 50 0"] > 0 && [position "u4 setLocation 70 0"] > [position "u4 setLocation 50 0"] &&
      [lsearch $::rerouting_notes "RSZ-0074 in repair_stand_in on net_b: pins off its global route: none"] >= 0}
 
 # a net that was dont_touch before keeps the flag
@@ -188,7 +205,7 @@ expect "a net held before is not let go" {!$failed && $::dont_touch eq {net_a 0 
 # a net that the design does not have: the changed nets are routed again, and nothing is routed again or held
 lassign [attempt 1 RSZ-0074 {net_c}] failed result
 expect "an unknown net holds nothing" {!$failed && $::round_rerouted == 1 && $::round_held eq {} &&
-    $::round_renewed eq {} && [position "*setDoNotTouch*"] < 0 && [position "*disconnect"] < 0}
+    $::round_renewed eq {} && [position "*setDoNotTouch*"] < 0 && [position "*setLocation*"] < 0}
 
 # one stop more than ::rerouting_runs ends the repair with its error
 lassign [attempt [expr {$::rerouting_runs + 1}]] failed result

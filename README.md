@@ -75,8 +75,8 @@ the judged match with sg13g2_buf_4 drivers.
 The ECO stage now repairs in four rounds in both revisions, moves a failing clock gate's leading delay cells ahead of
 the gate, holds port registers on functional paths within 0.45 ns of their clock's mean, splits long nets in every
 round, and takes out in its first round the hold cells that the extracted routes no longer need (doc/plan.rst, the
-ECO; commits 41859dc, 8f6dee6, 7e04810 and 5bf72b5). A repair of a round that stops with RSZ-0074 has the net that the error names routed globally again (one load
-taken off and put back, since the router otherwise keeps a route that its pins' new access points leave), and runs
+ECO; commits 41859dc, 8f6dee6, 7e04810 and 5bf72b5). A repair of a round that stops with RSZ-0074 has the net that the error names routed globally again (a cell on it
+moved away and back, since the router otherwise keeps a route that its pins' new access points leave), and runs
 again; a second stop on that net holds it from the repair (dont_touch), at most eight runs again in all, and held nets are
 let go when it returns (flow/hold.tcl, doc/plan.rst, `make check-rerouting`, `make probe-rerouting`). Every stage runs at eight threads unless `NUM_CORES` is
 set, the count of every recorded run.
@@ -179,7 +179,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of both revisions (`make ci-highlight` for the highlight's, on the patched copy); the four-state reset check and its bad case; the power window check of both levels and its bad case; the flow through detailed placement; `signoff run --early` on the base's placed database and on the highlight's synthesized netlist; the floorplan and scan check, the GDS layer check and the GDS stream check, each on a bad input; the ECO's retry after RSZ-0074 against stand-ins for the router and the repair (`make check-rerouting`), and on the real router and resizer with ORFS's example design gcd, laid out in build/probe, with a copy that takes no load off and must fail (`make probe-rerouting`, `make probe-rerouting-bad`) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both revisions (`make ci-highlight` for the highlight's, on the patched copy); the four-state reset check and its bad case; the power window check of both levels and its bad case; the flow through detailed placement; `signoff run --early` on the base's placed database and on the highlight's synthesized netlist; the floorplan and scan check, the GDS layer check and the GDS stream check, each on a bad input; the ECO's retry after RSZ-0074 against stand-ins for the router and the repair (`make check-rerouting`), and on the real router and resizer with ORFS's example design gcd, laid out in build/probe, with a copy that moves no cell away and must fail (`make probe-rerouting`, `make probe-rerouting-bad`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make pads`, `make groute`, `make route`, `make eco`, `make final` | flow stages; each saves a database under build/lsg. `make floorplan` places the signal pins from flow/pins.tsv, `make place` places the highlight with flow/place_cluster.tcl (a third pass with its lighting unit held in the north band), `make pads` chooses the aclk pads on the global routes of the trees, `make groute` routes globally and repairs on the global-route parasitics, `make route` routes in detail, `make eco` takes out the hold cells that the routed wires no longer need, repairs on the extracted routed wires, routes again, and repairs once more on its own new routes with only the touched nets routed again, and `make final` streams the GDS (from the ECO stage's database, or from the routed one with `ECO=0`) |
 | `make place-groute` | a global route of the placed design, for overflow and timing with routed wire estimates ahead of the clock trees |
 | `make signoff` | both revisions: every result of each from the committed files to GDS, the base's and the highlight's layouts side by side from the start, since both take their pins from flow/pins.tsv (each make one stage at a time with `NUM_CORES` threads, 8 unless set, the count of every recorded run, since a stage repeats exactly only at the same count), then each revision's sign-off and own checks side by side, then `make views`, `make highlight-views`, `make compare-views` and `make compare-views-bad`; every step runs whatever an earlier one found, and the target fails if any did. `BUILD` must name the same folder as build/, since design_highlight.json reads build/highlight |
