@@ -352,3 +352,12 @@ standard-cell area (fill, taps and macros excluded). Overflow is the global rout
      - 0 in both
      - highlight not ended (sign-off DRC run apart from the make); base not reached
      - not reached
+   * - :doc:`clean-08`
+     - 0ddbf25 (the ECO stage and later steps at a67c048)
+     - make signoff from a clean checkout at eight threads, with the RSZ-0074 retry that routes the named net again; in the ECO stage of both revisions (base in its second round, highlight in its third, no RSZ-0074) when a session's landing stopped it
+     - base -0.098, highlight -0.076 after their second repairs (flow)
+     - base -0.098, highlight -0.076 after their second repairs (flow)
+     - base +0.050, highlight +0.051 at fast after their second repairs (flow)
+     - 0 in both
+     - 0 after the route stage in both; ECO not ended
+     - not reached

@@ -75,22 +75,33 @@ the judged match with sg13g2_buf_4 drivers.
 The ECO stage now repairs in four rounds in both revisions, moves a failing clock gate's leading delay cells ahead of
 the gate, holds port registers on functional paths within 0.45 ns of their clock's mean, splits long nets in every
 round, and takes out in its first round the hold cells that the extracted routes no longer need (doc/plan.rst, the
-ECO; commits 41859dc, 8f6dee6, 7e04810 and 5bf72b5). A repair of a round that stops with RSZ-0074 has the net that the error names routed globally again (a cell on it
-moved away and back, since the router otherwise keeps a route that its pins' new access points leave), and runs
-again; a second stop on that net holds it from the repair (dont_touch), at most eight runs again in all, and held nets are
-let go when it returns (flow/hold.tcl, doc/plan.rst, `make check-rerouting`, `make probe-rerouting`). Every stage runs at eight threads unless `NUM_CORES` is
-set, the count of every recorded run.
+ECO; commits 41859dc, 8f6dee6, 7e04810 and 5bf72b5). A repair of a round that stops with RSZ-0074 has the net that the
+error names routed globally again (a cell on it moved away and back, since the router otherwise keeps a route that its
+pins' new access points leave), and runs again; a second stop on that net holds it from the repair (dont_touch), at
+most eight runs again in all, and held nets are let go when it returns (flow/hold.tcl, doc/plan.rst, `make
+check-rerouting`, `make probe-rerouting`). Every stage runs at eight threads unless `NUM_CORES` is set, the count of
+every recorded run.
 
-**make signoff from a clean checkout: run clean-07 failed in the base's ECO.** `make signoff` with no settings on a
-clean checkout of commit 17e917b (runs/clean-07.rst), resumed at the ECO stage in a new clone of cdfd3bb with the
-same build folder, repeated the eight-thread layouts of repair-05 and the highlight's ECO rounds of repair-04 to the
-figure. The base's fourth ECO round stopped with RSZ-0074 on store_read_enable, the net of the twelve-thread failure,
-and the retry of commit 17e917b (the changed nets routed again, three times) did not clear it, so the base has no
-final database and the make exited with 2: no sign-off of either level (the highlight's reads the base's) and
-compare-views failing on the missing base LEF. The highlight's final database and views were written (+0.032 ns of
-setup at slow and +0.051 ns of hold at fast on the flow's timer), and its layout checks, run apart from the make,
-passed 22 of 23 checks (DRC had not ended when this was written). Commit 803c669 holds the named net from the repair
-on such a stop; no ECO round has run it yet.
+**make signoff from a clean checkout: run clean-08 was in the ECO stage of both revisions when this was written.**
+`make signoff` with no settings on a clean clone of commit 0ddbf25 at eight threads (runs/clean-08.rst) was
+fast-forwarded to commit a67c048 ahead of its ECO stage; no input of an earlier stage differs between the two. Its
+layouts and the ECO repairs that it reached (the base's first two, the highlight's first three) repeated clean-07's to
+the figure, with no RSZ-0074 stop. A session's landing stopped the make there, so it gave no final database, sign-off
+or views; a full `make signoff` takes longer than about six hours here, so it has to be resumed from saved stages, and
+a resumed make starts the ECO stage again. The last finished layouts are repair-04's base (flow of commit 5bf72b5, not
+signed off) and clean-07's highlight (commit 17e917b, final database and views written, not signed off). Release 1.0
+(commit b334af5) stays the signed release.
+
+**The cause of clean-07's stop is found; its mend has run on a small design only.** On a routed design each start of
+an incremental global route reads every pin's grid cell again from the detailed router's access points, which each
+detailed route may move, while a net keeps its route until a change to its own cells moves one of those grid cells;
+the resizer then stops with RSZ-0074 when it buffers such a net along its route. In run clean-08 the base's second ECO
+round started with 123 nets whose route misses a pin, store_read_enable (the net of clean-07's stop) among them, and
+the highlight's with 208. Routing the changed nets again (17e917b) leaves such a route as it is, and holding the net
+(803c669) keeps the repair off the path that failed. Commit a67c048 routes the named net again by moving one of its
+cells away and back, which keeps the net's extracted parasitics; `make probe-rerouting` shows the stop and the mend on
+the real router and resizer with ORFS's example design gcd (doc/plan.rst, the ECO). No ECO round has yet stopped with
+RSZ-0074 since, so the mend has not run on the block.
 
 **Highlight: signed off on the repaired RTL.** Run repair-04 (runs/repair-04.rst) built the highlight's final
 database with the flow of commit 5bf72b5 from its routed database of repair-02, and `signoff run` of level
@@ -119,19 +130,18 @@ and every other check and bad case passed, check-clocks among them (aclk - clk -
 registers with drivers, +0.150 ns from sharp edges at the pins).
 
 Open:
-- the base's setup at the key store's `last_gate` enable and its shift port skew under the frame gate
-  (runs/repair-04.rst): heavy drivers buffered in every ECO round, as long nets are, is the next fix for the first;
-  the second needs the frame gate's branch read;
-- the base's north band density of 56.1% (at most 55%): its clk tree is built of 1,026 sg13g2_buf_8 in that band
-  alone (24,200 um2); leaf buffers sized to their loads at the tree stage are the next fix, and need a run from the
-  tree stage;
-- one `make signoff` from a clean checkout with SIGNOFF PASS on both levels and every own check passing, and the
-  README's targets table and the integration notes' insertion delays, clock figures and power from that run
-  (run clean-07 failed in the base's fourth ECO round with RSZ-0074; a full make signoff takes longer than about six
-  hours here, so it is resumed from saved stages);
-- a recovery from RSZ-0074 in a real ECO round: in run clean-07 the base's fourth round stopped three times on
-  store_read_enable, and routing the changed nets again did not clear it, so the ECO failed. Holding the named net
-  from the repair is tested only against stand-ins and has not run on a real stop;
+- the base's three misses of repair-04: setup -0.439 ns at slow at the key store's `last_gate` enable, shift port skew
+  0.629 ns on clk at `u_active.mesh_last_row[1]` (at most 0.6) and the north band at 56.1% (at most 55%). The base
+  flow of commits 570e643, 3c0304b and 2199fdb answers them (clk leaves of sg13g2_buf_4, heavy drivers buffered in
+  every ECO round, a late port register moved to an earlier net of its branch; runs/repair-05.rst), and no finished
+  layout of it shows them met yet;
+- one `make signoff` from a clean checkout with SIGNOFF PASS on both levels and every own check passing, then the
+  README's targets table, runs/signoff.csv and the integration notes' insertion delays, clock figures and power from
+  that run (run clean-08 in progress; a full make signoff is longer than a session's landing window here, so it is
+  resumed from saved stages);
+- the RSZ-0074 mend on a real stop: clean-08's rounds so far needed no retry, so the move of a cell away and back has
+  run only in `make probe-rerouting` on gcd; the base's fourth round, where clean-07 stopped, had not started when
+  this was written;
 - release 1.1's frozen check of the new base against release 1.0's base database, and `make release`;
 - the IR-drop share of 0.5% for the block in doc/integration.rst is the project's proposal within the 3% per rail,
   not a figure of the specification; chip integration has to accept it;
